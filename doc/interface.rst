@@ -74,7 +74,8 @@ of a scheme with V values per burst has ceil(V/8) beats (15 for CS-1 to CS-4,
 beyond V are ignored. A burst with another number of beats has a length
 error. A beat with ``eqP_first`` while a burst is open ends that burst with a
 length error and starts a new one. A beat without ``eqP_first`` while no
-burst is open is discarded.
+burst is open is discarded and not counted. Values beyond a burst's V are
+never written, so a burst with too many beats changes no other slot.
 
 2.2 Discarded bursts
 --------------------

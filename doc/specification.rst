@@ -303,9 +303,14 @@ Communication System (CSMA) Standard", section 3.2).
    segment i < m:  words i*D .. (i+1)*D - 1,  warm-up from word (i+1)*D + W - 1
    segment m:      words m*D .. N-1,          no warm-up, from word N-1
 
-Each segment starts in state 0. For a segment i < m the traceback first
-passes the W warm-up words (i+1)*D + W - 1 down to (i+1)*D without output;
-the last segment starts in the known final state 0 at word N-1. At each word
+A segment i < m starts in the best state after step (i+1)*D + W - 1, the
+state with the lowest path metric (the lowest-numbered among equal metrics,
+compared as in section 3.3), and first passes the W warm-up words
+(i+1)*D + W - 1 down to (i+1)*D without output. The last segment starts in
+the known final state 0 at word N-1. A start in a fixed state would not do:
+at the rates of MCS-3, MCS-4, MCS-8 and MCS-9 the survivors of a high-rate
+code do not merge within the warm-up, and such a traceback failed the CRC of
+noiseless blocks in the reference model. At each word
 s it takes the state S'' after step s, gives b(2s+1) = S''[5] and
 b(2s) = S''[4], and moves to state { S''[3:0], d(s, S'') }, where d is the
 stored decision. The segments are traced in order i = 0 to m, so a block of
@@ -373,6 +378,10 @@ Bank j holds the decisions of states 16j to 16j+15, state S in bits
 port 0 (two halves of two banks each at 32 states per cycle). The traceback
 reads through port 1. The words of successive blocks follow each other in
 the buffer.
+
+The ACS array also finds the best state of every step in a pipeline of
+its own, off the path-metric loop, and passes the best state of each step
+that starts a warm-up to the traceback in order.
 
 The ACS array stalls rather than overwrite a word that the traceback still
 needs. It may write the word with running index w only while w is less than

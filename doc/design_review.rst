@@ -1,0 +1,152 @@
+.. ============================================================
+.. design_review.rst  Review findings of the plan and their cover
+.. ============================================================
+
+==============================
+Nisqually-CDEC design review
+==============================
+
+1. Scope
+========
+
+The plan of the block was reviewed once before design work, against the
+requirements alone, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+clock and power plans, and the design's own hazards. Each finding below had
+a failing case. The plan and this specification were changed as the fix
+column states. The last column names the bench run (doc/verification.rst)
+or the flow run that covers the finding.
+
+2. Findings
+===========
+
+The findings are listed with their failing case, severity, fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - ``rst_n`` falls just before a clk edge. The reset tree clears a
+       writer's skid register before ``eqP_ready`` falls, so a beat is taken
+       and lost. ``dec_valid`` stays high while ``dec_data`` clears, and the
+       cut block never gets ``dec_last``.
+     - serious
+     - The raw reset reaches only a synchronizer, which asserts and releases
+       the internal reset on clk edges. The output stream gains
+       ``dec_first`` (specification, section 6.2).
+     - Bench run core_reset: resets at several phases of a burst and of an
+       output block, checks that no beat is taken in reset and that a cut
+       block has no ``dec_last``.
+   * - DR-2
+     - The core raises its acknowledge with the read data, the register
+       side's first synchronizer stage catches it, and ``rst_n`` clears
+       both. ``reg_ack`` rises a cycle later and returns zero.
+     - serious
+     - The holding registers of the crossing have no reset, and an access
+       acknowledged before a core reset completes with its data.
+     - Bench run core_reset: ``rst_n`` in each phase of a register read.
+   * - DR-3
+     - ``reg_rst_n`` clears the held address and data after the core has
+       caught the request, and the core writes zero to address 0. After a
+       short reset the register side samples a stale acknowledge and
+       completes a new read with the previous data.
+     - serious
+     - Request fields are not reset. After a register-port reset no request
+       is accepted until the synchronized acknowledge has been low for four
+       reg_clk cycles.
+     - Bench run reg_reset: one-cycle ``reg_rst_n`` pulses in each phase of
+       a write and a read, each followed by an access in the first cycle
+       after the reset.
+   * - DR-4
+     - A missing burst, or bursts of one context on both carriers, let the
+       fourth burst complete a radio block whose slot still holds an older
+       burst, which is decoded and added into an IR slot.
+     - serious
+     - Burst records per context, a carrier binding in the context table,
+       and queueing of complete radio blocks only. A burst that does not
+       follow drops the incomplete radio block with an error status word
+       (interface specification, section 2.3).
+     - Bench run drops: missing, repeated and out-of-order bursts, a burst
+       on the wrong carrier, length errors.
+   * - DR-5
+     - An MCS-7 to MCS-9 radio block carries a retransmitted RLC block at P2
+       and a new one at P1, and a new block on an IR context must not add
+       into the slot of an older failed block. The register port is too
+       slow to change this per block.
+     - serious
+     - ``eqP_rlc`` carries two RLC-block descriptors (puncturing scheme, IR
+       slot, combine or replace) with the fourth burst. Each IR slot has an
+       empty or holding flag.
+     - Bench run ir: an MCS-9 radio block with mixed schemes, and a fail,
+       new block, retransmission and pass sequence.
+   * - DR-6
+     - Both RLC blocks of an MCS-9 radio block end on the same beat, and the
+       second leaves about 878 cycles after it, against 600.
+     - serious
+     - The 600-cycle bound applies to a block without contention. The
+       second block is contention and is held to the timeslot bound
+       (specification, section 5.1).
+     - Bench run workload: prints block_latency_cycles and
+       timeslot_latency_cycles with that definition.
+   * - DR-7
+     - Macro control pins lie on the side faces. The 32x256 banks have
+       ``addr1[3:1]`` and ``csb1`` on the east face, so a middle row flush
+       with the east edge leaves u_dec3 unreadable.
+     - serious
+     - A routing channel of at least 60 um on every face that carries pins,
+       including the die edge beside the westmost macros and the east end
+       of the middle row.
+     - The floorplan check in CI (macro faces and channels), and the first
+       global route.
+   * - DR-8
+     - The SRAM Liberty sets 0.04 ns on address and mask pins. At ss even
+       buf_16 gives 0.046 ns, so repair stops (RSZ-0090) and the electrical
+       check fails on all 158 such pins.
+     - serious
+     - A run-time copy of the views without that limit, 0.10 ns set in the
+       constraints, a register or buffer within about 30 um of each pin,
+       and the pins listed under [[timing.macro_pin]] with the reason.
+     - The placed and final electrical reports.
+   * - DR-9
+     - The scan flop's clock-to-output and setup are 1.20 ns at ss, and the
+       array fits the band only as a region about 800 um wide, so the
+       fan-out is about 1.3 ns. The margin of the ACS loop is about 1.9 ns,
+       not 2.55.
+     - minor
+     - Budget corrected and the region's shape given (specification,
+       section 8).
+     - Placed timing at ss.
+   * - DR-10
+     - The utilization count left out tap cells.
+     - minor
+     - Utilization counts standard cells, taps and macros over the core
+       less the keep-out, measured by the project's own script. The outline
+       estimate moves to about 2,940 x 2,262 um.
+     - The floorplan check.
+   * - DR-11
+     - A south row flush with the edge puts its top edge 2.5 um above a
+       multiple of 6.9 um, an offset at which global routing has overflowed
+       beside sky130 SRAM macros.
+     - minor
+     - Every row's top edge lies about 0.8 um above a multiple of 6.9 um,
+       with a placement blockage over any sliver row beneath.
+     - The floorplan check and global route.
+   * - DR-12
+     - TS 45.003 spreads each RLC block of MCS-8 and MCS-9 over two bursts.
+     - minor
+     - Every block is spread over the four bursts, so that all blocks end
+       on the radio block's last beat. The specification states the
+       departure (section 2.5).
+     - The model and the bench use the specification's rule (run schemes).
+   * - DR-13
+     - With one value per bank read, the 1,248 values of an MCS-5 or MCS-6
+       block take at least 312 cycles, a few more than the ACS needs.
+     - minor
+     - Accepted, since it is within the bounds.
+     - Bench run workload, latency figures.

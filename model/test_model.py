@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+# ============================================================
+# test_model.py  Self-checks of the reference model
+# ============================================================
+
+import binascii
+import random
+import shutil
+import sys
+import tempfile
+import traceback as trace
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import cdec_model as model  # noqa: E402
+import make_cases  # noqa: E402
+
+FULL = {"segment": 100000, "warmup": 0}
+
+
+def noiseless(code_scheme, data, puncturing):
+    codeword = model.mother_codeword(code_scheme, model.input_bits(code_scheme, data))
+    sent = model.quantize([codeword[j] for j in model.transmitted_positions(code_scheme, puncturing)])
+    bursts = model.interleave(code_scheme, [sent] * code_scheme.blocks)
+    return model.mother_values(code_scheme, bursts, 0, puncturing)
+
+
+def decodes(code_scheme, data, values, **traceback):
+    found, passed = model.check_bits(code_scheme, model.viterbi(code_scheme, values, **traceback))
+    return passed and found == data
+
+
+# ------------------------------------------------------------
+# Round trips
+# ------------------------------------------------------------
+def test_round_trip_every_scheme():
+    # A full traceback from the final state must recover every noiseless block.
+    rng = random.Random(1)
+    for code_scheme in model.SCHEMES:
+        for puncturing in range(code_scheme.puncturings):
+            data = [rng.getrandbits(1) for _ in range(code_scheme.data_bits)]
+            values = noiseless(code_scheme, data, puncturing)
+            assert decodes(code_scheme, data, values, **FULL), (code_scheme.name, puncturing)
+
+
+def test_round_trip_specified_traceback():
+    # The segmented traceback recovers noiseless blocks of every scheme.
+    rng = random.Random(2)
+    for code_scheme in model.SCHEMES:
+        for puncturing in range(code_scheme.puncturings):
+            for _ in range(3):
+                data = [rng.getrandbits(1) for _ in range(code_scheme.data_bits)]
+                values = noiseless(code_scheme, data, puncturing)
+                assert decodes(code_scheme, data, values), (code_scheme.name, puncturing)
+
+
+def test_round_trip_through_block():
+    rng = random.Random(3)
+    case = make_cases.Case("round_trip", 3, "round trip")
+    t = case.program(20, {0: (0, 0)}) + 100
+    sent = []
+    for name in ("CS-2", "MCS-5", "MCS-7"):
+        code_scheme = model.scheme(name)
+        data = [[rng.getrandbits(1) for _ in range(code_scheme.data_bits)] for _ in range(code_scheme.blocks)]
+        transmissions = [case.transmission(name, block, 1) for block in data]
+        t, _ = case.radio_block(0, t, 0, name, [(1, 0, 0)] * code_scheme.blocks, transmissions=transmissions)
+        t += 1500
+        sent += data
+    chip = model.Chip().run(case.records)
+    blocks = [block for entry in chip.stream for block in entry.blocks]
+    assert [block.data for block in blocks] == sent
+    assert all(block.words[-1] == 1 for block in blocks)
+
+
+def test_segmented_traceback_changes_noisy_decisions():
+    rng = random.Random(4)
+    code_scheme = model.scheme("MCS-7")
+    differs = 0
+    for _ in range(30):
+        data = [rng.getrandbits(1) for _ in range(code_scheme.data_bits)]
+        codeword = model.mother_codeword(code_scheme, model.input_bits(code_scheme, data))
+        sent = model.quantize([codeword[j] for j in model.transmitted_positions(code_scheme, 0)], 3.0, 1.5, rng)
+        values = model.mother_values(code_scheme, model.interleave(code_scheme, [sent, sent]), 0, 0)
+        differs += model.viterbi(code_scheme, values) != model.viterbi(code_scheme, values, **FULL)
+    assert differs > 0
+
+
+# ------------------------------------------------------------
+# CRC
+# ------------------------------------------------------------
+def test_crc_known_vector():
+    message = b"123456789"
+    bits = [byte >> (7 - i) & 1 for byte in message for i in range(8)]
+    remainder = binascii.crc_hqx(message, 0)
+    assert remainder == 0x31C3
+    expected = [1 - (remainder >> (15 - j) & 1) for j in range(16)]
+    assert model.crc_parity(bits, 16) == expected
+    assert model.crc_parity_division(bits, 16) == expected
+
+
+def test_crc_register_and_division_agree():
+    rng = random.Random(5)
+    for length, size in ((40, 184), (16, 274), (12, 594), (12, 1)):
+        for _ in range(20):
+            bits = [rng.getrandbits(1) for _ in range(size)]
+            assert model.crc_parity(bits, length) == model.crc_parity_division(bits, length)
+
+
+def test_generators_follow_the_specification():
+    for length, powers in ((40, (26, 23, 17, 3, 0)), (16, (12, 5, 0)), (12, (11, 10, 8, 5, 4, 0))):
+        assert model.CRC_GENERATORS[length] == sum(1 << power for power in powers), length
+    assert model.MCS_GENERATORS == ((0, 2, 3, 5, 6), (0, 1, 2, 3, 6), (0, 1, 4, 6))
+    assert model.CS_GENERATORS == ((0, 3, 4), (0, 1, 3, 4))
+
+    # One data bit leaves the generator as remainder: D11 + D10 + D8 + D5 + D4 + 1.
+    assert model.crc_parity([1], 12) == [0, 0, 1, 0, 1, 1, 0, 0, 1, 1, 1, 0]
+
+
+def test_crc_generator_of_cs1_is_the_product():
+    product = 0
+    for term in (1 << 23 | 1, ):
+        for power in (17, 3, 0):
+            product ^= term << power
+    assert product == model.CRC_GENERATORS[40] | 1 << 40
+
+
+# ------------------------------------------------------------
+# Trellis
+# ------------------------------------------------------------
+def test_tie_takes_lowest_predecessor():
+    # With zero values every candidate ties, so every decision is p = 0.
+    decisions = model.acs_decisions("mcs", [[0] * 6] * 8)
+    assert all(p == 0 for step in decisions for p in step)
+
+    assert model.survivor([5, 3, 3, 4]) == 1
+    assert model.survivor([7, 7, 7, 7]) == 0
+    assert model.survivor([9, 8, 2, 2]) == 2
+
+    # Modulo 1024, 1023 lies below 2, and ties keep the lower p.
+    assert model.survivor([2, 1023, 1023, 5], modulo=True) == 1
+    assert model.survivor([1020, 3, 1020, 1022], modulo=True) == 0
+    assert model.survivor([5, 5, 9, 1000], modulo=True) == 3
+
+
+def test_modulo_metrics_match_unbounded():
+    rng = random.Random(6)
+    for name, sigma in (("MCS-6", 2.0), ("CS-2", 1.8), ("MCS-9", 1.2)):
+        code_scheme = model.scheme(name)
+        data = [rng.getrandbits(1) for _ in range(code_scheme.data_bits)]
+        codeword = model.mother_codeword(code_scheme, model.input_bits(code_scheme, data))
+        sent = model.quantize([codeword[j] for j in model.transmitted_positions(code_scheme, 0)], 3.0, sigma, rng)
+        values = model.mother_values(code_scheme, model.interleave(code_scheme, [sent] * code_scheme.blocks), 0, 0)
+        steps = model.step_values(code_scheme, values)
+        code = "mcs" if code_scheme.is_mcs else "cs"
+        assert model.acs_decisions(code, steps) == model.acs_decisions(code, steps, modulo=True)
+
+
+def test_traceback_segments():
+    # Decisions of all zeros trace every segment back to zero bits.
+    assert model.traceback([[0] * 64] * 306) == [0] * 612
+    # A decision that only the warm-up of segment 0 passes changes no output.
+    decisions = [[0] * 64 for _ in range(306)]
+    decisions[100] = [3] * 64
+    assert model.traceback(decisions)[:192] == [0] * 192
+
+
+# ------------------------------------------------------------
+# Puncturing
+# ------------------------------------------------------------
+def test_puncturing_covers_mother_code():
+    for code_scheme in model.SCHEMES[4:]:
+        covered = set()
+        for puncturing in range(code_scheme.puncturings):
+            positions = model.transmitted_positions(code_scheme, puncturing)
+            assert len(positions) == code_scheme.transmitted, (code_scheme.name, puncturing)
+            covered.update(positions)
+        assert covered == set(range(code_scheme.mother)), code_scheme.name
+
+
+def test_missing_puncturing_scheme_is_p1():
+    for name in ("MCS-1", "MCS-6"):
+        code_scheme = model.scheme(name)
+        assert model.transmitted_positions(code_scheme, 2) == model.transmitted_positions(code_scheme, 0)
+    assert model.applied_puncturing(model.scheme("MCS-9"), 3) == 0
+
+
+# ------------------------------------------------------------
+# Burst framing
+# ------------------------------------------------------------
+def test_missing_burst_drops_two_radio_blocks():
+    case = make_cases.Case("framing", 7, "framing")
+    t = case.program(20, {0: (0, 0)}) + 100
+    bursts = model.interleave(model.scheme("MCS-1"), [[3] * 372])
+    for index in (0, 1, 3):
+        t = case.burst(0, t, 0, index, 4, bursts[index]) + 2
+    chip = model.Chip().run(case.records)
+    statuses = [entry.blocks[0].words[-1] for entry in chip.stream]
+    assert statuses == [0x2, 0x2]
+
+
+def test_discarded_burst_keeps_the_record():
+    case = make_cases.Case("discard", 8, "discard")
+    t = case.program(20, {0: (0, 0)}) + 100
+    data = case.data("MCS-2")
+    bursts = model.interleave(model.scheme("MCS-2"), [case.transmission("MCS-2", data, 0)])
+    for index, cs in ((0, 5), (1, 5), (2, 13), (2, 5), (3, 5)):
+        t = case.burst(0, t, 0, index, cs, bursts[index]) + 2
+    chip = model.Chip().run(case.records)
+    assert len(chip.stream) == 1 and chip.stream[0].blocks[0].data == data
+    assert chip.counters[model.REG_BURST_DROPS] == 1
+
+
+# ------------------------------------------------------------
+# Case files
+# ------------------------------------------------------------
+def test_flipped_bit_fails_the_comparison():
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch)
+        make_cases.generate(folder, ["registers"], report=False, quiet=True)
+        assert make_cases.check(folder, ["registers"])
+        for name in ("registers.stim.hex", "registers.expect.hex"):
+            shutil.copy(folder / name, folder / "kept")
+            lines = (folder / name).read_text().splitlines()
+            row = next(n for n, line in enumerate(lines) if line and not line.startswith("//") and n > 10)
+            words = lines[row].split()
+            words[-1] = f"{int(words[-1], 16) ^ 1 << 4:08x}"
+            lines[row] = " ".join(words)
+            (folder / name).write_text("\n".join(lines) + "\n")
+            assert not make_cases.check(folder, ["registers"]), name
+            shutil.copy(folder / "kept", folder / name)
+
+
+# ------------------------------------------------------------
+# Runner
+# ------------------------------------------------------------
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            trace.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

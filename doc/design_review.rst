@@ -148,5 +148,6 @@ The findings are listed with their failing case, severity, fix and cover.
      - With one value per bank read, the 1,248 values of an MCS-5 or MCS-6
        block take at least 312 cycles, a few more than the ACS needs.
      - minor
-     - Accepted, since it is within the bounds.
-     - Bench run workload, latency figures.
+     - The depuncture unit reads whole words of each burst in order and keeps
+       a window of two words for each bank, so ring reads limit no scheme.
+     - Bench run workload, latency figures (MCS-6 blocks).

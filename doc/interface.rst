@@ -114,7 +114,7 @@ of order thus each drop the radio block.
 slot is free and the block queue has room for every entry that the burst can
 add, which are then reserved. A ring slot, or a landing slot, is owned from
 the moment its radio block is queued until the depuncture unit has read the
-last value of that radio block. The queue holds eight entries. Within a
+last word of each of that radio block's bursts. The queue holds eight entries. Within a
 burst a writer takes up to one beat a cycle and holds ``eqP_ready`` low only
 while its buffer is full.
 

@@ -223,7 +223,8 @@ CS-4        C(2s), C(2s+1)                                     2
 ==========  =================================================  =========
 
 A transmitted value is read from its ring slot (section 4.2), and a punctured
-one is zero. On a context with IR enabled, an MCS block uses the IR slot that
+one is zero. A radio block's slots are released once the last word of each of
+its bursts has been read. On a context with IR enabled, an MCS block uses the IR slot that
 its descriptor names. Every mother value j from 0 to M-1 then becomes
 
 .. code-block:: text
@@ -319,7 +320,10 @@ words.
 
 The bits of each segment come out last first. A reversal buffer returns
 them in order, and the Viterbi unit passes the block's 2N bits in order to
-the check unit, which uses the first K + L. For CS-4 the Viterbi unit passes
+the check unit, 32 a cycle, and the check unit uses the first K + L. The CRC
+is computed 32 bits a cycle over the data bits preceded by 32 - (K mod 32)
+zeros (none when K is a multiple of 32), which leaves the parity unchanged,
+since the register starts at zero. For CS-4 the Viterbi unit passes
 the hard decisions of the values in order instead.
 
 3.5 Output
@@ -443,9 +447,9 @@ traceback limits throughput. Four such blocks ending in one timeslot leave
 after about 20 + 120 + 4 x 354 + 30 = 1,586 cycles, against 1,800. At 32
 states per cycle the ACS takes 612 cycles a block and the traceback keeps
 up, for about 20 + 612 + 114 + 30 = 776 and 20 + 4 x 612 + 114 + 30 = 2,612
-cycles against 800 and 3,000. MCS-5 and MCS-6 are limited by ring reads to
-about 312 cycles of ACS, since each ring read yields one value and a block
-has 1,248 values.
+cycles against 800 and 3,000. The depuncture unit reads the words of each
+burst in order and keeps a window of two words for each bank, so that ring
+reads limit no scheme, MCS-5 and MCS-6 with their 1,248 values included.
 
 6. Clocks, resets and test
 ==========================
@@ -629,15 +633,19 @@ step                        depuncture, Viterbi     step_values[23:0] (six 4-bit
                                                     step_last (first and last step of a block)
 descriptor                  depuncture, check       block_desc_t, one per RLC block or dropped radio block,
                                                     sent when the block starts in the depuncture unit
-bits                        Viterbi, check          bits_data[1:0] (b(2s) in bit 0, b(2s+1) in bit 1),
-                                                    bits_last (last pair of the block)
+bits                        Viterbi, check          bits_data[31:0] (chunk j of the block: b(32j+i) in
+                                                    bit i), bits_last (last chunk of the block, whose
+                                                    bits beyond b(2N-1) are zero)
 ==========================  ======================  ==========================================================
 
 For CS-4 each step carries two values, and the Viterbi unit passes their
-hard decisions (1 for a negative value) as one pair of bits. A dropped radio
+hard decisions (1 for a negative value) as b(2s) and b(2s+1). A dropped radio
 block has a descriptor and no steps. The check unit takes descriptors in
-order and, for each one that is not dropped, takes the block's N pairs of
-bits.
+order and, for each one that is not dropped, takes the block's ceil(2N/32)
+chunks. Chunks carry 32 bits so that the last segment of a block, whose bits
+are known only when its traceback ends, leaves the reversal buffer in a few
+cycles. Segment boundaries fall on multiples of 192 bits, so every chunk but
+a block's last is full.
 
 9.2 Signals to and from the register port
 -----------------------------------------
@@ -664,8 +672,9 @@ Each macro sits in a wrapper (cdec_sram_512 or cdec_sram_256) that registers
 every request and captures every read. A request presented with ``enable``
 in cycle 0 reaches the macro at the end of cycle 1, and its read data stands
 in ``read_data`` with ``read_valid`` high in cycle 3. A write is done in
-cycle 2. The ring and IR banks use port 0 alone. The decision banks are
-written through port 0 and read through port 1.
+cycle 2. The ring and IR banks use port 0 alone, and their wrapper ties
+port 1 off. The decision banks are written through port 0 and read through
+port 1.
 
 9.4 Clock gates and resets
 --------------------------

@@ -1,5 +1,5 @@
 // ============================================================
-// cdec_sram_512.sv  512x32 SRAM wrapper with request and capture
+// cdec_sram_512.sv  512x32 single-port SRAM wrapper
 // ============================================================
 
 module cdec_sram_512 (
@@ -12,13 +12,7 @@ module cdec_sram_512 (
   input  logic [8:0]  address,
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
-  output logic        read_valid,
-
-  // Port 1, read
-  input  logic        enable1,
-  input  logic [8:0]  address1,
-  output logic [31:0] read_data1,
-  output logic        read_valid1
+  output logic        read_valid
 );
 
   // ----------------------------------------------------------
@@ -28,38 +22,29 @@ module cdec_sram_512 (
   logic        write_n;
   logic [8:0]  address_q;
   logic [31:0] write_data_q;
-  logic        select1_n;
-  logic [8:0]  address1_q;
   logic        read_pending;
-  logic        read_pending1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_n      <= 1'b1;
-      write_n       <= 1'b1;
-      select1_n     <= 1'b1;
-      read_pending  <= 1'b0;
-      read_pending1 <= 1'b0;
+      select_n     <= 1'b1;
+      write_n      <= 1'b1;
+      read_pending <= 1'b0;
     end else begin
-      select_n      <= !enable;
-      write_n       <= !write;
-      select1_n     <= !enable1;
-      read_pending  <= !select_n && write_n;
-      read_pending1 <= !select1_n;
+      select_n     <= !enable;
+      write_n      <= !write;
+      read_pending <= !select_n && write_n;
     end
   end
 
   always_ff @(posedge clk) begin
     address_q    <= address;
     write_data_q <= write_data;
-    address1_q   <= address1;
   end
 
   // ----------------------------------------------------------
-  // Macro
+  // Macro, port 1 unused and tied off
   // ----------------------------------------------------------
   logic [31:0] macro_data;
-  logic [31:0] macro_data1;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
@@ -69,10 +54,10 @@ module cdec_sram_512 (
     .addr0  (address_q),
     .din0   (write_data_q),
     .dout0  (macro_data),
-    .clk1   (clk),
-    .csb1   (select1_n),
-    .addr1  (address1_q),
-    .dout1  (macro_data1)
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    .dout1  ()
   );
 
   // ----------------------------------------------------------
@@ -82,18 +67,13 @@ module cdec_sram_512 (
   always_ff @(posedge clk) begin
     if (read_pending)
       read_data <= macro_data;
-    if (read_pending1)
-      read_data1 <= macro_data1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid  <= 1'b0;
-      read_valid1 <= 1'b0;
-    end else begin
-      read_valid  <= read_pending;
-      read_valid1 <= read_pending1;
-    end
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_pending;
   end
 
 endmodule

@@ -1,0 +1,146 @@
+# ============================================================
+# Makefile  Build flow of the cdec decoder block
+# ============================================================
+
+NUM_CORES   ?= 4
+DIE_WIDTH   ?= 2940
+BUILD       := build/flow
+VIEWS       := $(BUILD)/views
+RESULTS     := $(BUILD)/results/sky130hd/cdec/base
+LOGS        := $(BUILD)/logs/sky130hd/cdec/base
+REPORTS     := $(BUILD)/reports/sky130hd/cdec/base
+SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       PROJECT_ROOT=$(CURDIR) \
+       WORK_HOME=$(CURDIR)/$(BUILD) \
+       NUM_CORES=$(NUM_CORES) \
+       DIE_WIDTH=$(DIE_WIDTH)
+
+RTL         := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL         := $(if $(RTL),$(RTL),build/flow-scratch/cdec_scratch.sv)
+SDC         := constraints/cdec.sdc
+SRAM_VIEWS  := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl
+PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
+CTS         := flow/post_cts.tcl
+
+.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift views clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# ------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------
+# Liberty copy with 0.10 ns in place of the 0.04 ns slew limit on
+# address and mask pins, which no cell meets at ss.
+$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.10 ;/' $< > $@
+	@test $$(grep -c 'max_transition : 0.10 ;' $@) -eq 3
+
+# LEF copy with antenna gate area on every input pin, which the kit
+# omits, so the router can repair antennas on nets into the SRAMs.
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	@test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $@)
+
+views: $(SRAM_VIEWS)
+
+# ------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------
+# Each stage keeps its database and a stamp, the hash of its
+# inputs' content and of the stage before it. A stamp is rewritten
+# only when that hash changes, so a fresh checkout over a kept
+# build folder redoes no stage whose inputs are unchanged. The SDC
+# enters at the floorplan, since synthesis takes only the period.
+STAMPS           := $(BUILD)/stamps
+INPUTS_synth     := $(RTL) flow/config.mk
+INPUTS_floorplan := $(STAMPS)/synth.sha $(SDC) $(FLOORPLAN)
+INPUTS_place     := $(STAMPS)/floorplan.sha $(PLACE)
+INPUTS_cts       := $(STAMPS)/place.sha $(CTS)
+INPUTS_route     := $(STAMPS)/cts.sha flow/fastroute.tcl
+INPUTS_final     := $(STAMPS)/route.sha
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@(sha1sum $(INPUTS_$*) | sed 's|  .*/|  |'; echo $(DIE_WIDTH) $(NUM_CORES)) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(SRAM_VIEWS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Cell count of each unit, from the synthesis report
+cells: $(RESULTS)/1_synth.odb
+	@sed -n '/=== design hierarchy ===/,/wires$$/p' $(BUILD)/reports/sky130hd/cdec/base/synth_stat.txt
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	cp $(SDC) $(RESULTS)/1_synth.sdc
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) clean_place
+	$(ORFS) place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) route
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+# Floorplan and scan rules on the placed database; CHECK_ODB
+# picks another, SCAN_CHAINS the chain list written at stitching.
+CHECK_ODB   ?= $(RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+
+check-floorplan: $(if $(filter $(RESULTS)/%,$(CHECK_ODB)),$(CHECK_ODB))
+	CHECK_ODB=$(CHECK_ODB) MACRO_CHANNEL=60 \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD)/check_floorplan.log
+	CHECK_ODB=$(CHECK_ODB) SCAN_CHAINS=$(SCAN_CHAINS) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_scan.tcl 2>&1 \
+	  | tee $(BUILD)/check_scan.log
+	@grep -q '^FLOORPLAN PASS' $(BUILD)/check_floorplan.log
+	@grep -q '^SCAN PASS' $(BUILD)/check_scan.log
+
+# Shift through every chain of the netlist written from CHECK_ODB
+scan-shift: $(if $(filter $(RESULTS)/%,$(CHECK_ODB)),$(CHECK_ODB))
+	python3 scripts/scan_shift --odb $(CHECK_ODB) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_shift 2>&1 \
+	  | tee $(BUILD)/scan_shift.log
+	@grep -q '^SCAN SHIFT PASS' $(BUILD)/scan_shift.log
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+# GDS, LEF, Liberty, netlist, SPEF and SDC are written from the
+# final database into build/handoff.
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(VIEWS)

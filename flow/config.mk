@@ -1,0 +1,103 @@
+# ============================================================
+# config.mk  OpenROAD flow settings for cdec on sky130hd
+# ============================================================
+
+export DESIGN_NAME     = cdec
+export DESIGN_NICKNAME = cdec
+export PLATFORM        = sky130hd
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+VIEW_DIR     ?= $(PROJECT_ROOT)/build/flow/views
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+# The RTL list comes from design.json. Until that file exists,
+# the port-exact stand-in top under build/flow-scratch is used.
+DESIGN_JSON  := $(PROJECT_ROOT)/design.json
+
+ifneq ($(wildcard $(DESIGN_JSON)),)
+JSON_FILES   := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON))
+JSON_INCLUDE := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON))
+export VERILOG_FILES        = $(addprefix $(PROJECT_ROOT)/,$(JSON_FILES))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(JSON_INCLUDE))
+else
+export VERILOG_FILES       = $(PROJECT_ROOT)/build/flow-scratch/cdec_scratch.sv
+endif
+
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/cdec.sdc
+export CDEC_SDC        = $(SDC_FILE)
+
+# ------------------------------------------------------------
+# Macros and corners
+# ------------------------------------------------------------
+# Run-time copies of the SRAM views (see the Makefile): Liberty
+# with 0.10 ns in place of the 0.04 ns address and mask slew limit,
+# LEF with antenna gate area on every input pin.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 1
+export ABC_AREA              = 1
+export ADDER_MAP_FILE       :=
+export SYNTH_ARGS            = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12820
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+# The die is a 1.3:1 rectangle set by its width alone, and the
+# floorplan hook derives the keep-out and macro rows from the die.
+# The hook runs as FOOTPRINT_TCL, right after the tracks are made,
+# which also keeps the flow's pin placer away from the placed pins.
+DIE_WIDTH   ?= 2940
+DIE_HEIGHT  := $(shell awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) / 1.3 }')
+CORE_MARGIN ?= 10
+
+export DIE_AREA            = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA           = $(CORE_MARGIN) $(CORE_MARGIN) $(shell awk 'BEGIN { printf "%.2f %.2f", $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN) }')
+export MACRO_CHANNEL       = 60
+export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export IO_PLACER_H         = met3
+export IO_PLACER_V         = met2
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan.tcl
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+export PLACE_DENSITY           = 0.50
+# Keep-out blockage, then scan chains stitched by location
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/post_global_place.tcl
+export GPL_ROUTABILITY_DRIVEN  = 0
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/padding.tcl
+
+# ------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN       = 0.15
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+export MIN_ROUTING_LAYER       = met1
+export MAX_ROUTING_LAYER       = met4
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/padding.tcl
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl

@@ -1,0 +1,207 @@
+# ============================================================
+# floorplan.tcl  Keep-out, macro rows, blockages and ACS region
+# ============================================================
+
+set block   [ord::get_db_block]
+set tech    [ord::get_db_tech]
+set dbu     [$block getDbUnitsPerMicron]
+set channel [expr {[info exists ::env(MACRO_CHANNEL)] ? $::env(MACRO_CHANNEL) : 60.0}]
+set grid    6.9
+set above   0.8
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Macro top edges sit 0.8 um above a multiple of 6.9 um, the
+# offset at which SRAM rows route without overflow.
+proc top_edge_at_least {y} {
+  upvar grid grid above above
+  return [expr {ceil(($y - $above) / $grid) * $grid + $above}]
+}
+
+proc top_edge_at_most {y} {
+  upvar grid grid above above
+  return [expr {floor(($y - $above) / $grid) * $grid + $above}]
+}
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+set die         [$block getDieArea]
+set die_width   [microns [$die xMax]]
+set die_height  [microns [$die yMax]]
+set core        [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set core_right  [microns [$core xMax]]
+set core_top    [microns [$core yMax]]
+
+# ------------------------------------------------------------
+# Keep-out
+# ------------------------------------------------------------
+# The chip's fuse bank sits over the northeast corner. The keep-out
+# holds no cell, wire or strap, and the abstract shows it as an
+# obstruction on every routing layer. Its placement blockage is
+# added after global placement (blockages.tcl).
+set keepout_side [expr {$die_width / 6.0}]
+set keepout_left [expr {$die_width - $keepout_side}]
+set keepout_low  [expr {$die_height - $keepout_side}]
+set keepout [list [dbu $keepout_left] [dbu $keepout_low] [$die xMax] [$die yMax]]
+
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keepout
+  }
+}
+
+# Rows are cut back to the keep-out edge so that no tap, filler
+# or followpin rail is placed inside it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $keepout 1] || [$box xMax] <= [lindex $keepout 0]} continue
+  set site     [$row getSite]
+  set origin   [$row getOrigin]
+  set name     [$row getName]
+  set orient   [$row getOrient]
+  set sites    [expr {([lindex $keepout 0] - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+# Each SRAM stands inside its wrapper as u_macro, and the
+# wrapper's instance name gives its place.
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {^(u_[a-z]+[0-9])[/.]u_macro$} [$inst getName] -> wrapper]} {
+    dict set macros $wrapper $inst
+  }
+}
+foreach wrapper {u_ring0 u_ring1 u_ring2 u_ring3 u_ir0 u_ir1 u_dec0 u_dec1 u_dec2 u_dec3} {
+  if {![dict exists $macros $wrapper]} {
+    error "floorplan: no SRAM found under $wrapper"
+  }
+}
+
+proc macro_width {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+
+# Places a row west to east from x with one channel between
+# neighbours, and returns the x of its east edge.
+proc place_row {names x bottom orient} {
+  upvar macros macros channel channel
+  foreach name $names {
+    set inst [dict get $macros $name]
+    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orient -exact
+    set east [expr {$x + [macro_width $inst]}]
+    set x [expr {$east + $channel}]
+  }
+  return $east
+}
+
+# North row: port 0 faces south, east end one channel west of the
+# keep-out.
+set north_row    {u_ring0 u_ring1 u_ir0}
+set wide_width   [macro_width [dict get $macros u_ring0]]
+set wide_height  [macro_height [dict get $macros u_ring0]]
+set row_width    [expr {3 * $wide_width + 2 * $channel}]
+set row_left     [expr {round(($keepout_left - $channel - $row_width) / 0.46) * 0.46}]
+set north_top    [top_edge_at_most $core_top]
+set north_bottom [expr {$north_top - $wide_height}]
+if {$row_left < $channel} {
+  error "floorplan: north row needs [expr {$row_width + 2 * $channel}] um west of the keep-out"
+}
+place_row $north_row $row_left $north_bottom R0
+
+# South row: mirrored so that port 0 faces north, in the columns
+# of the north row. The clock and reset pins enter in its eastern gap.
+set south_row    {u_ring2 u_ring3 u_ir1}
+set south_top    [top_edge_at_least [expr {$core_bottom + $wide_height}]]
+set south_bottom [expr {$south_top - $wide_height}]
+set south_east   [place_row $south_row $row_left $south_bottom MX]
+
+# Middle row: decision banks, port 0 south to the ACS array and
+# port 1 north to the traceback, one channel from the east edge.
+set middle_row    {u_dec0 u_dec1 u_dec2 u_dec3}
+set narrow_width  [macro_width [dict get $macros u_dec0]]
+set narrow_height [macro_height [dict get $macros u_dec0]]
+set middle_width  [expr {4 * $narrow_width + 3 * $channel}]
+set middle_left   [expr {round(($die_width - $channel - $middle_width) / 0.46 - 0.5) * 0.46}]
+set band          [expr {($north_bottom - $south_top - $narrow_height) / 2.0}]
+set middle_top    [top_edge_at_most [expr {$south_top + $band + $narrow_height}]]
+set middle_bottom [expr {$middle_top - $narrow_height}]
+place_row $middle_row $middle_left $middle_bottom R0
+
+foreach inst [dict values $macros] {
+  $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------
+# Core edges
+# ------------------------------------------------------------
+# Rows above the north row and below the south row are removed,
+# so the core edge meets the macros and no sliver row too short
+# for a tap or a strap is left beside them.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [dbu $north_top] || [$box yMin] < [dbu $south_bottom]} {
+    odb::dbRow_destroy $row
+  }
+}
+$block setCoreArea [[$block computeCoreArea] getEnclosingRect]
+
+# ------------------------------------------------------------
+# ACS region
+# ------------------------------------------------------------
+# The path-metric loop is bound by its wires, so the array is
+# fenced into one region of the lower band under the decision banks.
+lassign [expr {[info exists ::env(ACS_REGION)] ? $::env(ACS_REGION) : "800 480"}] acs_width acs_height
+set acs_centre_x [expr {$middle_left + $middle_width / 2.0}]
+set acs_centre_y [expr {($south_top + $middle_bottom) / 2.0}]
+
+# The fence edges follow the rows and sites, so that no cell of
+# the array straddles them.
+set site     [[lindex [$block getRows] 0] getSite]
+lassign [[lindex [$block getRows] 0] getOrigin] origin_x origin_y
+proc snap {value origin step direction} {
+  set steps [expr {([dbu $value] - $origin) / double($step)}]
+  return [expr {$origin + $step * int($direction eq "up" ? ceil($steps) : floor($steps))}]
+}
+set acs_box [list \
+  [snap [expr {$acs_centre_x - $acs_width / 2.0}]  $origin_x [$site getWidth]  up] \
+  [snap [expr {$acs_centre_y - $acs_height / 2.0}] $origin_y [$site getHeight] up] \
+  [snap [expr {$acs_centre_x + $acs_width / 2.0}]  $origin_x [$site getWidth]  down] \
+  [snap [expr {$acs_centre_y + $acs_height / 2.0}] $origin_y [$site getHeight] down]]
+
+set region [odb::dbRegion_create $block acs_region]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$acs_box
+set group [odb::dbGroup_create $region acs_group]
+set acs_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_viterbi[/.]u_acs[/.]} [$inst getName]]} {
+    $group addInst $inst
+    incr acs_cells
+  }
+}
+if {$acs_cells == 0} {
+  error "floorplan: no cell of u_viterbi/u_acs found for the ACS region"
+}
+puts "floorplan: $acs_cells cells in the ACS region"
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+source [file join [file dirname [info script]] pins.tcl]

@@ -2,7 +2,7 @@
 # Makefile  Build flow of the cdec decoder block
 # ============================================================
 
-NUM_CORES   ?= 4
+NUM_CORES   ?= 8
 DIE_WIDTH   ?= 2940
 BUILD       := build/flow
 VIEWS       := $(BUILD)/views
@@ -79,9 +79,10 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(SRAM_VIEWS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-# Cell count of each unit, from the synthesis report
+# Standard cells of each unit after synthesis
 cells: $(RESULTS)/1_synth.odb
-	@sed -n '/=== design hierarchy ===/,/wires$$/p' $(BUILD)/reports/sky130hd/cdec/base/synth_stat.txt
+	CHECK_ODB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit scripts/count_cells.tcl 2>&1 \
+	  | sed -n '/^unit/,$$p' | tee $(BUILD)/cells.txt
 
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
@@ -135,6 +136,37 @@ scan-shift: $(if $(filter $(RESULTS)/%,$(CHECK_ODB)),$(CHECK_ODB))
 	python3 scripts/scan_shift --odb $(CHECK_ODB) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_shift 2>&1 \
 	  | tee $(BUILD)/scan_shift.log
 	@grep -q '^SCAN SHIFT PASS' $(BUILD)/scan_shift.log
+
+# ------------------------------------------------------------
+# Model, cases and bench
+# ------------------------------------------------------------
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# The committed cases must equal a fresh run of the generator.
+cases-check:
+	python3 model/make_cases.py --check
+
+# Lock, design.json, bench and mutants, in a folder of their own
+bench-signoff: views
+	signoff run signoff/cdec.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# ------------------------------------------------------------
+# Constraint gate and early sign-off on the placed database
+# ------------------------------------------------------------
+MODE ?= func
+
+check-flow: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(SDC) SIGNOFF_MODE=$(MODE) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_flow.tcl 2>&1 \
+	  | tee $(BUILD)/check_flow_$(MODE).log
+	@grep -q '^FLOW CHECK PASS' $(BUILD)/check_flow_$(MODE).log
+
+early: $(CHECK_ODB)
+	signoff run signoff/cdec.toml --early $(CHECK_ODB) --out build/signoff/early
 
 # ------------------------------------------------------------
 # Hand-off views

@@ -383,9 +383,13 @@ port 0 (two halves of two banks each at 32 states per cycle). The traceback
 reads through port 1. The words of successive blocks follow each other in
 the buffer.
 
-The ACS array also finds the best state of every step in a pipeline of
-its own, off the path-metric loop, and passes the best state of each step
-that starts a warm-up to the traceback in order.
+The ACS array also finds the best state of each step that starts a
+warm-up, in a pipeline of its own off the path-metric loop, and passes it
+to the traceback in order. Its comparisons may use the metrics modulo 512,
+which gives the same order, since the metrics of one step lie within 144 of
+each other from the fourth step on. A block's first step waits one cycle
+behind the previous block's last step if that step starts a warm-up
+(N = 120, 216 or 312, which no scheme has).
 
 The ACS array stalls rather than overwrite a word that the traceback still
 needs. It may write the word with running index w only while w is less than

@@ -50,10 +50,12 @@ export FAST_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADD
 # Synthesis
 # ------------------------------------------------------------
 export SYNTH_HDL_FRONTEND    = slang
+# Units stay modules, so that cells are counted by unit. Placed
+# timing was far closer to the clock than after flat synthesis
+# (runs/synthesis.rst).
 export SYNTH_HIERARCHICAL    = 1
 export ABC_AREA              = 1
 export ADDER_MAP_FILE       :=
-export SYNTH_ARGS            = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12820
 
 # ------------------------------------------------------------

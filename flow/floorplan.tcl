@@ -112,13 +112,14 @@ proc place_row {names x bottom orient} {
 }
 
 # North row: port 0 faces south, east end one channel west of the
-# keep-out.
+# keep-out. Port 1 is tied off, but its clock and tie nets still
+# reach the north face, so that face keeps a channel too.
 set north_row    {u_ring0 u_ring1 u_ir0}
 set wide_width   [macro_width [dict get $macros u_ring0]]
 set wide_height  [macro_height [dict get $macros u_ring0]]
 set row_width    [expr {3 * $wide_width + 2 * $channel}]
 set row_left     [expr {round(($keepout_left - $channel - $row_width) / 0.46) * 0.46}]
-set north_top    [top_edge_at_most $core_top]
+set north_top    [top_edge_at_most [expr {$core_top - $channel}]]
 set north_bottom [expr {$north_top - $wide_height}]
 if {$row_left < $channel} {
   error "floorplan: north row needs [expr {$row_width + 2 * $channel}] um west of the keep-out"
@@ -128,7 +129,7 @@ place_row $north_row $row_left $north_bottom R0
 # South row: mirrored so that port 0 faces north, in the columns
 # of the north row. The clock and reset pins enter in its eastern gap.
 set south_row    {u_ring2 u_ring3 u_ir1}
-set south_top    [top_edge_at_least [expr {$core_bottom + $wide_height}]]
+set south_top    [top_edge_at_least [expr {$core_bottom + $channel + $wide_height}]]
 set south_bottom [expr {$south_top - $wide_height}]
 set south_east   [place_row $south_row $row_left $south_bottom MX]
 
@@ -149,25 +150,11 @@ foreach inst [dict values $macros] {
 }
 
 # ------------------------------------------------------------
-# Core edges
-# ------------------------------------------------------------
-# Rows above the north row and below the south row are removed,
-# so the core edge meets the macros and no sliver row too short
-# for a tap or a strap is left beside them.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > [dbu $north_top] || [$box yMin] < [dbu $south_bottom]} {
-    odb::dbRow_destroy $row
-  }
-}
-$block setCoreArea [[$block computeCoreArea] getEnclosingRect]
-
-# ------------------------------------------------------------
 # ACS region
 # ------------------------------------------------------------
 # The path-metric loop is bound by its wires, so the array is
 # fenced into one region of the lower band under the decision banks.
-lassign [expr {[info exists ::env(ACS_REGION)] ? $::env(ACS_REGION) : "800 480"}] acs_width acs_height
+lassign [expr {[info exists ::env(ACS_REGION)] ? $::env(ACS_REGION) : "820 440"}] acs_width acs_height
 set acs_centre_x [expr {$middle_left + $middle_width / 2.0}]
 set acs_centre_y [expr {($south_top + $middle_bottom) / 2.0}]
 

@@ -82,6 +82,48 @@ proc scan_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc scan_pin_centre {block name} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Cell placed on a reference cell, in its placement group, for the
+# detailed placer to legalize
+proc scan_place {inst reference} {
+  $inst setLocation {*}[$reference getLocation]
+  $inst setPlacementStatus PLACED
+  set group [$reference getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+
+# Buffer on the member nearest the members' centre, with a new net
+proc scan_tree_buffer {block master name members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign [scan_centre $member] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set nearest ""
+  foreach member $members {
+    lassign [scan_centre $member] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $member
+      set best $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  scan_place $buffer $nearest
+  [$buffer findITerm X] connect [odb::dbNet_create $block "${name}_out"]
+  return $buffer
+}
+
 # Distance along a Hilbert curve over a 1024 x 1024 grid of the die
 proc scan_hilbert {x y} {
   set side 1024
@@ -254,7 +296,6 @@ if {[llength $chain_flops] != $chains} {
 # ------------------------------------------------------------
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set tie_master    [$db findMaster sky130_fd_sc_hd__conb_1]
-set enable_net    [scan_port_net $block scan_en]
 set list_lines    {}
 set wire          0
 set latches       0
@@ -262,9 +303,7 @@ set latches       0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $chain_flops $chain]
   set source_net [scan_port_net $block "scan_in\[$chain\]"]
-  set bpin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
-  set pin_box [lindex [$bpin getBoxes] 0]
-  lassign [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] last_x last_y
+  lassign [scan_pin_centre $block "scan_in\[$chain\]"] last_x last_y
   set previous ""
 
   for {set position 0} {$position < [llength $members]} {incr position} {
@@ -277,8 +316,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       # domain's edge, whatever the skew between the two trees.
       set latch_name "scan_lockup_${chain}_$latches"
       set latch [odb::dbInst_create $block $lockup_master $latch_name]
-      $latch setLocation {*}[$previous getLocation]
-      $latch setPlacementStatus PLACED
+      scan_place $latch $previous
       [$latch findITerm D] connect $source_net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       set source_net [odb::dbNet_create $block "${latch_name}_q"]
@@ -287,13 +325,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr latches
     }
     [$inst findITerm SCD] connect $source_net
-    [$inst findITerm SCE] connect $enable_net
     set source_net [scan_output_net $block $inst Q]
     incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
     lassign [list $x $y] last_x last_y
     lappend list_lines [list $chain $position $domain [$inst getName] "-"]
     set previous $inst
   }
+  lassign [scan_pin_centre $block "scan_out\[$chain\]"] x y
+  incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
 
   # The tie that held scan_out low gives its loads to the last flop.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -337,6 +376,42 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # ------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------
+# A single scan_en net to every flop becomes a string of slew
+# repair buffers over 10 ns deep. Instead a two-level tree drives
+# groups of neighbours along the chain order, and the resizer
+# repairs only the port net and the branch wires.
+set leaf_master   [$db findMaster sky130_fd_sc_hd__buf_8]
+set branch_master [$db findMaster sky130_fd_sc_hd__buf_16]
+set leaf_size     32
+set branch_size   16
+set enable_net    [scan_port_net $block scan_en]
+
+set leaves {}
+for {set start 0} {$start < [llength $order]} {incr start $leaf_size} {
+  set members [lrange $order $start [expr {$start + $leaf_size - 1}]]
+  set leaf [scan_tree_buffer $block $leaf_master "scan_enable_leaf_[llength $leaves]" $members]
+  foreach inst $members {
+    [$inst findITerm SCE] connect [[$leaf findITerm X] getNet]
+  }
+  lappend leaves $leaf
+}
+set branches 0
+for {set start 0} {$start < [llength $leaves]} {incr start $branch_size} {
+  set members [lrange $leaves $start [expr {$start + $branch_size - 1}]]
+  set branch [scan_tree_buffer $block $branch_master "scan_enable_branch_$branches" $members]
+  foreach leaf $members {
+    [$leaf findITerm A] connect [[$branch findITerm X] getNet]
+  }
+  [$branch findITerm A] connect $enable_net
+  incr branches
+}
+
+# The new cells join the supply nets by the grid's rules.
+global_connect
+
+# ------------------------------------------------------------
 # Chain list
 # ------------------------------------------------------------
 set lengths [lmap members $chain_flops {llength $members}]
@@ -353,3 +428,4 @@ puts [format "scan: %d flops in %d chains of %d to %d, %d lockup latches, %.0f u
   $total $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $latches \
   [expr {double($wire) / [$block getDbUnitsPerMicron]}]]
 puts "scan: chain lengths $lengths"
+puts "scan: scan_en tree of $branches branch and [llength $leaves] leaf buffers"

@@ -128,7 +128,6 @@ module cdec
   logic              ir_fetch_request;
   logic              ir_fetch_bank;
   logic [8:0]        ir_fetch_address;
-  logic              ir_fetch_grant;
   logic [1:0][31:0]  ir_fetch_data;
   logic              ir_store_request;
   logic              ir_store_bank;
@@ -276,7 +275,6 @@ module cdec
     .ir_fetch_request    (ir_fetch_request),
     .ir_fetch_bank       (ir_fetch_bank),
     .ir_fetch_address    (ir_fetch_address),
-    .ir_fetch_grant      (ir_fetch_grant),
     .ir_store_request    (ir_store_request),
     .ir_store_bank       (ir_store_bank),
     .ir_store_address    (ir_store_address),
@@ -316,7 +314,6 @@ module cdec
     .ir_fetch_request    (ir_fetch_request),
     .ir_fetch_bank       (ir_fetch_bank),
     .ir_fetch_address    (ir_fetch_address),
-    .ir_fetch_grant      (ir_fetch_grant),
     .ir_fetch_data       (ir_fetch_data),
     .ir_store_request    (ir_store_request),
     .ir_store_bank       (ir_store_bank),

@@ -140,9 +140,11 @@ module cdec_acs_array
   // the branch-metric register, so the loop carries no start multiplexer
   // beyond one gate.
   logic [STATES-1:0][9:0] path_metric_load;
+  logic [STATES-1:0][9:0] search_metric;
 
   if (UNITS == STATES) begin : g_full_array
     assign path_metric_load = unit_metric;
+    assign search_metric    = path_metric;
   end else begin : g_half_array
     logic      hold_enable;
     logic      hold_clk;
@@ -160,7 +162,11 @@ module cdec_acs_array
     always_ff @(posedge hold_clk)
       hold_metric <= unit_metric;
 
+    // The hold register equals the lower half of the path metrics until
+    // the next step's first half, so the best-state search reads it there
+    // and loads only the upper half of the loop's registers.
     assign path_metric_load = {unit_metric, hold_metric};
+    assign search_metric    = {path_metric[STATES-1:UNITS], hold_metric};
   end
 
   always_ff @(posedge metric_clk) begin
@@ -177,25 +183,29 @@ module cdec_acs_array
   // ----------------------------------------------------------
   // Best state
   // ----------------------------------------------------------
-  // A minimum search over the path metrics of a step that starts a
-  // warm-up, two levels of pairs a cycle, so the metrics reach the
-  // state in three cycles. The first level sits on the path-metric
-  // registers and adds one comparator and one multiplexer input to each
-  // bit. The left entry of a pair wins unless it is greater, which keeps
-  // the lowest state among equal metrics.
-  function automatic logic right_lower(input logic [9:0] left, input logic [9:0] right);
-    logic [9:0] difference;
+  // A minimum search over the path metrics of each step that starts a
+  // warm-up, two levels of pairs a cycle, in the cycle after the step.
+  // The first level adds one comparator and one multiplexer input to
+  // each path-metric bit and should be placed beside those registers.
+  // The left entry of a pair wins unless it is greater, which keeps the
+  // lowest state among equal metrics.
+  //
+  // From the fourth step of a block on, the metrics of one step lie
+  // within 144 of each other, so comparing them modulo 512 gives the
+  // order of the modulo-1024 rule. The search drops bit 9.
+  function automatic logic right_lower(input logic [8:0] left, input logic [8:0] right);
+    logic [8:0] difference;
     difference = right - left;
-    return difference[9];
+    return difference[8];
   endfunction
 
   logic                   search_pending;
   logic                   level2_valid;
   logic                   level2_clk;
   logic                   level4_clk;
-  logic [15:0][9:0]       level2_metric;
+  logic [15:0][8:0]       level2_metric;
   logic [15:0][1:0]       level2_state;
-  logic [3:0][9:0]        level4_metric;
+  logic [3:0][8:0]        level4_metric;
   logic [3:0][5:0]        level4_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,14 +234,20 @@ module cdec_acs_array
     .gated_clk (level4_clk)
   );
 
+  logic [STATES-1:0][8:0] search_low;
+
+  for (genvar j = 0; j < STATES; j++) begin : g_search
+    assign search_low[j] = search_metric[j][8:0];
+  end
+
   // Levels 1 and 2, groups of four states
   always_ff @(posedge level2_clk) begin
     for (int g = 0; g < 16; g++) begin
-      logic [1:0][9:0] pair_metric;
+      logic [1:0][8:0] pair_metric;
       logic [1:0]      pair_state;
       for (int h = 0; h < 2; h++) begin
-        pair_state[h]  = right_lower(path_metric[4*g+2*h], path_metric[4*g+2*h+1]);
-        pair_metric[h] = pair_state[h] ? path_metric[4*g+2*h+1] : path_metric[4*g+2*h];
+        pair_state[h]  = right_lower(search_low[4*g+2*h], search_low[4*g+2*h+1]);
+        pair_metric[h] = pair_state[h] ? search_low[4*g+2*h+1] : search_low[4*g+2*h];
       end
       if (right_lower(pair_metric[0], pair_metric[1])) begin
         level2_metric[g] <= pair_metric[1];
@@ -246,7 +262,7 @@ module cdec_acs_array
   // Levels 3 and 4, groups of sixteen states
   always_ff @(posedge level4_clk) begin
     for (int g = 0; g < 4; g++) begin
-      logic [1:0][9:0] pair_metric;
+      logic [1:0][8:0] pair_metric;
       logic [1:0][2:0] pair_state;
       for (int h = 0; h < 2; h++) begin
         if (right_lower(level2_metric[4*g+2*h], level2_metric[4*g+2*h+1])) begin
@@ -268,7 +284,7 @@ module cdec_acs_array
   end
 
   // Levels 5 and 6, read by the traceback in the cycle of best_valid
-  logic [1:0][9:0] final_metric;
+  logic [1:0][8:0] final_metric;
   logic [1:0][5:0] final_state;
 
   always_comb begin

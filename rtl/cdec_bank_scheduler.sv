@@ -45,7 +45,6 @@ module cdec_bank_scheduler
   input  logic                ir_fetch_request,
   input  logic                ir_fetch_bank,
   input  logic [8:0]          ir_fetch_address,
-  output logic                ir_fetch_grant,
   input  logic                ir_store_request,
   input  logic                ir_store_bank,
   input  logic [8:0]          ir_store_address,
@@ -69,10 +68,89 @@ module cdec_bank_scheduler
 );
 
   // ----------------------------------------------------------
+  // Write buffers, two entries per writer
+  // ----------------------------------------------------------
+  // A writer hands over a word in any cycle in which write_request and
+  // write_grant are high. The grant is registered and stays high while the
+  // buffer has room after this cycle, so the writer never waits on the
+  // bank arbitration below.
+  logic [1:0]       head_valid;
+  logic [1:0][1:0]  head_bank;
+  logic [1:0][8:0]  head_address;
+  logic [1:0][29:0] head_data;
+  logic [1:0]       head_pop;
+  logic [1:0]       write_empty;
+
+  for (genvar carrier = 0; carrier < 2; carrier++) begin : g_write
+    logic        push;
+    logic        head_free;
+    logic        tail_valid;
+    logic [1:0]  bank_q;
+    logic [8:0]  address_q;
+    logic [29:0] data_q;
+    logic [1:0]  tail_bank;
+    logic [8:0]  tail_address;
+    logic [29:0] tail_data;
+    logic        buffer_clk;
+
+    assign push      = write_request[carrier] && write_grant[carrier];
+    assign head_free = !head_valid[carrier] || head_pop[carrier];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_valid[carrier]  <= 1'b0;
+        tail_valid           <= 1'b0;
+        write_grant[carrier] <= 1'b1;
+      end else begin
+        if (head_free) begin
+          head_valid[carrier] <= tail_valid || push;
+          tail_valid          <= tail_valid && push;
+        end else if (push) begin
+          tail_valid <= 1'b1;
+        end
+        write_grant[carrier] <= !(head_valid[carrier] && !head_pop[carrier] && (tail_valid || push));
+      end
+    end
+
+    cdec_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (push || head_valid[carrier]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      if (head_free) begin
+        if (tail_valid) begin
+          bank_q    <= tail_bank;
+          address_q <= tail_address;
+          data_q    <= tail_data;
+        end else begin
+          bank_q    <= write_bank[carrier];
+          address_q <= write_address[carrier];
+          data_q    <= write_data[carrier];
+        end
+      end
+      if (push && !(head_free && !tail_valid)) begin
+        tail_bank    <= write_bank[carrier];
+        tail_address <= write_address[carrier];
+        tail_data    <= write_data[carrier];
+      end
+    end
+
+    assign head_bank[carrier]    = bank_q;
+    assign head_address[carrier] = address_q;
+    assign head_data[carrier]    = data_q;
+    assign write_empty[carrier]  = !head_valid[carrier] && !tail_valid;
+  end
+
+  // ----------------------------------------------------------
   // Ring banks
   // ----------------------------------------------------------
-  // A write goes ahead of a decode read. When both writers want one bank,
-  // the carrier that lost the last such conflict goes first.
+  // A write goes ahead of a decode read. When both buffers want one bank,
+  // the carrier that lost the last such conflict goes first. The read grant
+  // depends only on the buffer heads, so that it reaches the depuncture
+  // unit straight from this unit's registers.
   logic       write_priority;
   logic [3:0] write_conflict;
 
@@ -82,21 +160,21 @@ module cdec_bank_scheduler
       logic want1;
       logic take0;
       logic take1;
-      want0 = write_request[0] && (write_bank[0] == 2'(bank));
-      want1 = write_request[1] && (write_bank[1] == 2'(bank));
+      want0 = head_valid[0] && (head_bank[0] == 2'(bank));
+      want1 = head_valid[1] && (head_bank[1] == 2'(bank));
       take0 = want0 && (!want1 || !write_priority);
       take1 = want1 && (!want0 || write_priority);
-      write_conflict[bank]      = want0 && want1;
-      decode_read_grant[bank]   = decode_read_request[bank] && !want0 && !want1;
-      ring_enable[bank]         = want0 || want1 || decode_read_request[bank];
-      ring_write[bank]          = want0 || want1;
-      ring_address[bank]        = take0 ? write_address[0] : (take1 ? write_address[1] : decode_read_address[bank]);
-      ring_write_data[bank]     = {2'b00, take1 ? write_data[1] : write_data[0]};
+      write_conflict[bank]    = want0 && want1;
+      decode_read_grant[bank] = !want0 && !want1;
+      ring_enable[bank]       = want0 || want1 || decode_read_request[bank];
+      ring_write[bank]        = want0 || want1;
+      ring_address[bank]      = take0 ? head_address[0] : (take1 ? head_address[1] : decode_read_address[bank]);
+      ring_write_data[bank]   = {2'b00, take1 ? head_data[1] : head_data[0]};
     end
   end
 
-  assign write_grant[0] = write_request[0] && (!write_priority || !write_conflict[write_bank[0]]);
-  assign write_grant[1] = write_request[1] && (write_priority || !write_conflict[write_bank[1]]);
+  assign head_pop[0] = head_valid[0] && (!write_priority || !write_conflict[head_bank[0]]);
+  assign head_pop[1] = head_valid[1] && (write_priority || !write_conflict[head_bank[1]]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -111,8 +189,8 @@ module cdec_bank_scheduler
   // ----------------------------------------------------------
   // IR banks
   // ----------------------------------------------------------
-  // A write-back is always taken, and a fetch to the same bank waits. The
-  // fetch grant does not depend on the fetch request, which is late.
+  // A write-back is always taken. The depuncture unit holds back a fetch
+  // to the bank of a write-back in the same cycle.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic store;
@@ -126,8 +204,74 @@ module cdec_bank_scheduler
     end
   end
 
-  assign ir_fetch_grant = !(ir_store_request && (ir_store_bank == ir_fetch_bank));
-  assign ir_fetch_data  = ir_read_data;
+  assign ir_fetch_data = ir_read_data;
+
+  // ----------------------------------------------------------
+  // Record events
+  // ----------------------------------------------------------
+  // Each writer's event is captured on arrival and decided in the next
+  // cycle from this unit's registers. The writer holds its request until it
+  // sees the registered grant, so the request is not taken again while the
+  // event is held or in the cycle of the grant. The context is also kept
+  // one-hot, which shortens the record lookup.
+  logic [1:0]       event_held;
+  logic [1:0]       event_open;
+  logic [1:0][3:0]  event_ctx;
+  logic [1:0][15:0] event_select;
+  logic [1:0][1:0]  event_burst;
+  logic [1:0][3:0]  event_cs;
+  logic [1:0]       event_short;
+  logic [1:0][9:0]  event_rlc;
+  logic [1:0]       event_capture;
+  logic [1:0]       event_grant;
+
+  assign event_capture = record_request & ~event_held & ~record_grant;
+
+  for (genvar carrier = 0; carrier < 2; carrier++) begin : g_capture
+    logic        capture_clk;
+    logic        open_q;
+    logic [3:0]  ctx_q;
+    logic [15:0] select_q;
+    logic [1:0]  burst_q;
+    logic [3:0]  cs_q;
+    logic        short_q;
+    logic [9:0]  rlc_q;
+
+    cdec_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (event_capture[carrier]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      open_q   <= record_open[carrier];
+      ctx_q    <= record_ctx[carrier];
+      select_q <= 16'b1 << record_ctx[carrier];
+      burst_q  <= record_burst[carrier];
+      cs_q     <= record_cs[carrier];
+      short_q  <= record_length_error[carrier];
+      rlc_q    <= record_rlc[carrier];
+    end
+
+    assign event_open[carrier]   = open_q;
+    assign event_ctx[carrier]    = ctx_q;
+    assign event_select[carrier] = select_q;
+    assign event_burst[carrier]  = burst_q;
+    assign event_cs[carrier]     = cs_q;
+    assign event_short[carrier]  = short_q;
+    assign event_rlc[carrier]    = rlc_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_held   <= '0;
+      record_grant <= '0;
+    end else begin
+      event_held   <= (event_held & ~event_grant) | event_capture;
+      record_grant <= event_grant;
+    end
+  end
 
   // ----------------------------------------------------------
   // Burst records
@@ -139,10 +283,6 @@ module cdec_bank_scheduler
   logic [15:0]      record_short;
   logic [15:0]      record_carrier;
 
-  // Record write a cycle after its grant
-  logic             update_valid;
-  logic [3:0]       update_ctx;
-
   // Slot ownership: ring slots by context, landing slots by bank and carrier
   logic [15:0]      ring_owned;
   logic [7:0]       landing_owned;
@@ -153,6 +293,13 @@ module cdec_bank_scheduler
   logic [3:0] queue_room;
 
   assign queue_room = 4'(QUEUE_ENTRIES) - queue_count - queue_reserved;
+
+  // A grant takes effect in the next cycle, the update cycle, in which no
+  // other event is granted. The granted event's registers and its lookup
+  // hold still in that cycle and drive the writes into records, counts
+  // and queue, so the grant itself only loads a few registers.
+  logic update_valid;
+  logic update_carrier;
 
   logic [1:0]          follows;
   logic [1:0]          drop_now;
@@ -166,85 +313,106 @@ module cdec_bank_scheduler
 
   for (genvar carrier = 0; carrier < 2; carrier++) begin : g_event
     logic [3:0] ctx;
-    logic [2:0] landing;
+    logic [1:0] landing;
     logic       active;
     logic [1:0] last;
+    logic [3:0] scheme;
+    logic       prior_broken;
+    logic       prior_short;
+    logic       prior_carrier;
+    logic       owned;
     logic       broken;
     logic       short_burst;
+    logic       room;
 
-    assign ctx         = record_ctx[carrier];
-    assign landing     = {ctx[1:0] + 2'd3, 1'(carrier)};
-    assign active      = record_active[ctx];
-    assign last        = record_last[ctx];
-    assign broken      = record_broken[ctx] || record_length_error[carrier];
-    assign short_burst = record_short[ctx] || record_length_error[carrier];
+    assign ctx     = event_ctx[carrier];
+    assign landing = ctx[1:0] + 2'd3;
 
-    assign follows[carrier]        = active && ({1'b0, last} + 3'd1 == {1'b0, record_burst[carrier]}) &&
-                                     (record_scheme[ctx] == record_cs[carrier]);
-    assign closing[carrier]        = record_burst[carrier] == 2'd3;
-    assign drop_now[carrier]       = record_open[carrier] && active && !follows[carrier];
-    assign closes_record[carrier]  = !record_open[carrier] && closing[carrier] && active && (last == 2'd3);
+    // Record of the event's context
+    always_comb begin
+      active        = 1'b0;
+      last          = '0;
+      scheme        = '0;
+      prior_broken  = 1'b0;
+      prior_short   = 1'b0;
+      prior_carrier = 1'b0;
+      owned         = 1'b0;
+      for (int index = 0; index < 16; index++) begin
+        if (event_select[carrier][index]) begin
+          active        = active | record_active[index];
+          last          = last | record_last[index];
+          scheme        = scheme | record_scheme[index];
+          prior_broken  = prior_broken | record_broken[index];
+          prior_short   = prior_short | record_short[index];
+          prior_carrier = prior_carrier | record_carrier[index];
+          owned         = owned | ring_owned[index];
+        end
+      end
+    end
+
+    assign broken      = prior_broken || event_short[carrier];
+    assign short_burst = prior_short || event_short[carrier];
+
+    assign follows[carrier]        = active && ({1'b0, last} + 3'd1 == {1'b0, event_burst[carrier]}) &&
+                                     (scheme == event_cs[carrier]);
+    assign closing[carrier]        = event_burst[carrier] == 2'd3;
+    assign drop_now[carrier]       = event_open[carrier] && active && !follows[carrier];
+    assign closes_record[carrier]  = !event_open[carrier] && closing[carrier] && active && (last == 2'd3);
     assign closes_clean[carrier]   = closes_record[carrier] && !broken;
-    assign slot_free[carrier]      = closing[carrier] ? !landing_owned[landing] : !ring_owned[ctx];
-    assign entries_needed[carrier] = 2'(drop_now[carrier]) + 2'(record_open[carrier] && closing[carrier]);
-    assign event_ready[carrier]    = record_request[carrier] && !(update_valid && update_ctx == ctx) &&
-                                     (!record_open[carrier] || (slot_free[carrier] && 4'(entries_needed[carrier]) <= queue_room));
+    assign slot_free[carrier]      = closing[carrier] ? !landing_owned[{landing, 1'(carrier)}] : !owned;
+    assign entries_needed[carrier] = 2'(drop_now[carrier]) + 2'(event_open[carrier] && closing[carrier]);
+    assign room                    = 4'(entries_needed[carrier]) <= queue_room;
+
+    // A close waits until the carrier's last words have left its buffer,
+    // so that a queued block never has a ring word still to be written.
+    assign event_ready[carrier]    = event_held[carrier] && !update_valid &&
+                                     (event_open[carrier] ? (slot_free[carrier] && room) : write_empty[carrier]);
 
     // A drop at a first beat reports the record's radio block, a close the
     // closing burst's.
     assign event_entry[carrier].ctx          = ctx;
-    assign event_entry[carrier].cs           = record_scheme[ctx];
-    assign event_entry[carrier].dropped      = record_open[carrier] || broken;
-    assign event_entry[carrier].length_error = record_open[carrier] ? record_short[ctx] : short_burst;
-    assign event_entry[carrier].carrier      = record_open[carrier] ? record_carrier[ctx] : 1'(carrier);
-    assign event_entry[carrier].rlc          = record_open[carrier] ? 10'd0 : record_rlc[carrier];
+    assign event_entry[carrier].cs           = scheme;
+    assign event_entry[carrier].dropped      = event_open[carrier] || broken;
+    assign event_entry[carrier].length_error = event_open[carrier] ? prior_short : short_burst;
+    assign event_entry[carrier].carrier      = event_open[carrier] ? prior_carrier : 1'(carrier);
+    assign event_entry[carrier].rlc          = event_open[carrier] ? 10'd0 : event_rlc[carrier];
   end
 
-  // One record event a cycle. Carrier 0 goes first when both become ready
-  // in one cycle, and carrier 1 then goes first in the next.
-  logic         carrier1_first;
-  logic         event_valid;
-  logic         event_carrier;
-  logic [3:0]   event_ctx;
-  logic         push;
-  logic         queued;
-  queue_entry_t push_entry;
+  // At most one record event every other cycle. Carrier 0 goes first when
+  // both become ready in one cycle, and carrier 1 then goes first.
+  logic carrier1_first;
+  logic event_valid;
+  logic event_carrier;
 
-  assign record_grant[1] = event_ready[1] && (carrier1_first || !event_ready[0]);
-  assign record_grant[0] = event_ready[0] && !record_grant[1];
-  assign event_valid     = record_grant != 2'b00;
-  assign event_carrier   = record_grant[1];
-  assign event_ctx       = record_ctx[event_carrier];
-  assign push            = event_valid && (drop_now[event_carrier] || closes_record[event_carrier]);
-  assign queued          = event_valid && closes_clean[event_carrier];
-  assign push_entry      = event_entry[event_carrier];
+  assign event_grant[1] = event_ready[1] && (carrier1_first || !event_ready[0]);
+  assign event_grant[0] = event_ready[0] && !event_grant[1];
+  assign event_valid    = event_grant != 2'b00;
+  assign event_carrier  = event_grant[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       carrier1_first <= 1'b0;
-    else
-      carrier1_first <= event_ready[1] && record_grant[0];
+    else if (!update_valid)
+      carrier1_first <= event_ready[1] && event_grant[0];
   end
 
-  // Record file, written a cycle after the grant from the registered event.
-  // An event on the same context in that cycle waits, so that it never
-  // reads a record that is still being written.
-  logic       update_open;
-  logic       update_joins;
-  logic       update_closes;
-  logic       update_broken;
-  logic [1:0] update_burst;
-  logic [3:0] update_scheme;
-  logic       update_carrier;
-  logic       event_clk;
-  logic       record_clk;
-
-  cdec_clock_gate u_event_gate (
-    .clk       (clk),
-    .enable    (event_valid),
-    .scan_en   (scan_en),
-    .gated_clk (event_clk)
-  );
+  // ----------------------------------------------------------
+  // Update cycle
+  // ----------------------------------------------------------
+  logic         update_open;
+  logic         update_joins;
+  logic         update_closes;
+  logic         update_broken;
+  logic [1:0]   update_bank;
+  logic [15:0]  update_select;
+  logic [1:0]   update_burst;
+  logic [3:0]   update_scheme;
+  logic         update_push;
+  logic         update_queued;
+  logic         update_reserve;
+  logic         update_unreserve;
+  queue_entry_t update_entry;
+  logic         record_clk;
 
   cdec_clock_gate u_record_gate (
     .clk       (clk),
@@ -254,22 +422,29 @@ module cdec_bank_scheduler
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      update_valid <= 1'b0;
-    else
-      update_valid <= event_valid;
+    if (!rst_n) begin
+      update_valid   <= 1'b0;
+      update_carrier <= 1'b0;
+      update_push    <= 1'b0;
+    end else begin
+      update_valid   <= event_valid;
+      update_carrier <= event_carrier;
+      update_push    <= (event_grant & (drop_now | closes_record)) != 2'b00;
+    end
   end
 
-  always_ff @(posedge event_clk) begin
-    update_ctx     <= event_ctx;
-    update_open    <= record_open[event_carrier];
-    update_joins   <= follows[event_carrier];
-    update_closes  <= closes_record[event_carrier];
-    update_broken  <= record_length_error[event_carrier];
-    update_burst   <= record_burst[event_carrier];
-    update_scheme  <= record_cs[event_carrier];
-    update_carrier <= event_carrier;
-  end
+  assign update_bank      = update_carrier ? event_ctx[1][1:0] : event_ctx[0][1:0];
+  assign update_select    = event_select[update_carrier];
+  assign update_open      = event_open[update_carrier];
+  assign update_joins     = follows[update_carrier];
+  assign update_closes    = closes_record[update_carrier];
+  assign update_broken    = event_short[update_carrier];
+  assign update_burst     = event_burst[update_carrier];
+  assign update_scheme    = event_cs[update_carrier];
+  assign update_queued    = update_valid && closes_clean[update_carrier];
+  assign update_reserve   = update_valid && update_open && closing[update_carrier];
+  assign update_unreserve = update_valid && !update_open && closing[update_carrier];
+  assign update_entry     = event_entry[update_carrier];
 
   for (genvar ctx = 0; ctx < 16; ctx++) begin : g_record
     logic       hit;
@@ -281,7 +456,7 @@ module cdec_bank_scheduler
     logic       carrier_q;
     logic       owned_q;
 
-    assign hit = update_valid && (update_ctx == 4'(ctx));
+    assign hit = update_valid && update_select[ctx];
 
     always_ff @(posedge record_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -316,7 +491,7 @@ module cdec_bank_scheduler
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         owned_q <= 1'b0;
-      else if (queued && event_ctx == 4'(ctx))
+      else if (update_queued && update_select[ctx])
         owned_q <= 1'b1;
       else if (release_valid && release_ctx == 4'(ctx))
         owned_q <= 1'b0;
@@ -336,7 +511,7 @@ module cdec_bank_scheduler
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         landing_owned[landing] <= 1'b0;
-      else if (queued && {event_ctx[1:0] + 2'd3, event_carrier} == 3'(landing))
+      else if (update_queued && {update_bank + 2'd3, update_carrier} == 3'(landing))
         landing_owned[landing] <= 1'b1;
       else if (release_valid && {release_ctx[1:0] + 2'd3, release_carrier} == 3'(landing))
         landing_owned[landing] <= 1'b0;
@@ -346,59 +521,40 @@ module cdec_bank_scheduler
   // ----------------------------------------------------------
   // Block queue
   // ----------------------------------------------------------
-  // A granted entry is written a cycle later, which keeps the record lookup
-  // and the storage decode in separate cycles. The fill counts it at once.
+  // Entries move towards entry 0 on a pop, so that the head leaves this
+  // unit straight from registers.
   queue_entry_t [QUEUE_ENTRIES-1:0] queue_store;
-  queue_entry_t pending_entry;
-  logic         pending;
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic [3:0]   stored_count;
-  logic         pending_clk;
-  logic         queue_clk;
+  logic [3:0]                       fill_slot;
+  logic                             queue_clk;
 
-  assign queue_valid = stored_count != 4'd0;
-  assign queue_entry = queue_store[read_pointer];
-
-  cdec_clock_gate u_pending_gate (
-    .clk       (clk),
-    .enable    (push),
-    .scan_en   (scan_en),
-    .gated_clk (pending_clk)
-  );
+  assign queue_entry = queue_store[0];
+  assign fill_slot   = queue_count - 4'(queue_pop);
 
   cdec_clock_gate u_queue_gate (
     .clk       (clk),
-    .enable    (pending),
+    .enable    (update_push || queue_pop),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
 
-  always_ff @(posedge pending_clk) begin
-    pending_entry <= push_entry;
-  end
-
   always_ff @(posedge queue_clk) begin
-    queue_store[write_pointer] <= pending_entry;
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      if (update_push && fill_slot == 4'(entry))
+        queue_store[entry] <= update_entry;
+      else if (queue_pop && entry < QUEUE_ENTRIES - 1)
+        queue_store[entry] <= queue_store[entry+1];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending        <= 1'b0;
-      write_pointer  <= '0;
-      read_pointer   <= '0;
-      stored_count   <= '0;
+      queue_valid    <= 1'b0;
       queue_count    <= '0;
       queue_reserved <= '0;
     end else begin
-      pending        <= push;
-      write_pointer  <= write_pointer + 3'(pending);
-      read_pointer   <= read_pointer + 3'(queue_pop);
-      stored_count   <= stored_count + 4'(pending) - 4'(queue_pop);
-      queue_count    <= queue_count + 4'(push) - 4'(queue_pop);
-      queue_reserved <= queue_reserved
-                      + 4'(event_valid && record_open[event_carrier] && closing[event_carrier])
-                      - 4'(event_valid && !record_open[event_carrier] && closing[event_carrier]);
+      queue_valid    <= fill_slot != 4'd0 || update_push;
+      queue_count    <= fill_slot + 4'(update_push);
+      queue_reserved <= queue_reserved + 4'(update_reserve) - 4'(update_unreserve);
     end
   end
 

@@ -165,7 +165,6 @@ module cdec_burst_writer
   // ----------------------------------------------------------
   // Port side
   // ----------------------------------------------------------
-  logic open_request;
   logic open_grant;
 
   always_comb begin
@@ -462,13 +461,17 @@ module cdec_burst_writer
   // ----------------------------------------------------------
   // Write request
   // ----------------------------------------------------------
+  // The scheduler takes the word in a cycle with write_grant high, and its
+  // grant is registered, so a word can follow every cycle.
+  logic write_request_next;
+
+  assign write_request_next = write_load || (write_request && !write_grant);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       write_request <= 1'b0;
-    else if (write_load)
-      write_request <= 1'b1;
-    else if (write_grant)
-      write_request <= 1'b0;
+    else
+      write_request <= write_request_next;
   end
 
   always_ff @(posedge data_clk) begin
@@ -482,15 +485,34 @@ module cdec_burst_writer
   // ----------------------------------------------------------
   // Record events
   // ----------------------------------------------------------
-  // The next burst opens only once the packer has closed the previous one,
-  // so that the scheduler sees the events of one carrier in burst order.
-  assign open_request   = (port_state == PORT_OPEN || port_state == PORT_HELD) && (pack_state == PACK_IDLE);
-  assign open_grant     = open_request && record_grant;
-  assign record_request = open_request || ((pack_state == PACK_END) && !write_request);
-  assign record_open    = open_request;
+  // Requests leave from registers, set from the next state, and are held
+  // until the scheduler's registered grant. The next burst opens only once
+  // the packer has closed the previous one, so that the scheduler sees the
+  // events of one carrier in burst order.
+  logic request_free;
+  logic request_close;
+  logic request_open;
 
-  assign record_ctx          = open_request ? next_ctx : burst_ctx;
-  assign record_burst        = open_request ? next_burst : burst_index;
+  assign request_free  = !record_request || record_grant;
+  assign request_close = (pack_next == PACK_END) && !write_request_next;
+  assign request_open  = (port_next == PORT_OPEN || port_next == PORT_HELD) && (pack_next == PACK_IDLE);
+  assign open_grant    = record_request && record_open && record_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      record_request <= 1'b0;
+    else if (request_free)
+      record_request <= request_close || request_open;
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (request_free) begin
+      record_open  <= !request_close;
+      record_ctx   <= request_close ? burst_ctx : (capture ? eq_ctx : next_ctx);
+      record_burst <= request_close ? burst_index : (capture ? eq_burst : next_burst);
+    end
+  end
+
   assign record_cs           = next_cs;
   assign record_length_error = length_error;
   assign record_rlc          = burst_rlc;

@@ -28,7 +28,6 @@ module cdec_depuncture
   output logic             ir_fetch_request,
   output logic             ir_fetch_bank,
   output logic [8:0]       ir_fetch_address,
-  input  logic             ir_fetch_grant,
   input  logic [1:0][31:0] ir_fetch_data,
   output logic             ir_store_request,
   output logic             ir_store_bank,
@@ -57,7 +56,7 @@ module cdec_depuncture
   output block_desc_t      desc
 );
 
-  localparam int OUTPUT_ENTRIES = 4;
+  localparam int OUTPUT_ENTRIES = 5;
 
   // ----------------------------------------------------------
   // Clock gate for the data registers
@@ -88,6 +87,7 @@ module cdec_depuncture
   logic [3:0]  walk_cs;
   logic [1:0]  walk_puncturing;
   logic [1:0]  walk_bank;
+  logic        queue_take;
   logic        stream_start;
   logic        block_start;
   logic        desc_free;
@@ -114,40 +114,38 @@ module cdec_depuncture
   assign block_rlc = rlc_index ? radio_rlc[9:5] : radio_rlc[4:0];
   assign block_ir_used = scheme_is_mcs(radio_cs) && ctx_ir_enable[radio_ctx];
 
-  assign queue_pop    = (state == CTRL_IDLE) && queue_valid && !walk_busy;
-  assign stream_start = queue_pop && !queue_entry.dropped;
-  assign block_start  = (state == CTRL_BLOCK) && desc_free && !(block_ir_used && ir_pending[block_rlc[3:2]]);
+  // The queue head is only taken into registers here, and the pop leaves
+  // from a register. The entry stays at the queue head for that cycle,
+  // while this unit has already left CTRL_IDLE.
+  assign queue_take  = (state == CTRL_IDLE) && queue_valid && !walk_busy;
+  assign block_start = (state == CTRL_BLOCK) && desc_free && !(block_ir_used && ir_pending[block_rlc[3:2]]);
 
-  // The walk of the first RLC block starts as the entry leaves the queue,
-  // and that of the second as soon as the first has passed.
-  always_comb begin
-    walk_start      = 1'b0;
-    walk_cs         = radio_cs;
-    walk_puncturing = applied_puncturing(radio_cs, radio_rlc[6:5]);
-    walk_bank       = radio_ctx[1:0];
-    if (stream_start) begin
-      walk_start      = 1'b1;
-      walk_cs         = queue_entry.cs;
-      walk_puncturing = applied_puncturing(queue_entry.cs, queue_entry.rlc[1:0]);
-      walk_bank       = queue_entry.ctx[1:0];
-    end else if (state == CTRL_WALK && !walk_busy && !rlc_index && scheme_blocks(radio_cs) == 2'd2) begin
-      walk_start = 1'b1;
-    end
-  end
+  // The ring streams and the walk of the first RLC block start a cycle after
+  // the take, from the registered entry. The walk of the second starts as
+  // soon as the first has passed.
+  assign walk_start      = stream_start ||
+                           (state == CTRL_WALK && !walk_busy && !rlc_index && scheme_blocks(radio_cs) == 2'd2);
+  assign walk_cs         = radio_cs;
+  assign walk_puncturing = applied_puncturing(radio_cs, stream_start ? radio_rlc[1:0] : radio_rlc[6:5]);
+  assign walk_bank       = radio_ctx[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= CTRL_IDLE;
-      rlc_index  <= 1'b0;
-      ir_pending <= '0;
-      ir_set     <= 1'b0;
+      state        <= CTRL_IDLE;
+      rlc_index    <= 1'b0;
+      ir_pending   <= '0;
+      ir_set       <= 1'b0;
+      queue_pop    <= 1'b0;
+      stream_start <= 1'b0;
     end else begin
+      queue_pop    <= queue_take;
+      stream_start <= queue_take && !queue_entry.dropped;
       case (state)
         CTRL_IDLE: begin
           rlc_index <= 1'b0;
-          if (queue_pop && queue_entry.dropped)
+          if (queue_take && queue_entry.dropped)
             state <= CTRL_DROP;
-          else if (queue_pop)
+          else if (queue_take)
             state <= CTRL_BLOCK;
         end
         CTRL_DROP: begin
@@ -180,7 +178,7 @@ module cdec_depuncture
   end
 
   always_ff @(posedge data_clk) begin
-    if (queue_pop) begin
+    if (queue_take) begin
       radio_cs      <= queue_entry.cs;
       radio_ctx     <= queue_entry.ctx;
       radio_carrier <= queue_entry.carrier;
@@ -278,7 +276,7 @@ module cdec_depuncture
   logic            release_pending;
 
   always_comb begin
-    case (scheme_burst_values(queue_entry.cs))
+    case (scheme_burst_values(radio_cs))
       9'd93:   last_word = 5'd9;
       9'd312:  last_word = 5'd31;
       9'd306:  last_word = 5'd30;
@@ -290,8 +288,8 @@ module cdec_depuncture
     logic [1:0] burst;
     logic [3:0] slot;
 
-    assign burst = 2'(bank) - queue_entry.ctx[1:0];
-    assign slot  = (burst == 2'd3) ? {3'b110, queue_entry.carrier} : {burst, queue_entry.ctx[3:2]};
+    assign burst = 2'(bank) - radio_ctx[1:0];
+    assign slot  = (burst == 2'd3) ? {3'b110, radio_carrier} : {burst, radio_ctx[3:2]};
 
     cdec_depuncture_stream u_stream (
       .clk             (clk),
@@ -336,12 +334,15 @@ module cdec_depuncture
   // ----------------------------------------------------------
   // A step issues only with room for it in the output buffer, counting the
   // steps in the three cycles of IR read latency, so those never stall.
+  // A popped entry counts from the next cycle on, which keeps step_ready
+  // out of the issue decision. The fifth entry covers that cycle.
   logic [2:0]      credits;
   logic            output_pop;
   logic            credit_ok;
   logic            streams_ok;
   logic            issue_ready;
   logic            need_fetch;
+  logic            fetch_free;
   logic            fire;
   logic [7:0]      fetch_word;
   logic [8:0]      fetch_base;
@@ -361,12 +362,15 @@ module cdec_depuncture
     end
   end
 
-  assign credit_ok   = (credits != 3'd0) || output_pop;
+  assign credit_ok   = credits != 3'd0;
   assign issue_ready = (state == CTRL_WALK) && plan_valid && streams_ok && credit_ok;
   // A block that only stores also fetches its last, partial word, so that
-  // the values beyond M in that word are written back unchanged.
+  // the values beyond M in that word are written back unchanged. A fetch
+  // waits while a write-back goes to its bank, which the scheduler takes
+  // first.
   assign need_fetch  = block_combine ? (plan_phase != 2'd3) : (block_store && plan_last);
-  assign fire        = issue_ready && (!need_fetch || ir_fetch_grant);
+  assign fetch_free  = !(ir_store_request && (ir_store_bank == fetch_word[0]));
+  assign fire        = issue_ready && (!need_fetch || fetch_free);
   assign plan_take   = fire;
 
   always_comb begin
@@ -492,14 +496,15 @@ module cdec_depuncture
   } step_entry_t;
 
   step_entry_t [OUTPUT_ENTRIES-1:0] entry;
-  logic [OUTPUT_ENTRIES-1:0]        entry_valid;
   step_entry_t                      entry_in;
+  step_entry_t                      entry_out;
+  logic [2:0]                       write_index;
+  logic [2:0]                       read_index;
   logic [2:0]                       entry_count;
-  logic [2:0]                       entry_slot;
+  logic [2:0]                       entry_count_next;
 
-  assign output_pop  = entry_valid[0] && step_ready;
-  assign entry_count = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3]);
-  assign entry_slot  = entry_count - 3'(output_pop);
+  assign output_pop       = step_valid && step_ready;
+  assign entry_count_next = entry_count + 3'(delay_valid[2]) - 3'(output_pop);
 
   assign entry_in.first  = delay[2].first;
   assign entry_in.last   = delay[2].last;
@@ -508,31 +513,34 @@ module cdec_depuncture
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      write_index <= '0;
+      read_index  <= '0;
+      entry_count <= '0;
+      step_valid  <= 1'b0;
       credits     <= 3'(OUTPUT_ENTRIES);
     end else begin
-      for (int e = 0; e < OUTPUT_ENTRIES; e++)
-        entry_valid[e] <= 3'(e) < entry_slot + 3'(delay_valid[2]);
-      credits <= credits - 3'(fire) + 3'(output_pop);
+      if (delay_valid[2])
+        write_index <= (write_index == 3'(OUTPUT_ENTRIES - 1)) ? 3'd0 : write_index + 3'd1;
+      if (output_pop)
+        read_index <= (read_index == 3'(OUTPUT_ENTRIES - 1)) ? 3'd0 : read_index + 3'd1;
+      entry_count <= entry_count_next;
+      step_valid  <= entry_count_next != 3'd0;
+      credits     <= credits - 3'(fire) + 3'(output_pop);
     end
   end
 
   always_ff @(posedge data_clk) begin
-    for (int e = 0; e < OUTPUT_ENTRIES; e++) begin
-      if (delay_valid[2] && entry_slot == 3'(e))
-        entry[e] <= entry_in;
-      else if (output_pop && e < OUTPUT_ENTRIES - 1)
-        entry[e] <= entry[e+1];
-    end
+    if (delay_valid[2])
+      entry[write_index] <= entry_in;
   end
 
-  assign step_valid  = entry_valid[0];
-  assign step_values = entry[0].values;
-  assign step_code   = entry[0].code;
-  assign step_first  = entry[0].first;
-  assign step_last   = entry[0].last;
+  assign entry_out   = entry[read_index];
+  assign step_values = entry_out.values;
+  assign step_code   = entry_out.code;
+  assign step_first  = entry_out.first;
+  assign step_last   = entry_out.last;
 
   assign data_enable = (state != CTRL_IDLE) || queue_valid || walk_busy || (delay_valid != 3'd0) ||
-                       (entry_valid != '0) || combine_busy || release_pending;
+                       step_valid || combine_busy || release_pending;
 
 endmodule

@@ -32,7 +32,9 @@ module cdec_depuncture_stream (
   // Word requests
   // ----------------------------------------------------------
   // The burst's words are read in order. At most two words are held or in
-  // flight, which covers the read latency at two values a cycle.
+  // flight, which covers the read latency at two values a cycle. The grant
+  // does not depend on the request, so a read is taken when both are high.
+  logic        read_take;
   logic [3:0]  slot;
   logic [4:0]  word;
   logic [4:0]  last_word;
@@ -44,13 +46,14 @@ module cdec_depuncture_stream (
   assign words_held   = 2'(word0_valid) + 2'(word1_valid) + in_flight;
   assign read_request = !done && (words_held < 2'd2);
   assign read_address = {slot, word};
+  assign read_take    = read_request && read_grant;
 
   always_ff @(posedge data_clk) begin
     if (start) begin
       slot      <= start_slot;
       last_word <= start_last_word;
       word      <= 5'd0;
-    end else if (read_grant) begin
+    end else if (read_take) begin
       word <= word + 5'd1;
     end
   end
@@ -62,9 +65,9 @@ module cdec_depuncture_stream (
     end else begin
       if (start)
         done <= 1'b0;
-      else if (read_grant && word == last_word)
+      else if (read_take && word == last_word)
         done <= 1'b1;
-      in_flight <= in_flight + 2'(read_grant) - 2'(read_valid);
+      in_flight <= in_flight + 2'(read_take) - 2'(read_valid);
     end
   end
 

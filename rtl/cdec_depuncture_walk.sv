@@ -86,9 +86,18 @@ module cdec_depuncture_walk
 
   logic [10:0] mother;
   logic [10:0] unit;
+  logic [10:0] offset;
 
   assign mother = scheme_mother(start_cs);
   assign unit   = offset_unit(start_cs);
+
+  always_comb begin
+    case (start_puncturing)
+      2'd1:    offset = unit;
+      2'd2:    offset = {unit[9:0], 1'b0};
+      default: offset = 11'd0;
+    endcase
+  end
 
   always_ff @(posedge data_clk) begin
     if (start) begin
@@ -107,8 +116,9 @@ module cdec_depuncture_walk
   // ----------------------------------------------------------
   // Residue i holds (j x T + o) mod M for mother value j = 6s + i of the
   // next step s. Value j is transmitted when its residue is at least M - T.
-  // During the six start cycles the seed walks o, o + T, ... into the chain.
-  logic [10:0]      seed;
+  // The start loads o into the chain, and each of the five start cycles
+  // that follow shifts it and adds T to the residue entering at the top.
+  logic [10:0]      top_next;
   logic [5:0][10:0] residue;
   logic [8:0]       step;
   logic [1:0]       rotation;
@@ -120,20 +130,17 @@ module cdec_depuncture_walk
   logic [3:0][1:0]  bank_pops;
   logic             extra;
 
+  assign top_next = (residue[5] >= threshold) ? residue[5] - threshold : residue[5] + transmitted;
+
   always_ff @(posedge data_clk) begin
     if (start) begin
-      case (start_puncturing)
-        2'd1:    seed <= unit;
-        2'd2:    seed <= {unit[9:0], 1'b0};
-        default: seed <= 11'd0;
-      endcase
-      step     <= 9'd0;
-      rotation <= start_bank;
+      residue[5] <= offset;
+      step       <= 9'd0;
+      rotation   <= start_bank;
     end else if (state == WALK_INIT) begin
-      seed <= (seed >= threshold) ? seed - threshold : seed + transmitted;
       for (int i = 0; i < 5; i++)
         residue[i] <= residue[i+1];
-      residue[5] <= seed;
+      residue[5] <= top_next;
     end else if (plan_load) begin
       for (int i = 0; i < 6; i++)
         residue[i] <= (residue[i] >= advance_wrap) ? residue[i] - advance_wrap : residue[i] + advance;
@@ -202,7 +209,7 @@ module cdec_depuncture_walk
         end
         WALK_INIT: begin
           init_count <= init_count + 3'd1;
-          if (init_count == 3'd5)
+          if (init_count == 3'd4)
             state <= WALK_RUN;
         end
         default: begin

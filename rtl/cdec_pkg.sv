@@ -7,7 +7,7 @@ package cdec_pkg;
   // ----------------------------------------------------------
   // Sizing
   // ----------------------------------------------------------
-  localparam int STATES_PER_CYCLE = 64;
+  localparam int STATES_PER_CYCLE = 32;
   localparam int SEGMENT_WORDS    = 96;
   localparam int WARMUP_WORDS     = 24;
   localparam int QUEUE_ENTRIES    = 8;

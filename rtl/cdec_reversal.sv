@@ -46,9 +46,14 @@ module cdec_reversal
   logic [6:0]      drain_last;
   logic            drain;
   logic            drain_end;
+  logic            completing;
 
+  // The half whose segment completes in this cycle drains at once, its
+  // first word passing beside the buffer, which saves a cycle at the
+  // end of each block.
   assign allocate_ready = !busy[allocate_half];
-  assign drain          = full[drain_half] && (!bits_valid || bits_ready);
+  assign completing     = segment_done && write_half == drain_half;
+  assign drain          = (full[drain_half] || completing) && (!bits_valid || bits_ready);
   assign drain_last     = last_position[drain_half];
   assign drain_end      = drain_chunk == drain_last[6:4];
 
@@ -116,9 +121,14 @@ module cdec_reversal
     logic [6:0] position;
     logic [1:0] stored;
 
-    assign position        = {drain_chunk, 4'(k)};
-    assign stored          = buffer[drain_half][position];
-    assign chunk[2*k +: 2] = word_present[k] ? stored : 2'b00;
+    assign position = {drain_chunk, 4'(k)};
+    assign stored   = buffer[drain_half][position];
+
+    if (k == 0) begin : g_first
+      assign chunk[1:0] = completing ? bits_value : stored;
+    end else begin : g_other
+      assign chunk[2*k +: 2] = word_present[k] ? stored : 2'b00;
+    end
   end
 
   // ----------------------------------------------------------

@@ -42,8 +42,10 @@ module cdec_sram_512 (
   end
 
   // ----------------------------------------------------------
-  // Macro, port 1 unused and tied off
+  // Macro
   // ----------------------------------------------------------
+  // Port 1 is unused: deselected, with its address tied, and clocked
+  // so that its input registers are timed like every other flop.
   logic [31:0] macro_data;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
@@ -54,7 +56,7 @@ module cdec_sram_512 (
     .addr0  (address_q),
     .din0   (write_data_q),
     .dout0  (macro_data),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()

@@ -111,9 +111,9 @@ module cdec_traceback
   // ----------------------------------------------------------
   // Segment plan
   // ----------------------------------------------------------
-  // The plan describes the next segment from the queue head and lags
-  // both by one cycle. It is stale in the cycle after a start, which is
-  // why a start needs a fresh plan. A block closes at least a cycle
+  // The plan describes the next segment and lags the queue and the read
+  // pointers by one cycle. It is stale in the cycle after a start, so a
+  // start waits for a fresh plan. A block closes at least a cycle
   // before its last word is counted in the write index, so a stale plan
   // of an open block never sees words of the following block.
   logic [8:0] next_start;
@@ -175,8 +175,8 @@ module cdec_traceback
   // ----------------------------------------------------------
   // A segment starts once its top word is counted in the write index,
   // and its first read then reaches the bank a cycle after that word's
-  // write. The write index leads the top by less than 256 words, so the
-  // sign of the 9-bit difference decides.
+  // write. The write index lies between 119 words below and 256 words
+  // above the top, so the sign of the 9-bit difference decides.
   logic [8:0] top_distance;
   logic       top_written;
   logic [6:0] read_left;
@@ -272,27 +272,28 @@ module cdec_traceback
   // Best states
   // ----------------------------------------------------------
   // One entry for each warm-up top written and not yet traced. The ACS
-  // array may lead by 256 words, which covers at most three tops.
-  logic [3:0][5:0] best_entry;
-  logic [2:0]      best_write;
-  logic [2:0]      best_read;
+  // array leads the oldest untraced segment by less than 256 words, and
+  // warm-up tops lie at least 96 words apart, so two entries suffice.
+  logic [1:0][5:0] best_entry;
+  logic            best_write;
+  logic            best_read;
   logic            best_take;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_write <= 3'd0;
-      best_read  <= 3'd0;
+      best_write <= 1'b0;
+      best_read  <= 1'b0;
     end else begin
       if (best_valid)
-        best_write <= best_write + 3'd1;
+        best_write <= !best_write;
       if (best_take)
-        best_read <= best_read + 3'd1;
+        best_read <= !best_read;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (best_valid)
-      best_entry[best_write[1:0]] <= best_state;
+      best_entry[best_write] <= best_state;
   end
 
   // ----------------------------------------------------------
@@ -309,7 +310,7 @@ module cdec_traceback
   assign data_valid  = &read_valid;
   assign read_word   = read_data;
   assign best_take   = data_valid && tag_first[2] && tag_warm[2];
-  assign trace_state = !tag_first[2] ? state : (tag_warm[2] ? best_entry[best_read[1:0]] : 6'd0);
+  assign trace_state = !tag_first[2] ? state : (tag_warm[2] ? best_entry[best_read] : 6'd0);
   assign decision    = read_word[2*trace_state +: 2];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -140,6 +140,7 @@ check scan_flops [expr {![llength $plain] && [llength $scan_flops]}] \
 # Each chain is traced from its scan_in port to the port it reaches.
 set elements [dict create]
 set broken   {}
+set untraced 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members {}
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -168,7 +169,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$net eq "NULL"} {
     lappend broken "chain $chain stops at an unconnected pin"
   }
-  if {$end ne "" && $end != $chain} {
+  if {$end eq ""} {
+    incr untraced
+  } elseif {$end != $chain} {
     lappend broken "scan_in\[$chain\] reaches scan_out\[$end\]"
   }
   dict set elements $chain $members
@@ -265,8 +268,8 @@ dict for {chain members} $elements {
     lappend ends "chain $chain ends on [$last getName]"
   }
 }
-check chain_ends [expr {![llength $ends] && ![llength $broken]}] \
-  [expr {[llength $ends] ? [join $ends "; "] : ([llength $broken] ? "chains broken" : "no chain ends on a synchronizer's first stage")}]
+check chain_ends [expr {![llength $ends] && !$untraced}] \
+  [expr {[llength $ends] ? [join $ends "; "] : ($untraced ? "$untraced chains reach no scan_out port" : "no chain ends on a synchronizer's first stage")}]
 
 # ------------------------------------------------------------
 # Scan enable

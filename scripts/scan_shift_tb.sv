@@ -19,6 +19,7 @@ module scan_shift_tb;
   int               mismatches [CHAINS];
   int               first_miss [CHAINS];
   int               longest;
+  int               value;
   int               failed;
   logic [31:0]      state;
 
@@ -72,10 +73,11 @@ module scan_shift_tb;
   initial begin
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)) begin
         $display("no +length%0d", chain);
         $finish;
       end
+      length[chain] = value;
       if (length[chain] < 1 || length[chain] + WINDOW >= DEPTH) begin
         $display("chain %0d length %0d out of range", chain, length[chain]);
         $finish;

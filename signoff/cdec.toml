@@ -2,8 +2,28 @@
 # cdec.toml  Sign-off configuration of the base revision
 # ============================================================
 
-include = "signoff/cdec.limits.toml"
-design  = "design.json"
+include  = "signoff/cdec.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/cdec/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/cdec/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/cdec/base/6_final.gds"
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cdec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cdec.sdc"]
+
+[power]
+workload = "test=workload"
 
 # ------------------------------------------------------------
 # Macros
@@ -23,3 +43,57 @@ name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib   = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", slow = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains, their lockup latches and the scan enable tree are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31:4]"]
+reason = "no register field is wider than four bits, so the upper write data is ignored (interface specification, section 4.2)"
+
+# ------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request"]
+reason = "register request into the core, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.acknowledge"]
+reason = "core acknowledge back to the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.hold_write", "u_regport.hold_address", "u_regport.hold_data"]
+reason = "request fields held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.read_data"]
+reason = "read data held by the core and captured behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each raw reset reaches only its domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode passes each raw reset straight to its domain, and the tester holds it inactive while shifting"

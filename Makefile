@@ -169,6 +169,18 @@ early: $(CHECK_ODB)
 	signoff run signoff/cdec.toml --early $(CHECK_ODB) --out build/signoff/early
 
 # ------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_PNG ?= $(BUILD)/layout.png
+
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(BUILD)/layout_boxes.txt \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_BOXES=$(BUILD)/layout_boxes.txt PICTURE_PNG=$(PICTURE_PNG) \
+	$(PYTHON_EXE) scripts/layout_picture.py
+
+# ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
 # GDS, LEF, Liberty, netlist, SPEF and SDC are written from the

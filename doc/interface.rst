@@ -84,7 +84,8 @@ A burst is discarded whole, its beats accepted and counted once in
 BURST_DROPS, when its coding-scheme code is 13 to 15, when its context is
 disabled in the context table, or when the context is bound to the other
 carrier. A discarded burst changes no burst record. The context table entry
-is taken in the cycle in which the burst's first beat is accepted.
+is taken while the burst's first beat is presented, up to about five cycles
+before the beat is accepted.
 
 2.3 Burst records
 -----------------
@@ -99,7 +100,7 @@ its scheme is the record's. At its first beat a burst is handled as follows.
 - Otherwise, an open radio block is dropped, and the burst opens a new radio
   block, broken unless its index is 0.
 
-At its last beat, a length error breaks the radio block. A burst with index 3
+At its last beat, a length error breaks the context's open radio block. A burst with index 3
 then closes the radio block. A closed radio block that is not broken is
 queued for decoding. A broken one is dropped. Each dropped radio block gives
 one output block of a header and a status word, with the length-error flag
@@ -231,7 +232,8 @@ Two blocks on one IR slot                   Taken in queue order. The later bloc
                                             one wrote, or acts as a replace if that passed.
 Register clear and decoder set of a flag    The flag is set.
 Register clear and a counter increment      The counter is zero.
-Context write and a burst's first beat      The burst takes the entry as it was before the write.
+Context write and a burst's first beat      The order is free while the first beat is presented and not yet
+                                            accepted. A write before the beat is presented is seen.
 Register access during a core reset         Specification, section 6.2: it waits and completes after the reset.
 Register access during a register reset     Specification, section 6.2.
 ``dec_ready`` held low                      ``dec_valid`` stays high on the same word. The Viterbi unit, the

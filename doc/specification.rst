@@ -431,29 +431,34 @@ timeslot_latency_cycles       1,800      3,000        workload run
 5.2 Budget
 ----------
 
-The budget below is for STATES_PER_CYCLE = 64 and a 612-step (306-word)
-block without contention.
+The block is built with STATES_PER_CYCLE = 32, the value whose first
+synthesis came nearest 36,000 cells (section 10), so the bounds of 800 and
+3,000 cycles apply. The budget below is for a 612-step (306-word) block
+without contention at both values.
 
-==================================================  ======
-Step                                                Cycles
-==================================================  ======
-Writer flush, queue and decode start                20
-ACS recursion, one radix-4 step a cycle             306
-Traceback after the last step (m = 2, last 114)     168
-Reversal, check unit, header, 19 data words, status 30
-Total, against 600                                  524
-==================================================  ======
+==================================================  ======  ======
+Step                                                64      32
+==================================================  ======  ======
+Writer flush, queue and decode start                20      20
+ACS recursion, one radix-4 step                     306     612
+Traceback after the last step (m = 2, last 114)     168     130
+Check unit, last chunk to status word               3       3
+Total                                               497     765
+Bound                                               600     800
+==================================================  ======  ======
 
-The traceback starts once word D + W - 1 = 119 is written, 120 cycles after
-the first step, and then reads N + m*W = 354 words without a gap, so it ends
-474 cycles after the first step and 168 after the last. At one read a cycle the
-traceback limits throughput. Four such blocks ending in one timeslot leave
-after about 20 + 120 + 4 x 354 + 30 = 1,586 cycles, against 1,800. At 32
-states per cycle the ACS takes 612 cycles a block and the traceback keeps
-up, for about 20 + 612 + 114 + 30 = 776 and 20 + 4 x 612 + 114 + 30 = 2,612
-cycles against 800 and 3,000. The depuncture unit reads the words of each
-burst in order and keeps a window of two words for each bank, so that ring
-reads limit no scheme, MCS-5 and MCS-6 with their 1,248 values included.
+At 64 states per cycle the traceback starts once word D + W - 1 = 119 is
+written, 120 cycles after the first step, and then reads N + m*W = 354 words
+without a gap, so it ends 474 cycles after the first step and 168 after the
+last. At one read a cycle it limits throughput there. At 32 states per cycle
+the ACS array takes two cycles a word and the traceback keeps up, so only
+the last segment (114 reads) with the branch-metric and read pipelines (16
+cycles) follows the last step. Four MCS-9 blocks ending in one timeslot
+leave after about 20 + 4 x 612 + 130 + 3 = 2,601 cycles, against 3,000. The
+workload run measures 761 and 2,600 cycles (runs/bench.rst). The depuncture
+unit reads the words of each burst in order and keeps a window of two words
+for each bank, so that ring reads limit no scheme, MCS-5 and MCS-6 with
+their 1,248 values included.
 
 6. Clocks, resets and test
 ==========================
@@ -688,3 +693,33 @@ idle through its own cdec_clock_gate instances, whose test enable is
 ``scan_en``. The core units take the internal reset ``rst_n`` of the clk
 domain as an asynchronous clear, which the reset synchronizer asserts and
 releases on clk edges.
+
+10. Size
+========
+
+STATES_PER_CYCLE is set at the first synthesis to the allowed value whose
+standard-cell count is nearest the planned 36,000. With the flow's
+hierarchical synthesis, 32 states per cycle give 50,180 cells and 64 give
+70,199 (runs R09 and R10 of the run records), so the block uses 32. The
+table gives the cells of each unit at 32 states per cycle against the
+plan's estimates, which were made for 64.
+
+==========================  =======  =======
+Unit                        Plan 64  Run R09
+==========================  =======  =======
+Burst writers, two          3,000    1,578
+Bank scheduler              2,500    3,767
+Depuncture unit             3,000    5,455
+Viterbi unit                24,000   34,914
+Check unit                  1,500    2,447
+Register port               2,500    996
+Wrappers and synchronizers  1,000    1,023
+Total                       35,500   50,180
+==========================  =======  =======
+
+The block is 39% above the planned count. Each of the 32 ACS units is
+mapped on its own, at 629 cells against about 350 in the plan, since its
+prefix adders and six modulo comparators are kept whole for the path-metric
+loop. The best-state search of the traceback adds about 2,400 cells, and the
+registered handshakes between the front-end units add about 1,000. No
+function is left out or added to move the count.

@@ -154,7 +154,7 @@ foreach inst [dict values $macros] {
 # ------------------------------------------------------------
 # The path-metric loop is bound by its wires, so the array is
 # fenced into one region of the lower band under the decision banks.
-lassign [expr {[info exists ::env(ACS_REGION)] ? $::env(ACS_REGION) : "820 440"}] acs_width acs_height
+lassign [expr {[info exists ::env(ACS_REGION)] ? $::env(ACS_REGION) : "840 400"}] acs_width acs_height
 set acs_centre_x [expr {$middle_left + $middle_width / 2.0}]
 set acs_centre_y [expr {($south_top + $middle_bottom) / 2.0}]
 

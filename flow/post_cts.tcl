@@ -8,5 +8,6 @@ set ::clock_tree_built 1
 source $::env(CDEC_SDC)
 
 repair_timing_helper
+source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 check_placement -verbose

@@ -490,6 +490,7 @@ class Record:
     last: int
     cs: int
     broken: bool
+    carrier: int = 0
     length_error: bool = False
     rlc: int = 0
     bursts: list = field(default_factory=lambda: [None] * 4)
@@ -505,6 +506,7 @@ class OpenBurst:
     discarded: bool
     beats: int = 0
     values: list = field(default_factory=list)
+    record: object = None
 
 
 @dataclass
@@ -672,10 +674,13 @@ class Chip:
         record = self.records.get(burst.ctx)
         if not follows:
             if record is not None:
-                self._enqueue(carrier, burst.ctx, record, t, burst.timeslot, dropped=True)
-            record = Record(last=burst.index, cs=burst.cs, broken=burst.index != 0)
+                # The dropped radio block keeps the carrier that opened it,
+                # which differs once its context has moved to the other one.
+                self._enqueue(carrier, burst.ctx, record, t, burst.timeslot, dropped=True, reported=record.carrier)
+            record = Record(last=burst.index, cs=burst.cs, broken=burst.index != 0, carrier=carrier)
             self.records[burst.ctx] = record
         record.last = burst.index
+        opened.record = record
         if burst.index == 3:
             self.reserved[carrier] += 1
         return opened
@@ -684,7 +689,13 @@ class Chip:
         self.open_bursts[carrier] = None
         if burst.discarded:
             return
-        record = self.records[burst.ctx]
+        record = self.records.get(burst.ctx)
+        if record is not burst.record:
+            # A burst of the other carrier has dropped this burst's radio
+            # block meanwhile, so its last beat leaves the new one alone.
+            if burst.index == 3:
+                self.reserved[carrier] -= 1
+            return
         values_per_burst = SCHEMES[burst.cs].burst_values
         record.bursts[burst.index] = burst.values[:values_per_burst]
         if cut or burst.beats != SCHEMES[burst.cs].beats:
@@ -696,10 +707,11 @@ class Chip:
             record.rlc = burst.rlc
             self._enqueue(carrier, burst.ctx, record, t, burst.timeslot, dropped=record.broken)
 
-    def _enqueue(self, carrier, ctx, record, t, timeslot, dropped):
+    def _enqueue(self, carrier, ctx, record, t, timeslot, dropped, reported=None):
         idle = (not self.queue and not self.jobs and self.depuncture_free <= t and self.output_free <= t)
+        reported = carrier if reported is None else reported
         entry = Entry(dropped=dropped, length_error=dropped and record.length_error,
-                      cs=record.cs, ctx=ctx, carrier=carrier, rlc=record.rlc,
+                      cs=record.cs, ctx=ctx, carrier=reported, rlc=record.rlc,
                       bursts=None if dropped else list(record.bursts), queued=t,
                       available=t + self.profile.flush, timeslot=timeslot, uncontended=idle)
         self.queue.append(entry)

@@ -41,13 +41,14 @@ def stretched(cycles):
 # ============================================================
 
 class Case:
-    def __init__(self, name, seed, title, allow_ties=False, profiles=PROFILES):
+    def __init__(self, name, seed, title, allow_ties=False, profiles=PROFILES, guard=GUARD):
         self.name = name
         self.title = title
         self.rng = random.Random(seed)
         self.records = []
         self.allow_ties = allow_ties
         self.profiles = profiles
+        self.guard = guard
 
     # --------------------------------------------------------
     # Register port
@@ -171,14 +172,14 @@ class Case:
         name = f"{self.name} ({chip.profile.name})"
         for record, value, mask, t in chip.reads:
             for when, bits, cause in chip.changes[record.address]:
-                if cause == "decoder" and abs(when - t) <= GUARD and bits & mask:
+                if cause == "decoder" and abs(when - t) <= self.guard and bits & mask:
                     raise ModelError(f"{name}: read of 0x{record.address:02x} at {t} meets a change at {when}")
         for record, t in chip.writes:
             for when, bits, cause in chip.changes[record.address]:
-                if cause == "decoder" and abs(when - t) <= GUARD:
+                if cause == "decoder" and abs(when - t) <= self.guard:
                     raise ModelError(f"{name}: write of 0x{record.address:02x} at {t} meets a change at {when}")
             for when in chip.uses.get(record.address, []):
-                if abs(when - t) <= GUARD:
+                if abs(when - t) <= self.guard:
                     raise ModelError(f"{name}: write of 0x{record.address:02x} at {t} meets its use at {when}")
         events = sorted(chip.queue_times)
         for (t0, carrier0), (t1, carrier1) in zip(events, events[1:]):
@@ -315,6 +316,20 @@ def ir_sequence(case, name, puncturings, sigma, tries=400):
     raise ModelError(f"no {name} IR sequence found")
 
 
+def shared_banks(case, start, plan):
+    # Carrier 1 lags one burst behind carrier 0 on a context one bank
+    # further, so that burst b + 1 of carrier 0 and burst b of carrier 1
+    # write one ring bank together at the full beat rate.
+    t0 = start
+    t1 = start + scheme(plan[0][2]).beats
+    for ctx0, ctx1, name in plan:
+        if (ctx1 - ctx0) % 4 != 1 or scheme(name).beats != scheme(plan[0][2]).beats:
+            raise ModelError(f"contexts {ctx0} and {ctx1} do not write one bank a burst apart")
+        t0, _ = case.radio_block(0, t0, ctx0, name)
+        t1, _ = case.radio_block(1, t1, ctx1, name)
+    return max(t0, t1)
+
+
 # ============================================================
 # Cases
 # ============================================================
@@ -367,8 +382,11 @@ def case_schemes():
     case = Case("schemes", 102, "every scheme and puncturing scheme, noiseless")
     t = case.program(20, {ctx: (ctx % 2, 0) for ctx in range(16)})
 
+    # both carriers on one ring bank, which stalls the writers inside bursts
+    t = shared_banks(case, t + 100, [(0, 1, "MCS-5"), (2, 3, "MCS-6")])
+
     # CS-1 to CS-4 on carrier 1
-    t += 100
+    t += stretched(2000)
     for ctx, name in zip((1, 3, 5, 7), ("CS-1", "CS-2", "CS-3", "CS-4")):
         t, _ = case.radio_block(1, t, ctx, name, gap=4)
     t += 1000
@@ -486,7 +504,10 @@ def case_noise():
 
 
 def case_drops():
-    case = Case("drops", 105, "burst framing errors, discarded bursts and dropped radio blocks")
+    # A context write falls between two first beats 34 cycles apart below,
+    # so register accesses here keep only 10 cycles clear of the traffic,
+    # which still covers the spread of the timing profiles.
+    case = Case("drops", 105, "burst framing errors, discarded bursts and dropped radio blocks", guard=10)
     t = case.program(20, {0: (0, 0), 2: (0, 0), 4: (0, 0), 8: (0, 0), 1: (1, 0)}) + 100
 
     def bursts_of(name):
@@ -579,6 +600,16 @@ def case_drops():
     t = case.burst(0, t, 2, 3, 5, bursts[3], beats=6, last=False)
     t, _ = case.radio_block(0, t, 2, "MCS-2")
     t += 800
+
+    # context 0 moves to carrier 1 during burst 3 on carrier 0, whose radio
+    # block carrier 1's first beat drops and whose last beat then leaves
+    # carrier 1's radio block alone
+    bursts = bursts_of("MCS-9")
+    t = send(t, 0, "MCS-9", bursts, (0, 1, 2))
+    case.burst(0, t, 0, 3, 12, bursts[3])
+    case.write(t + 10, REG_CTX + 0, 0x3, note="moves the context inside burst 3")
+    t, _ = case.radio_block(1, t + 34, 0, "MCS-9")
+    t += 1800
 
     t = case.read_counters(None)
     t = case.write(t, REG_BURST_DROPS, 0)
@@ -726,11 +757,12 @@ def case_registers():
     for address in (REG_ID, REG_CONFIG, 0x02, 0x34):
         t = case.read(t, address)
 
-    # context table
-    for ctx in range(16):
-        t = case.write(t, REG_CTX + ctx, 0xFFFFFFF8 | (ctx * 5) % 8)
-    for ctx in range(16):
-        t = case.read(t, REG_CTX + ctx)
+    # context table, every field with both values, the second pass backwards
+    for order, flip in ((range(16), 0), (range(15, -1, -1), 7)):
+        for ctx in order:
+            t = case.write(t, REG_CTX + ctx, 0xFFFFFFF8 | ((ctx * 5) % 8 ^ flip))
+        for ctx in range(16):
+            t = case.read(t, REG_CTX + ctx)
     t = case.program(t, {0: (0, 1), 1: (1, 0), 2: (0, 0)})
     for ctx in range(3, 16):
         t = case.write(t, REG_CTX + ctx, 0)

@@ -1,0 +1,78 @@
+.. ============================================================
+.. bench.rst  Bench runs, latency figures and mutants
+.. ============================================================
+
+==============================
+Run record: bench and figures
+==============================
+
+1. Bench
+========
+
+``signoff run signoff/cdec.toml --only lock,design,bench`` builds the bench
+with Verilator and runs its nine runs on the RTL. The figures are those
+that the workload run prints as ``FIGURE block_latency_cycles`` and
+``FIGURE timeslot_latency_cycles``.
+
+=====  ======  =====================  =========  ============  ==============
+Run    States  Result                 Block      Timeslot      Bench time
+=====  ======  =====================  =========  ============  ==============
+B01    64      13 of 13 items passed  509        1,570         74 s
+B02    32      13 of 13 items passed  761        2,600         49 s
+=====  ======  =====================  =========  ============  ==============
+
+The bounds are 600 and 1,800 cycles at 64 states per cycle, and 800 and
+3,000 at 32 (requirements, item 2), which the design uses. The locked
+limits hold the 64 bounds, so the two goals stand in signoff/pending with
+their figures. The worst block without contention is an MCS-9 block, and
+the worst timeslot completes four MCS-9 blocks, two on each carrier, as the
+budget of the specification (section 5.2) expects: 765 and 2,601 cycles.
+
+Before B01 the model showed that a traceback warm-up started in state 0
+fails the CRC of noiseless MCS-3, MCS-4, MCS-8 and MCS-9 blocks (20 of 48
+blocks of those schemes), since the survivors of a code punctured to near
+rate 1 do not merge within 24 words. The warm-up now starts in the best
+state (specification, section 3.4). An earlier RTL passed the check unit two
+bits a cycle and measured 617 cycles at 64 states per cycle against 600,
+because the last segment drained two bits at a time after its traceback.
+The bits stream now carries 32-bit chunks.
+
+2. Mutants
+==========
+
+``signoff run signoff/cdec.toml --only mutants`` (about four minutes) on
+the RTL of B02 first caught 25 of 30 mutants over all modules, against 26
+needed, and 17 of 20 in control logic, against 14 (run M01). The cases
+gained the tests in section 3, and the same draw then gave 28 of 30 and 18
+of 20 (run M02), which passes.
+
+3. Survivors
+============
+
+Each survivor of M01 was answered with a test where its change reaches the
+outputs. Four change only timing, or nothing at the ports.
+
+=======  ============================================  ==================================================
+Mutant   Change                                        Answer
+=======  ============================================  ==================================================
+all 20   context 3 carrier bit written as 1            caught (registers: every field of every context
+                                                       written at both values and read back)
+all 26   writer 1 skid buffer count bit inverted       caught (schemes: both carriers on one ring bank
+                                                       at full beat rate, so both writers stall)
+ctl 99   writer 0 skid buffer tail flag inverted       caught (schemes, as above)
+all 27   context 0 broken flag stuck at 1              caught (drops: context 0 moved to the other
+                                                       carrier during a fourth burst)
+all 1    depuncture stream word count bit stuck at 1   survives: one read in flight instead of two, still
+                                                       faster than the values are used, timing only
+ctl 97   depuncture one-value bank case stuck at 0     survives: a step waits for two words instead of
+                                                       one, timing only
+ctl 110  scheduler write priority inverted             survives: only the first winner after reset
+                                                       changes, which the specification leaves free
+all 6    check unit block register without reset       survives: every use after a reset follows a
+                                                       reload, so no output changes
+=======  ============================================  ==================================================
+
+While writing the drops test, the model was found to report a dropped radio
+block with the carrier of the burst that dropped it, where the interface
+specification (section 3.2) gives the carrier of the dropped radio block.
+The model was corrected, and the earlier cases did not change.

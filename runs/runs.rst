@@ -1,0 +1,32 @@
+.. ============================================================
+.. runs.rst  Table of the runs of the block
+.. ============================================================
+
+==========
+Runs table
+==========
+
+Every run of the flow that decided something is listed, failed ones too,
+with the stage it reached. Slack is setup slack at ss, 1.60 V, 100 C, 0.4 ns
+uncertainty and 5% derate, as the placement stage reports it after its
+repair. Area is the standard-cell area of the placed design. Hold, overflow
+and DRC count need a clock tree and routing, which no run has reached yet.
+The records are synthesis.rst (R runs), bench.rst (B runs) and
+placement.rst (P runs).
+
+=====  =============================  ==============  =======  ========  ======  ========  =====  ==========
+Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC    Area mm2
+=====  =============================  ==============  =======  ========  ======  ========  =====  ==========
+R01    hierarchical, no ABC, 64       synthesis       --       --        --      --        --     --
+R02    hierarchical, ABC, 64          synthesis       --       --        --      --        --     --
+R03    hierarchical, no ABC, 32       placement       -1.00    -2.97     --      --        --     --
+R04    hierarchical, ABC, 32          placement       -0.84    -6.44     --      --        --     --
+R05    flat, ABC speed, 32            placement       -5.28    -7,641    --      --        --     --
+R06    flat, ABC speed, 64            global place    failed   --        --      --        --     --
+R07    flat, ABC speed, 32 and 64     synthesis       --       --        --      --        --     --
+R08    R04 with registered front end  placement       +0.23    0.00      --      --        --     --
+R09    the flow, 32                   synthesis       --       --        --      --        --     --
+R10    the flow, 64                   synthesis       --       --        --      --        --     --
+P01    the flow, 32, fence 820x440    detailed place  failed   --        --      --        --     --
+P02    the flow, 32, fence 840x400    placement       P02_WNS  P02_TNS   --      --        --     P02_AREA
+=====  =============================  ==============  =======  ========  ======  ========  =====  ==========

@@ -37,12 +37,34 @@ fence. In this run the fence, 820 x 440 um, filled the lower band from the
 south macro row to the middle row, and the legalizer's reach (500 sites, 100
 rows) ended at the macros above and below before it left the fence.
 
-Two fixes followed. The fence is 840 x 400 um, which leaves 19 um of rows
-between it and the macro rows. Before each legalization, flow/padding.tcl
-adds every cell of the ACS array's hierarchy that is in no group to the
-fence (799 cells in P01's database).
+The fence is now 840 x 400 um, which leaves 19 um of rows between it and
+the macro rows above and below, so that a cell inside it that belongs
+elsewhere can leave it.
 
-3. P02
+3. P02 and P03: fence membership made legalization move everything
+===================================================================
+
+P02 and P03 also added cells to the fence's group before each
+legalization, by hierarchy name (649 cells, P02) or by place inside the
+fence (540 cells, P03). Legalization then moved the fence's cells by 68 um
+on average and up to 1,214 um, the wire length more than doubled, and
+timing collapsed:
+
+.. code-block:: text
+
+   average displacement       23.6 u
+   original HPWL         2162901.6 u
+   legalized HPWL        4816720.1 u
+   delta HPWL                  123 %
+   worst slack max -11.53
+   tns max -4200.47
+
+The same placed database legalized without the added members moved cells by
+1.3 um on average, for 5% more wire length, with no failure, since the
+margins alone let the stray cells leave the fence. The group additions were
+removed.
+
+4. P04
 ======
 
-P02_TEXT
+P04_TEXT

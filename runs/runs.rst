@@ -28,5 +28,7 @@ R08    R04 with registered front end  placement       +0.23    0.00      --     
 R09    the flow, 32                   synthesis       --       --        --      --        --     --
 R10    the flow, 64                   synthesis       --       --        --      --        --     --
 P01    the flow, 32, fence 820x440    detailed place  failed   --        --      --        --     --
-P02    the flow, 32, fence 840x400    placement       P02_WNS  P02_TNS   --      --        --     P02_AREA
+P02    fence 840x400, joined by name  placement       -11.69   -4,189    --      --        --     --
+P03    fence joined by place          placement       -11.53   -4,200    --      --        --     --
+P04    the flow, 32, fence 840x400    placement       P04_WNS  P04_TNS   --      --        --     P04_AREA
 =====  =============================  ==============  =======  ========  ======  ========  =====  ==========

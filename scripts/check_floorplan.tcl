@@ -302,19 +302,22 @@ dict for {row names} $rows {
 check macro_orientation [expr {![llength $wrong]}] \
   [expr {[llength $wrong] ? $wrong : "north and middle R0, south MX, all fixed, in order"}]
 
-# Rows against the core edges and the middle row in the east part
+# Outer rows one channel from the core edges, since the tied-off
+# port 1 puts pins on their outer faces, and the middle row in the
+# east part
 set wrong {}
 set core_top    [microns [$core yMax]]
 set core_bottom [microns [$core yMin]]
+set channel     [setting MACRO_CHANNEL 60.0]
 foreach name [dict get $rows north] {
   lassign [bbox_microns [dict get $macros $name]] x0 y0 x1 y1
-  if {$y1 < $core_top || $y1 - $core_top > 2.72} {
+  if {$core_top - $y1 < $channel || $core_top - $y1 > $channel + 6.9} {
     lappend wrong "$name top [format %.2f $y1] against core top [format %.2f $core_top]"
   }
 }
 foreach name [dict get $rows south] {
   lassign [bbox_microns [dict get $macros $name]] x0 y0 x1 y1
-  if {$y0 > $core_bottom || $core_bottom - $y0 > 2.72} {
+  if {$y0 - $core_bottom < $channel || $y0 - $core_bottom > $channel + 6.9} {
     lappend wrong "$name bottom [format %.2f $y0] against core bottom [format %.2f $core_bottom]"
   }
 }
@@ -329,7 +332,7 @@ foreach inst [$block getInsts] {
   }
 }
 check macro_rows [expr {![llength $wrong]}] \
-  [expr {[llength $wrong] ? $wrong : "outer rows at the core edges, west region free of macros"}]
+  [expr {[llength $wrong] ? $wrong : "outer rows one channel from the core edges, west region free of macros"}]
 
 # Top edges about 0.8 um above a multiple of 6.9 um
 set wrong {}

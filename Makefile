@@ -152,6 +152,7 @@ cases-check:
 
 # Lock, design.json, bench and mutants, in a folder of their own
 bench-signoff: views
+	rm -rf build/signoff/bench
 	signoff run signoff/cdec.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 # ------------------------------------------------------------
@@ -166,6 +167,7 @@ check-flow: $(CHECK_ODB)
 	@grep -q '^FLOW CHECK PASS' $(BUILD)/check_flow_$(MODE).log
 
 early: $(CHECK_ODB)
+	rm -rf build/signoff/early
 	signoff run signoff/cdec.toml --early $(CHECK_ODB) --out build/signoff/early
 
 # ------------------------------------------------------------

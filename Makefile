@@ -171,6 +171,14 @@ early: $(CHECK_ODB)
 	signoff run signoff/cdec.toml --early $(CHECK_ODB) --out build/signoff/early
 
 # ------------------------------------------------------------
+# Global route of the placed database, for its overflow
+# ------------------------------------------------------------
+congestion: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CONGESTION_REPORT=$(BUILD)/congestion.rpt \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/congestion.tcl 2>&1 \
+	  | tee $(BUILD)/congestion.log
+
+# ------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------
 PICTURE_ODB ?= $(RESULTS)/3_place.odb

@@ -67,4 +67,47 @@ removed.
 4. P04
 ======
 
-P04_TEXT
+P04 is the flow as committed, run by .ci/run on a clean clone. Detailed
+placement moved cells by 1.3 um on average (HPWL +5%), and the placed
+design meets the clock at ss with the placement estimate of the wires:
+
+.. code-block:: text
+
+   worst slack max 0.01
+   tns max 0.00
+   Design area 2942387 um^2 45% utilization.
+
+The worst endpoints are the check unit's output word, from ``dec_ready``
+(6.4 ns of input budget) through the header and chunk select:
+
+.. code-block:: text
+
+   Endpoint                               Required  Actual   Slack
+   u_check/dec_data[18]$_DFF_PN0_/D          12.12   12.11    0.01 (MET)
+   u_check/dec_data[17]$_DFF_PN0_/D          12.12   12.04    0.07 (MET)
+   u_depuncture/g_stream[3].u_stream/word0[27]$_DFFE_PP_/DE
+                                             11.72   11.00    0.71 (MET)
+   u_viterbi/u_acs/g_unit[12].predecessor_metric[28]$_SDFF_PP1_/D
+                                             11.93    9.97    1.96 (MET)
+
+The path-metric loop has 1.96 ns of slack, close to the 1.92 ns of margin
+in its budget (specification, section 8). The crossings to and from the
+register port are bounded at 12 ns and have 4.4 ns of slack or more.
+
+The project's floorplan check reads 46.7% utilization (standard cells 0.409
+mm2, taps 0.063 mm2 and macros 2.470 mm2 over 6.306 mm2 of core less the
+keep-out), every macro face with pins has a channel of 60 um or more, the
+keep-out holds no cell, row, strap or pin, and the ACS fence (840 x 397 um)
+holds 27,329 cells. The scan check finds 5,779 scan flops in eight chains
+of 722 or 723 flops, two lockup latches, and no chain ending on a
+synchronizer's first stage. The constraint gate reads the SDC in both modes
+without a warning, check_setup is clean, the ten macros are placed legally
+and every supply pin is on VDD or VSS. ``signoff run --early`` passes lock,
+exceptions, constrained, sdc and taps.
+
+5. Not run
+==========
+
+No run has reached the clock tree, global routing or detailed routing, so
+hold, overflow, DRC, antennas and the grid's drop are not measured. The
+slack above is the placement estimate, before the clock tree and extraction.

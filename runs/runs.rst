@@ -9,7 +9,7 @@ Runs table
 Every run of the flow that decided something is listed, failed ones too,
 with the stage it reached. Slack is setup slack at ss, 1.60 V, 100 C, 0.4 ns
 uncertainty and 5% derate, as the placement stage reports it after its
-repair. Area is the standard-cell area of the placed design. Hold, overflow
+repair. Area is the placed standard-cell and tap area. Hold, overflow
 and DRC count need a clock tree and routing, which no run has reached yet.
 The records are synthesis.rst (R runs), bench.rst (B runs) and
 placement.rst (P runs).
@@ -30,5 +30,5 @@ R10    the flow, 64                   synthesis       --       --        --     
 P01    the flow, 32, fence 820x440    detailed place  failed   --        --      --        --     --
 P02    fence 840x400, joined by name  placement       -11.69   -4,189    --      --        --     --
 P03    fence joined by place          placement       -11.53   -4,200    --      --        --     --
-P04    the flow, 32, fence 840x400    placement       P04_WNS  P04_TNS   --      --        --     P04_AREA
+P04    the flow, 32, fence 840x400    placement       +0.01    0.00      --      --        --     0.472
 =====  =============================  ==============  =======  ========  ======  ========  =====  ==========

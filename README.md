@@ -14,7 +14,7 @@ hooks.
 
 The picture shows the placed block (run P04): SRAM macros in green, the ACS
 array fenced in orange under the decision banks, other cells in blue, the
-fuse-bank keep-out in the northeast corner and the pins in yellow.
+fuse-bank keep-out in purple at the northeast corner and the pins in yellow.
 
 ## Status
 
@@ -25,12 +25,12 @@ signed-off base.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | PLACED_WNS | P04 (runs/placement.rst) |
+| Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.01 ns, TNS 0 | P04 (runs/placement.rst) |
 | Setup WNS after routing, both revisions | 0 | not run | |
 | Hold at ss and ff (40 / 60 ps) | 0 | not run | |
 | Maximum transition (base / ECO) | 1.5 / 1.0 ns | not run | |
 | Hold buffers (ECO) | 8% of cell area | not run | |
-| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | PLACED_UTIL | P04 |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.7% at placement, outline not yet fixed | P04 |
 | Static IR drop per rail | 3% | not run | |
 | Block latency without contention, 32 states per cycle | 800 cycles | 761 | B02 (runs/bench.rst) |
 | Timeslot latency, four MCS-9 blocks | 3,000 cycles | 2,600 | B02 |

@@ -109,9 +109,10 @@ The findings are listed with their failing case, severity, fix and cover.
        buf_16 gives 0.046 ns, so repair stops (RSZ-0090) and the electrical
        check fails on all 158 such pins.
      - serious
-     - A run-time copy of the views without that limit, 0.10 ns set in the
-       constraints, a register or buffer within about 30 um of each pin,
-       and the pins listed under [[timing.macro_pin]] with the reason.
+     - A run-time copy of the Liberty views with 0.10 ns in place of the
+       0.04 ns limit, which the flow and the sign-off configuration both
+       read, since OpenSTA takes no pin in set_max_transition. Each pin is
+       driven by its wrapper's request register beside the macro.
      - The placed and final electrical reports.
    * - DR-9
      - The scan flop's clock-to-output and setup are 1.20 ns at ss, and the

@@ -617,9 +617,10 @@ Every other path starts and ends at registers with a full cycle, but for
 the SRAM capture registers, which take half a cycle from the macro's read
 data (about 0.6 ns of access time including the 10% derate on the macro's
 typical-only view). The SRAM Liberty's 0.04 ns slew limit on address and
-mask pins is met by no cell at ss. The flow therefore uses a run-time copy
-of the views without that limit, the constraints set 0.10 ns on those pins,
-and each is driven by its own register or buffer within about 30 um.
+mask pins is met by no cell at ss. The flow and the sign-off configuration
+therefore read a run-time copy of the views that sets 0.10 ns on those pins
+instead, since OpenSTA takes no pin in set_max_transition, and each pin is
+driven by its wrapper's request register beside the macro.
 
 9. Unit interfaces
 ==================

@@ -155,6 +155,13 @@ bench-signoff: views
 	rm -rf build/signoff/bench
 	signoff run signoff/cdec.toml --only lock,design,bench,mutants --out build/signoff/bench
 
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/xcheck.vvp -I rtl $(RTL) tb/models/*.v scripts/reset_xcheck_tb.sv
+	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/run.log
+	@grep -q '^XCHECK PASS' build/xcheck/run.log
+
 # ------------------------------------------------------------
 # Constraint gate and early sign-off on the placed database
 # ------------------------------------------------------------

@@ -76,6 +76,7 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make check-flow MODE=func` | constraint, macro and supply gate (also MODE=shift) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | scan shift simulation through every chain |
+| `make xcheck` | four-state simulation (Icarus): no control output unknown after reset |
 | `make picture` | the layout picture of the placed database |
 
 Every flow stage keeps its database and a stamp of its inputs' content, so

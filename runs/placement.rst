@@ -105,6 +105,17 @@ without a warning, check_setup is clean, the ten macros are placed legally
 and every supply pin is on VDD or VSS. ``signoff run --early`` passes lock,
 exceptions, constrained, sdc and taps.
 
+``make scan-shift`` on P04's database shifted 160 bits through each of the
+eight chains in the netlist written from it, at 40 ns with scan_mode and
+scan_en high, and every bit left its chain after exactly the chain's length:
+
+.. code-block:: text
+
+   chain lengths from the list: 722 723 722 723 722 722 723 722
+   chain 0: 160 bits out after 722 shifts
+   chains failed: 0
+   SCAN SHIFT PASS
+
 5. Not run
 ==========
 

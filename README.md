@@ -39,7 +39,7 @@ signed-off base.
 The locked limits carry the latency bounds of 64 states per cycle (600 and
 1,800 cycles). The first synthesis chose 32 states per cycle, for which the
 requirements set 800 and 3,000, so the two goals stand in signoff/pending
-with their figures. signoff/pending lists every open item.
+with their figures. signoff/pending lists the open items of the checks run so far.
 
 ## Contents
 

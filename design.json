@@ -71,7 +71,8 @@
       "+test=backpressure +seed=1",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ack_reset"
     ]
   },
   "spec": "doc/specification.rst",

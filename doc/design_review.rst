@@ -141,10 +141,10 @@ The findings are listed with their failing case, severity, fix and cover.
    * - DR-12
      - TS 45.003 spreads each RLC block of MCS-8 and MCS-9 over two bursts.
      - minor
-     - Every block is spread over the four bursts, so that all blocks end
-       on the radio block's last beat. The specification states the
-       departure (section 2.5).
-     - The model and the bench use the specification's rule (run schemes).
+     - First taken as a departure, with every block spread over the four
+       bursts. Replaced after the second review by the placement of TS
+       45.003 (DR-14).
+     - See DR-14.
    * - DR-13
      - With one value per bank read, the 1,248 values of an MCS-5 or MCS-6
        block take at least 312 cycles, a few more than the ACS needs.
@@ -152,3 +152,69 @@ The findings are listed with their failing case, severity, fix and cover.
      - The depuncture unit reads whole words of each burst in order and keeps
        a window of two words for each bank, so ring reads limit no scheme.
      - Bench run workload, latency figures (MCS-6 blocks).
+
+3. Second review
+================
+
+A second reading of the plan and the requirements, with nothing run, gave
+the cases below. Each was turned into a test and run on the design as it
+stood. Only DR-14 failed, and its fix is in the specification. The other
+three passed unchanged, and their tests stay in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-14
+     - A handset sends MCS-9 with each RLC block in two bursts, as TS 45.003
+       places it. A decoder that takes the values of each block from all
+       four bursts mixes the two blocks, and both CRCs fail on clean blocks.
+     - serious
+     - The two RLC blocks of MCS-8 and MCS-9 lie in bursts 0 and 1 and in
+       bursts 2 and 3 (specification, section 2.5). The first block is
+       queued and decoded at the end of burst 1 with its own descriptor
+       (interface specification, sections 2.1 and 2.3).
+     - Model tests of the placement written from the specification text,
+       bench runs schemes and workload (the earlier RTL fails both).
+   * - DR-15
+     - A context loses burst 2, and its burst 3 lands in the carrier's
+       landing slot as a broken radio block. If the slot stayed owned, a
+       later context's burst 3 on that carrier would wait for it forever.
+     - serious
+     - None needed: a broken radio block owns no slot, and its queue room
+       is returned at the burst's last beat (interface specification,
+       section 2.4).
+     - Bench run drops: contexts 0 and 4 on carrier 0, context 0 without
+       burst 2, then context 4's radio block and more traffic. A copy of the
+       RTL that keeps the landing slot hangs there.
+   * - DR-16
+     - A three-cycle core reset right after the core's acknowledge makes
+       the core repeat the access while the request is still high, and the
+       late acknowledge could complete the master's next request with
+       stale data.
+     - serious
+     - None needed: after every access the register side waits until its
+       request is low and the synchronized acknowledge has stayed low for
+       four reg_clk cycles (specification, section 6.2, which now states it
+       and derives the count).
+     - Bench run ack_reset (120 reset placements and phases), and the
+       register-port sweep (``make regport-sweep``) with crossing delays up
+       to the 12 ns bound. A copy without the guard fails ack_reset, and
+       one with a guard of two cycles fails the sweep.
+   * - DR-17
+     - Two MCS-9 blocks on one IR slot overlap, the first passes its CRC
+       after the second has claimed the slot, and the pass clears the flag
+       that the second needs for its retransmission.
+     - serious
+     - None needed: a block whose IR slot is in use by an earlier block
+       without a CRC result waits at the depuncture unit (specification,
+       section 3.1), so the flag updates are taken in order.
+     - Bench run ir: the two blocks back to back from the two carriers, the
+       second failing, then its retransmission combining into a holding
+       slot. A copy of the RTL without the wait reads IR_FLAGS as 0.
+

@@ -66,16 +66,19 @@ Bits   Field
 --------------------
 
 A burst is the beats from one with ``eqP_first`` to one with ``eqP_last``. Its
-tags ``eqP_ctx``, ``eqP_burst`` and ``eqP_cs`` are taken from its first beat,
-and ``eqP_rlc`` from the first beat of a burst with index 3. Tags on other
-beats are ignored. Beat n of a burst carries burst values 8n to 8n+7. A burst
-of a scheme with V values per burst has ceil(V/8) beats (15 for CS-1 to CS-4,
-12 for MCS-1 to MCS-4, 39 for MCS-5 to MCS-9), and values of its last beat
-beyond V are ignored. A burst with another number of beats has a length
-error. A beat with ``eqP_first`` while a burst is open ends that burst with a
-length error and starts a new one. A beat without ``eqP_first`` while no
-burst is open is discarded and not counted. Values beyond a burst's V are
-never written, so a burst with too many beats changes no other slot.
+tags ``eqP_ctx``, ``eqP_burst`` and ``eqP_cs`` are taken from its first beat.
+The descriptor of an RLC block is taken from the first beat of the burst that
+completes the block, block 0 from bits 4 to 0 of ``eqP_rlc`` and block 1 from
+bits 9 to 5. That burst is burst 1 for block 0 of MCS-8 and MCS-9 and burst 3
+otherwise. Tags on other beats are ignored. Beat n of a burst carries burst
+values 8n to 8n+7. A burst of a scheme with V values per burst has ceil(V/8)
+beats (15 for CS-1 to CS-4, 12 for MCS-1 to MCS-4, 39 for MCS-5 to MCS-9), and
+values of its last beat beyond V are ignored. A burst with another number of
+beats has a length error. A beat with ``eqP_first`` while a burst is open ends
+that burst with a length error and starts a new one. A beat without
+``eqP_first`` while no burst is open is discarded and not counted. Values
+beyond a burst's V are never written, so a burst with too many beats changes
+no other slot.
 
 2.2 Discarded bursts
 --------------------
@@ -100,12 +103,21 @@ its scheme is the record's. At its first beat a burst is handled as follows.
 - Otherwise, an open radio block is dropped, and the burst opens a new radio
   block, broken unless its index is 0.
 
-At its last beat, a length error breaks the context's open radio block. A burst with index 3
-then closes the radio block. A closed radio block that is not broken is
-queued for decoding. A broken one is dropped. Each dropped radio block gives
-one output block of a header and a status word, with the length-error flag
-if a length error broke it. A missing burst, a repeated burst and a burst out
-of order thus each drop the radio block.
+At its last beat, a length error breaks the context's open radio block. A
+burst that completes RLC blocks (section 2.1) then queues them for decoding if
+the radio block is not broken. A burst with index 3 closes the radio block,
+and a broken one is dropped. Each dropped radio block gives one output block
+of a header and a status word, with the length-error flag if a length error
+broke it, and counts once in RADIO_DROPS. A missing burst, a repeated burst
+and a burst out of order thus each drop the radio block.
+
+For MCS-8 and MCS-9 the first RLC block is queued at the last beat of burst 1
+when bursts 0 and 1 are complete and unbroken, and the radio block stays open
+for bursts 2 and 3. A later break, by a length error or by a burst that does
+not follow, drops the radio block as above. Its first RLC block is still
+decoded, and the dropped output block stands for the second alone, with the
+same header and status words as any dropped radio block. A radio block broken
+in burst 0 or 1 queues nothing and gives one dropped output block.
 
 2.4 Acceptance
 --------------
@@ -113,11 +125,17 @@ of order thus each drop the radio block.
 ``eqP_ready`` is low while the core is in reset. Besides that, a writer holds
 ``eqP_ready`` low at the first beat of a recorded burst until the burst's
 slot is free and the block queue has room for every entry that the burst can
-add, which are then reserved. A ring slot, or a landing slot, is owned from
-the moment its radio block is queued until the depuncture unit has read the
-last word of each of that radio block's bursts. The queue holds eight entries. Within a
-burst a writer takes up to one beat a cycle and holds ``eqP_ready`` low only
-while its buffer is full.
+add, which are then reserved. A reservation is returned at the burst's last
+beat, whether or not an entry is added. A ring slot, or a landing slot, is
+owned by the RLC block whose bursts it holds, from the moment that block is
+queued until the depuncture unit has read the last word of each of them. The
+two RLC blocks of MCS-7 both lie in all four bursts and own all four slots
+together. The first RLC block of MCS-8 and MCS-9 owns the slots of bursts 0
+and 1, and the second those of burst 2 and the landing slot. A radio block
+that is dropped owns no slot, so the slots written by its bursts are free
+again at once. The queue holds eight entries. Within a burst a writer takes
+up to one beat a cycle and holds ``eqP_ready`` low only while its buffer is
+full.
 
 3. Output stream
 ================
@@ -126,9 +144,11 @@ while its buffer is full.
 ---------
 
 Blocks leave in queue order, and the words of one block leave without another
-block's words between them. Queue order is the order in which radio blocks
-are queued or dropped, carrier 0 first within one cycle, and the first RLC
-block before the second. ``dec_valid`` may fall between words of a block.
+block's words between them. Queue order is the order in which RLC blocks are
+queued and radio blocks dropped, carrier 0 first within one cycle. The first
+RLC block of a radio block leaves before the second, and for MCS-8 and MCS-9
+it may leave before bursts 2 and 3 arrive. ``dec_valid`` may fall between
+words of a block.
 
 3.2 Header word
 ---------------
@@ -185,8 +205,11 @@ The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and
 ``reg_ack`` falls in response. ``reg_rdata`` is valid while ``reg_ack`` is
 high after a read. A new request may be raised once ``reg_ack`` is low. An
-access takes about 5 reg_clk cycles from request to acknowledge. Every
-address is acknowledged. Unmapped addresses read zero and ignore writes.
+access to an idle port takes about 5 reg_clk cycles from request to
+acknowledge. After each access the port waits for the core's acknowledge to
+stay low (specification, section 6.2), so a request raised as soon as
+``reg_ack`` falls takes 9 to 13 cycles. Every address is acknowledged.
+Unmapped addresses read zero and ignore writes.
 
 4.2 Registers
 -------------

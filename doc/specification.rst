@@ -48,11 +48,12 @@ Decision banks           u_dec0 to 3         sky130_sram_1kbyte_1rw1r_32x256_8, 
 --------------------
 
 A burst arrives on one carrier and is written into its context's ring slot.
-The fourth burst of a radio block goes to the carrier's landing slot, and its
-last beat completes the block's coded data and brings the RLC-block
-descriptors. The bank scheduler keeps a record of the bursts written for each
-context and queues each complete radio block, which holds one RLC block (two
-for MCS-7 to MCS-9). The depuncture unit takes queued blocks in order and
+The fourth burst of a radio block goes to the carrier's landing slot. A
+radio block holds one RLC block (two for MCS-7 to MCS-9), and the burst that
+completes an RLC block brings its descriptor: the fourth burst, or the second
+for the first RLC block of MCS-8 and MCS-9. The bank scheduler keeps a record
+of the bursts written for each context and queues each RLC block once its
+bursts are complete. The depuncture unit takes queued blocks in order and
 produces, for each radix-4 step, the mother-code values of two trellis steps,
 reading the transmitted ones from the rings. On a context with IR enabled it
 adds the values held in the descriptor's IR slot (combine) or starts the slot
@@ -178,19 +179,29 @@ order.
 2.5 Interleaving and burst mapping
 ----------------------------------
 
-Every RLC block is spread over all four bursts of its radio block, with
-consecutive transmitted values in different bursts. Transmitted value k of
-RLC block r (0 or 1) goes to
+Consecutive transmitted values of an RLC block lie in different bursts. For
+every scheme but MCS-8 and MCS-9, each RLC block is spread over all four
+bursts of its radio block, and transmitted value k of RLC block r (0 or 1)
+goes to
 
 .. code-block:: text
 
    burst     = k mod 4
    position  = r * T/4 + floor(k / 4)
 
-within the burst's V values. For MCS-8 and MCS-9 this departs from TS 45.003,
-which spreads each RLC block over two bursts. Here every block ends with the
-radio block's last beat, when its descriptor arrives, and decode reads spread
-over the four ring banks.
+within the burst's V values. For MCS-8 and MCS-9, RLC block r lies in bursts
+2r and 2r+1 alone, and transmitted value k goes to
+
+.. code-block:: text
+
+   burst     = 2r + (k mod 2)
+   position  = floor(k / 2)
+
+so that each burst carries T/2 = V = 306 values of one RLC block. This is the
+placement of 3GPP TS 45.003 (Channel coding), sections 5.1.12 and 5.1.13,
+which puts the first RLC block in bursts 0 and 1 and the second in bursts 2
+and 3. The order of the values within a burst is this specification's for
+every scheme, like the residue rule of section 2.4.
 
 2.6 Soft values
 ---------------
@@ -223,9 +234,10 @@ CS-4        C(2s), C(2s+1)                                     2
 ==========  =================================================  =========
 
 A transmitted value is read from its ring slot (section 4.2), and a punctured
-one is zero. A radio block's slots are released once the last word of each of
-its bursts has been read. On a context with IR enabled, an MCS block uses the IR slot that
-its descriptor names. Every mother value j from 0 to M-1 then becomes
+one is zero. An RLC block's slots are released once the last word of each of
+its bursts has been read (interface specification, section 2.4). On a
+context with IR enabled, an MCS block uses the IR slot that its descriptor
+names. Every mother value j from 0 to M-1 then becomes
 
 .. code-block:: text
 
@@ -369,9 +381,13 @@ Burst         Bank                   Slot in the bank
 ============  =====================  ======================
 
 Value position q of the burst lies at word address 32 x slot + floor(q / 10),
-field q mod 10. A block's four bursts thus lie in four different banks, and
-any four consecutive transmitted values come from four different banks. Each
-bank holds 12 ring slots and 2 landing slots.
+field q mod 10. A radio block's four bursts thus lie in four different banks.
+Any four consecutive transmitted values of an RLC block come from four
+different banks, except for MCS-8 and MCS-9, whose consecutive values
+alternate between the two banks of the block's two bursts. One radix-4 step
+therefore takes at most two values from a bank, since no step of MCS-8 or
+MCS-9 transmits more than three. Each bank holds 12 ring slots and 2 landing
+slots.
 
 4.3 Decision banks
 ------------------
@@ -413,13 +429,15 @@ word, 0.75 words a radix-4 step spread over both banks.
 ---------------
 
 The latency of a block counts clk cycles from the cycle in which the last
-beat of its radio block is accepted to the cycle in which its status word is
-accepted (``dec_valid`` and ``dec_ready`` high with ``dec_last``). A block is
-without contention when the decoder is idle and no block is queued ahead of
-it as that beat is accepted. The first RLC block of an MCS-7 to MCS-9 radio
-block can be without contention, the second never is. The latency of a
-timeslot counts from the last beat of the radio blocks that complete in the
-timeslot, on either carrier, to the status word of the last of their blocks.
+beat of the block's own last burst is accepted to the cycle in which its
+status word is accepted (``dec_valid`` and ``dec_ready`` high with
+``dec_last``). The own last burst is burst 1 for the first RLC block of
+MCS-8 and MCS-9 and burst 3 for every other block. A block is without
+contention when the decoder is idle and no block is queued ahead of it as
+that beat is accepted. The second RLC block of MCS-7 is never without
+contention. The latency of a timeslot counts from the last of the beats in
+the timeslot that complete RLC blocks, on either carrier, to the status word
+of the last of those blocks.
 
 ============================  =========  ===========  ============
 Figure                        Bound 64   Bound 32     Measured by
@@ -453,12 +471,14 @@ without a gap, so it ends 474 cycles after the first step and 168 after the
 last. At one read a cycle it limits throughput there. At 32 states per cycle
 the ACS array takes two cycles a word and the traceback keeps up, so only
 the last segment (114 reads) with the branch-metric and read pipelines (16
-cycles) follows the last step. Four MCS-9 blocks ending in one timeslot
-leave after about 20 + 4 x 612 + 130 + 3 = 2,601 cycles, against 3,000. The
-workload run measures 761 and 2,600 cycles (runs/bench.rst). The depuncture
-unit reads the words of each burst in order and keeps a window of two words
-for each bank, so that ring reads limit no scheme, MCS-5 and MCS-6 with
-their 1,248 values included.
+cycles) follows the last step. Since the first RLC block of MCS-8 and MCS-9
+ends with burst 1, a timeslot completes at most two 612-step blocks or four
+468-step blocks (MCS-7) when no earlier block is still queued. Four MCS-7
+blocks leave after about 20 + 4 x 468 + 130 + 3 = 2,025 cycles, against
+3,000. The workload run measures 761 and 2,032 cycles (runs/bench.rst, run
+B03). The depuncture unit reads the words of each burst in order and keeps
+a window of two words for each bank, so that ring reads limit no scheme,
+MCS-5 and MCS-6 with their 1,248 values included.
 
 6. Clocks, resets and test
 ==========================
@@ -487,6 +507,15 @@ Clock gates (sky130_fd_sc_hd__sdlclkp_4 behind a wrapper) stop each unit's
 registers while it is idle, the ACS array above all. Their test enable is
 ``scan_en``, so the gates pass the clock in shift mode.
 
+Each clock has one tree from a root buffer beside its pin. The branches
+behind clock gates are balanced against the free branch, and the SRAM clock
+pins hang on leaves of the free branch beside them, so that each macro is
+clocked with the registers of its wrapper. The unused port 1 of the ring
+and IR banks has its clock pin tied low. At every corner each register,
+latch and SRAM clock pin lies within 1.0 ns of its clock's mean arrival,
+and no arrival exceeds 8.0 ns. The port budgets count from that mean, so
+the insertion delay moves them but costs no slack.
+
 6.2 Resets
 ----------
 
@@ -494,6 +523,18 @@ Each raw reset reaches only a two-stage synchronizer in its own domain, which
 asserts and releases the domain's internal reset on that domain's clock
 edges. The clock must run for three cycles of a reset. The holding registers
 of the crossing (request fields and read data) have no reset.
+
+After every access, and after a register-port reset, the register side
+passes no new request to the core until its own request is low and the
+synchronized acknowledge has then been low for four consecutive reg_clk
+cycles. This guard keeps a late acknowledge of the old request from
+completing the next one. The core may still catch a falling request high at
+a clk edge up to 12 ns after it falls. It then raises an acknowledge two clk
+cycles later and drops it one cycle after that, so the acknowledge ends at
+most 51 ns after the request fell. With 12 ns back, the register side's first
+synchronizer stage catches it no later than the second reg_clk edge after
+the request fell, and the guard sees it at the fourth. Four cycles leave one
+reg_clk cycle of margin.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) does the following.
 
@@ -505,9 +546,12 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) does the following.
 - The context table, the IR flags (all empty) and the counters are cleared.
   The IR memory keeps its content.
 - A register request waits without ``reg_ack`` until the core is out of
-  reset and then completes. An access that the core had acknowledged before
-  its reset completes with its read data. If the register side has not yet
-  seen that acknowledge, the core performs the access again after its reset.
+  reset and then completes. If the request is still high when the core
+  leaves reset, the core performs the access again, even one that it had
+  acknowledged before the reset and whose acknowledge the register side has
+  caught. The access completes with the read data of the first acknowledge
+  that the register side catches, and the guard after the access absorbs
+  the other. A write done twice in this way is done once after the reset.
 
 A register-port reset alone (``reg_rst_n`` low, ``rst_n`` high) does the
 following.
@@ -516,9 +560,8 @@ following.
   while it lasts. The request in progress is abandoned by the register side.
 - The core completes an access whose request it had already caught, with the
   request fields as they were held, and drops one it had not caught.
-- After the release, no request is accepted until the synchronized
-  acknowledge has been low for four consecutive reg_clk cycles, so that a
-  stale acknowledge never completes a new request.
+- After the release, the guard applies as after an access, so that an
+  acknowledge of the abandoned access never completes a new request.
 
 6.3 Scan
 --------

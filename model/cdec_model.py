@@ -49,6 +49,15 @@ class Scheme:
     def beats(self):
         return -(-self.burst_values // 8)
 
+    @property
+    def paired(self):
+        # MCS-8 and MCS-9 put each RLC block in two bursts of its own
+        return self.code in (11, 12)
+
+    def completes(self, index):
+        # bursts whose last beat completes RLC blocks
+        return index == 3 or (self.paired and index == 1)
+
 
 SCHEMES = [Scheme(*row) for row in (
     ("CS-1",   0, 184, 40, 4, 228,  456,  456, 115, 114, 1),
@@ -165,6 +174,8 @@ def transmitted_positions(code_scheme, puncturing):
 
 
 def burst_position(code_scheme, rlc, k):
+    if code_scheme.paired:
+        return 2 * rlc + k % 2, k // 2
     return k % 4, rlc * code_scheme.transmitted // 4 + k // 4
 
 
@@ -494,6 +505,7 @@ class Record:
     length_error: bool = False
     rlc: int = 0
     bursts: list = field(default_factory=lambda: [None] * 4)
+    first_queued: bool = False
 
 
 @dataclass
@@ -523,6 +535,20 @@ class Entry:
     timeslot: int
     uncontended: bool = False
     blocks: list = field(default_factory=list)
+    part: object = None
+
+    def rlc_blocks(self):
+        # RLC blocks decoded for the entry; a dropped one gives one output block
+        if self.dropped:
+            return [0]
+        if self.part is not None:
+            return [self.part]
+        return list(range(SCHEMES[self.cs].blocks))
+
+    def bursts_held(self):
+        if self.part is None:
+            return range(4)
+        return range(2 * self.part, 2 * self.part + 2)
 
 
 @dataclass
@@ -633,7 +659,8 @@ class Chip:
         discarded = (burst.cs > 12 or not self.ctx_enable[ctx] or self.ctx_carrier[ctx] != carrier)
         record = self.records.get(ctx)
         follows = (record is not None and burst.index == record.last + 1 and burst.cs == record.cs)
-        adds = 0 if discarded else int(record is not None and not follows) + int(burst.index == 3)
+        completes = burst.cs <= 12 and SCHEMES[burst.cs].completes(burst.index)
+        adds = 0 if discarded else int(record is not None and not follows) + int(completes)
         return discarded, follows, adds
 
     def _slot(self, carrier, ctx, index):
@@ -681,7 +708,7 @@ class Chip:
             self.records[burst.ctx] = record
         record.last = burst.index
         opened.record = record
-        if burst.index == 3:
+        if SCHEMES[burst.cs].completes(burst.index):
             self.reserved[carrier] += 1
         return opened
 
@@ -689,36 +716,45 @@ class Chip:
         self.open_bursts[carrier] = None
         if burst.discarded:
             return
+        code_scheme = SCHEMES[burst.cs]
+        completes = code_scheme.completes(burst.index)
+        if completes:
+            self.reserved[carrier] -= 1
         record = self.records.get(burst.ctx)
         if record is not burst.record:
             # A burst of the other carrier has dropped this burst's radio
             # block meanwhile, so its last beat leaves the new one alone.
-            if burst.index == 3:
-                self.reserved[carrier] -= 1
             return
-        values_per_burst = SCHEMES[burst.cs].burst_values
-        record.bursts[burst.index] = burst.values[:values_per_burst]
-        if cut or burst.beats != SCHEMES[burst.cs].beats:
+        record.bursts[burst.index] = burst.values[:code_scheme.burst_values]
+        if cut or burst.beats != code_scheme.beats:
             record.broken = True
             record.length_error = True
-        if burst.index == 3:
-            self.reserved[carrier] -= 1
-            del self.records[burst.ctx]
-            record.rlc = burst.rlc
-            self._enqueue(carrier, burst.ctx, record, t, burst.timeslot, dropped=record.broken)
+        if not completes:
+            return
+        record.rlc = burst.rlc
+        if burst.index == 1:
+            if not record.broken:
+                record.first_queued = True
+                self._enqueue(carrier, burst.ctx, record, t, burst.timeslot, dropped=False, part=0)
+            return
+        del self.records[burst.ctx]
+        part = 1 if code_scheme.paired else None
+        self._enqueue(carrier, burst.ctx, record, t, burst.timeslot, dropped=record.broken, part=part)
 
-    def _enqueue(self, carrier, ctx, record, t, timeslot, dropped, reported=None):
+    def _enqueue(self, carrier, ctx, record, t, timeslot, dropped, reported=None, part=None):
         idle = (not self.queue and not self.jobs and self.depuncture_free <= t and self.output_free <= t)
         reported = carrier if reported is None else reported
         entry = Entry(dropped=dropped, length_error=dropped and record.length_error,
                       cs=record.cs, ctx=ctx, carrier=reported, rlc=record.rlc,
                       bursts=None if dropped else list(record.bursts), queued=t,
-                      available=t + self.profile.flush, timeslot=timeslot, uncontended=idle)
+                      available=t + self.profile.flush, timeslot=timeslot, uncontended=idle,
+                      part=None if dropped else part)
         self.queue.append(entry)
         self.stream.append(entry)
         self.queue_times.append((t, carrier))
+        # A dropped radio block owns no slot.
         if not dropped:
-            for index in range(4):
+            for index in entry.bursts_held():
                 self.owned.add(self._slot(carrier, ctx, index))
 
     # --------------------------------------------------------
@@ -743,8 +779,7 @@ class Chip:
             return
         if not self.jobs and self.queue and self.queue[0].available <= t:
             entry = self.queue.popleft()
-            blocks = 1 if entry.dropped else SCHEMES[entry.cs].blocks
-            self.jobs.extend((entry, rlc) for rlc in range(blocks))
+            self.jobs.extend((entry, rlc) for rlc in entry.rlc_blocks())
         if not self.jobs:
             return
         entry, rlc = self.jobs[0]
@@ -837,7 +872,7 @@ class Chip:
         while self.events and self.events[0][0] <= t:
             _, _, kind, (item,) = heapq.heappop(self.events)
             if kind == "release":
-                for index in range(4):
+                for index in item.bursts_held():
                     self.owned.discard(self._slot(item.carrier, item.ctx, index))
             elif kind == "result":
                 self.ir_busy[item.ir_slot] = False
@@ -865,8 +900,7 @@ class Chip:
         while self.queue or self.jobs:
             if not self.jobs:
                 entry = self.queue.popleft()
-                blocks = 1 if entry.dropped else SCHEMES[entry.cs].blocks
-                self.jobs.extend((entry, rlc) for rlc in range(blocks))
+                self.jobs.extend((entry, rlc) for rlc in entry.rlc_blocks())
             entry, rlc = self.jobs.popleft()
             block = self.decode(entry, rlc, t)
             if block.ir_slot is not None and block.passed:

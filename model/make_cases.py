@@ -338,10 +338,13 @@ def case_workload():
     case = Case("workload", 101, "sustained two-carrier workload over two radio-block periods",
                 allow_ties=True)
     t = case.program(20, {ctx: (ctx % 2, 0) for ctx in range(16)})
+
+    # Timeslot 3 of the second period ends MCS-7 on both carriers, four RLC
+    # blocks, the longest decode that one timeslot can complete.
     plans = [
         ["MCS-9", "MCS-9", "MCS-6", "MCS-5", "CS-1", "CS-2", "MCS-7", "MCS-8",
          "CS-3", "CS-4", "MCS-1", "MCS-2", "MCS-3", "MCS-4", "MCS-8", "MCS-9"],
-        ["MCS-5", "CS-1", "MCS-9", "MCS-9", "MCS-6", "MCS-6", "CS-4", "MCS-7",
+        ["MCS-5", "CS-1", "MCS-9", "MCS-9", "MCS-6", "MCS-6", "MCS-7", "MCS-7",
          "MCS-9", "MCS-8", "MCS-4", "CS-3", "MCS-2", "MCS-3", "MCS-9", "MCS-9"],
     ]
     start = t + 200
@@ -360,8 +363,10 @@ def case_workload():
                 transmissions.append(values)
             blocks[ctx] = (name, descriptors, interleave(code_scheme, transmissions))
 
+        # Bursts 1 of MCS-8 and MCS-9 and all bursts 3 complete RLC blocks,
+        # so the timeslots of those frames leave room for their decode.
         for frame in range(4):
-            spacing = stretched(1500) + 500 if frame == 3 else 100
+            spacing = stretched(1500) + 500 if frame in (1, 3) else 100
             for timeslot in range(8):
                 slot_start = start + timeslot * spacing
                 global_timeslot = (4 * period + frame) * 8 + timeslot
@@ -461,6 +466,23 @@ def case_ir():
     t += stretched(800)
     case.radio_block(0, t, 0, "CS-2", [(2, 3, 1)])
     t += 500
+
+    # A, the second RLC block on carrier 0, and B, the first on carrier 1,
+    # are queued back to back on slot 0. A passes, B fails, and B's
+    # retransmission combines into the holding slot.
+    t = case.write(t, REG_CTX + 5, 0x7) + 100
+    _, a_values = ir_sequence(case, "MCS-9", (0, 1), sigma)
+    _, b_values = ir_sequence(case, "MCS-9", (0, 1), sigma)
+    clean = [case.clean("MCS-9", 0)[1] for _ in range(4)]
+    lag = 2 * scheme("MCS-9").beats + 30
+    mcs9(t, 0, 0, (0, 1, 0, clean[0]), (0, 0, 0, a_values[0]))
+    t += window
+    mcs9(t, 0, 0, (0, 2, 0, clean[1]), (1, 0, 1, a_values[1]))
+    mcs9(t + lag, 1, 5, (0, 0, 0, b_values[0]), (0, 3, 0, clean[2]))
+    t += 2 * window
+    case.read(t - 120, REG_IR_FLAGS, note="slot 0 holding after B fails")
+    mcs9(t, 1, 5, (1, 0, 1, b_values[1]), (0, 3, 0, clean[3]))
+    t += window
     case.read(None, REG_IR_FLAGS)
     case.read_counters(None)
     return case
@@ -610,6 +632,23 @@ def case_drops():
     case.write(t + 10, REG_CTX + 0, 0x3, note="moves the context inside burst 3")
     t, _ = case.radio_block(1, t + 34, 0, "MCS-9")
     t += 1800
+
+    # context 0 loses burst 2, so its burst 3 starts a broken radio block in
+    # the landing slot of bank 3, which context 4's burst 3 takes next, and
+    # both contexts go on with whole radio blocks
+    t = case.write(t, REG_CTX + 0, 0x1) + 100
+    for name in ("MCS-6", "MCS-9"):
+        lossy = bursts_of(name)
+        whole = bursts_of(name)
+        for index in range(4):
+            if index != 2:
+                t = send(t, 0, name, lossy, (index,))
+            t = send(t, 4, name, whole, (index,))
+        following = (bursts_of(name), bursts_of(name))
+        for index in range(4):
+            t = send(t, 0, name, following[0], (index,))
+            t = send(t, 4, name, following[1], (index,))
+        t += stretched(2500)
 
     t = case.read_counters(None)
     t = case.write(t, REG_BURST_DROPS, 0)
@@ -808,8 +847,19 @@ def case_registers():
     return case
 
 
+def case_ack_reset():
+    # The three-cycle core resets around the acknowledge are placed by the
+    # bench after these reads, to the phase of both clocks.
+    case = Case("ack_reset", 110, "register reads with short core resets around the acknowledge")
+    t = case.write(20, REG_CTX + 1, 0x3)
+    t = case.read(t, REG_CTX + 1)
+    t = case.read(t, REG_ID)
+    case.read(t, REG_CONFIG)
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_schemes, case_ir, case_noise, case_drops, case_backpressure,
-                 case_core_reset, case_reg_reset, case_registers]
+                 case_core_reset, case_reg_reset, case_registers, case_ack_reset]
 
 
 # ============================================================
@@ -819,7 +869,7 @@ CASE_BUILDERS = [case_workload, case_schemes, case_ir, case_noise, case_drops, c
 def workload_report(chip):
     lines = ["Workload as the model sees it (nominal timing estimate)"]
     blocks = [block for entry in chip.stream if entry != "reset" for block in entry.blocks]
-    uncontended = [block for block in blocks if block.entry.uncontended and block.rlc == 0]
+    uncontended = [block for block in blocks if block.entry.uncontended and block is block.entry.blocks[0]]
     lines.append(f"  blocks {len(blocks)}, CRC failures {sum(not b.passed for b in blocks)}")
     lines.append("  uncontended blocks (context, scheme, timeslot, estimated latency):")
     for block in uncontended:
@@ -829,15 +879,14 @@ def workload_report(chip):
     worst = max(uncontended, key=lambda b: b.done - b.entry.queued)
     lines.append(f"  worst uncontended estimate {worst.done - worst.entry.queued} cycles "
                  f"({SCHEMES[worst.entry.cs].name}, timeslot {worst.entry.timeslot})")
-    lines.append("  completing timeslots (timeslot, blocks, MCS-9 blocks, estimated latency):")
+    lines.append("  completing timeslots (timeslot, blocks, estimated latency, schemes):")
     timeslots = {}
     for block in blocks:
         timeslots.setdefault(block.entry.timeslot, []).append(block)
     for timeslot, group in sorted(timeslots.items()):
-        mcs9 = sum(SCHEMES[b.entry.cs].name == "MCS-9" for b in group)
+        names = " ".join(sorted({SCHEMES[b.entry.cs].name for b in group}))
         latency = max(b.done for b in group) - max(b.entry.queued for b in group)
-        mark = "  four MCS-9 blocks" if mcs9 == 4 else ""
-        lines.append(f"    {timeslot:3d} {len(group):2d} {mcs9:2d} {latency:5d}{mark}")
+        lines.append(f"    {timeslot:3d} {len(group):2d} {latency:5d}  {names}")
     lines.append(f"  cycles {chip.end}")
     return "\n".join(lines)
 

@@ -212,6 +212,98 @@ def test_discarded_burst_keeps_the_record():
 
 
 # ------------------------------------------------------------
+# MCS-8 and MCS-9 placement
+# ------------------------------------------------------------
+# Written from the specification (sections 2.5 and 5.1) and the interface
+# specification (section 2.1), with a packer and an unpacker of their own.
+def paired_burst(rlc, k):
+    return 2 * rlc + k % 2, k // 2
+
+
+def pack_beats(values, beats):
+    padded = list(values) + [0] * (8 * beats - len(values))
+    words = []
+    for n in range(beats):
+        word = sum((value & 7) << 3 * i for i, value in enumerate(padded[8 * n:8 * n + 8]))
+        words.append(word | (n == 0) << 24 | (n == beats - 1) << 25)
+    return words
+
+
+def unpack_beats(words, count):
+    values = [(word >> 3 * i & 7) - 8 * (word >> 3 * i + 2 & 1) for word in words for i in range(8)]
+    return values[:count]
+
+
+def test_paired_blocks_lie_in_their_own_two_bursts():
+    rng = random.Random(9)
+    for name in ("MCS-8", "MCS-9"):
+        code_scheme = model.scheme(name)
+        assert code_scheme.transmitted == 2 * code_scheme.burst_values == 612
+        sent = [[rng.randrange(-4, 4) for _ in range(612)] for _ in range(2)]
+        case = make_cases.Case("paired", 10, "paired")
+        descriptors = [(1, 2, 1), (2, 3, 0)]
+        case.radio_block(0, 100, 0, name, descriptors, transmissions=sent)
+        bursts = {record.index: record for record in case.records}
+        values = {index: unpack_beats(record.beats, 306) for index, record in bursts.items()}
+        for rlc in range(2):
+            for k in range(612):
+                burst, position = paired_burst(rlc, k)
+                assert values[burst][position] == sent[rlc][k], (name, rlc, k)
+        assert bursts[1].rlc & 31 == 1 | 2 << 2 | 1 << 4
+        assert bursts[3].rlc >> 5 == 2 | 3 << 2
+
+
+def test_paired_first_block_leaves_with_burst_1():
+    # Bursts 2 and 3 come long after burst 1, and each RLC block's descriptor
+    # comes only on the first beat of its own last burst.
+    rng = random.Random(10)
+    for name in ("MCS-8", "MCS-9"):
+        code_scheme = model.scheme(name)
+        case = make_cases.Case("paired", 11, "paired")
+        start = case.program(20, {0: (0, 0)}) + 100
+        data = [[rng.getrandbits(1) for _ in range(code_scheme.data_bits)] for _ in range(2)]
+        puncturing = (1, 2)
+        bursts = [[0] * 306 for _ in range(4)]
+        for rlc in range(2):
+            codeword = model.mother_codeword(code_scheme, model.input_bits(code_scheme, data[rlc]))
+            sent = [3 - 7 * codeword[j] for j in model.transmitted_positions(code_scheme, puncturing[rlc])]
+            for k, value in enumerate(sent):
+                burst, position = paired_burst(rlc, k)
+                bursts[burst][position] = value
+        tags = [2 | 2 << 5, puncturing[0] | 0 << 5, 0 | 1 << 5, 0 | puncturing[1] << 5]
+        times = [start, start + 45, start + 4000, start + 4045]
+        for index in range(4):
+            case.records.append(model.Burst(0, times[index], 0, index, code_scheme.code, tags[index],
+                                            make_cases.NO_TIMESLOT, pack_beats(bursts[index], 39)))
+        chip = model.Chip().run(case.records)
+        blocks = [block for entry in chip.stream for block in entry.blocks]
+        assert len(blocks) == 2, name
+        for rlc, block in enumerate(blocks):
+            header, status = block.words[0], block.words[-1]
+            assert header >> 9 & 1 == rlc and header >> 10 & 3 == puncturing[rlc], (name, rlc, hex(header))
+            assert status == 1 and block.data == data[rlc], (name, rlc, hex(status))
+        last_beat = times[1] + 38
+        assert last_beat <= blocks[0].entry.queued <= last_beat + 4, (name, blocks[0].entry.queued)
+        assert blocks[0].done < times[2], (name, blocks[0].done)
+
+
+# ------------------------------------------------------------
+# IR slot order
+# ------------------------------------------------------------
+def test_later_block_on_a_slot_combines_after_the_earlier_result():
+    case = make_cases.case_ir()
+    chip = case.run()
+    blocks = [block for entry in chip.stream for block in entry.blocks
+              if entry.ctx == 5 and block.rlc == 0]
+    first, retransmission = blocks
+    assert first.words[-1] == 0 and first.words[0] >> 12 & 7 == 0b100
+    assert retransmission.words[0] >> 12 & 0xF == 0b1100
+    assert retransmission.words[-1] == 1
+    read = next(record for record in case.records if "slot 0 holding" in record.note)
+    assert (read.expected, read.mask) == (0x1, 0xFFFFFFFF)
+
+
+# ------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------
 def test_flipped_bit_fails_the_comparison():

@@ -104,6 +104,7 @@ module cdec
   logic [1:0][3:0]   record_ctx;
   logic [1:0][1:0]   record_burst;
   logic [1:0][3:0]   record_cs;
+  logic [1:0]        record_completes;
   logic [1:0]        record_length_error;
   logic [1:0][9:0]   record_rlc;
   logic [1:0]        record_grant;
@@ -118,6 +119,8 @@ module cdec
   queue_entry_t      queue_entry;
   logic              queue_pop;
   logic              release_valid;
+  logic              release_first;
+  logic              release_second;
   logic [3:0]        release_ctx;
   logic              release_carrier;
   logic [3:0]        decode_read_request;
@@ -198,6 +201,7 @@ module cdec
     .record_ctx          (record_ctx[0]),
     .record_burst        (record_burst[0]),
     .record_cs           (record_cs[0]),
+    .record_completes    (record_completes[0]),
     .record_length_error (record_length_error[0]),
     .record_rlc          (record_rlc[0]),
     .record_grant        (record_grant[0]),
@@ -231,6 +235,7 @@ module cdec
     .record_ctx          (record_ctx[1]),
     .record_burst        (record_burst[1]),
     .record_cs           (record_cs[1]),
+    .record_completes    (record_completes[1]),
     .record_length_error (record_length_error[1]),
     .record_rlc          (record_rlc[1]),
     .record_grant        (record_grant[1]),
@@ -253,6 +258,7 @@ module cdec
     .record_ctx          (record_ctx),
     .record_burst        (record_burst),
     .record_cs           (record_cs),
+    .record_completes    (record_completes),
     .record_length_error (record_length_error),
     .record_rlc          (record_rlc),
     .record_grant        (record_grant),
@@ -265,6 +271,8 @@ module cdec
     .queue_entry         (queue_entry),
     .queue_pop           (queue_pop),
     .release_valid       (release_valid),
+    .release_first       (release_first),
+    .release_second      (release_second),
     .release_ctx         (release_ctx),
     .release_carrier     (release_carrier),
     .decode_read_request (decode_read_request),
@@ -304,6 +312,8 @@ module cdec
     .queue_entry         (queue_entry),
     .queue_pop           (queue_pop),
     .release_valid       (release_valid),
+    .release_first       (release_first),
+    .release_second      (release_second),
     .release_ctx         (release_ctx),
     .release_carrier     (release_carrier),
     .decode_read_request (decode_read_request),

@@ -15,6 +15,7 @@ module cdec_bank_scheduler
   input  logic [1:0][3:0]     record_ctx,
   input  logic [1:0][1:0]     record_burst,
   input  logic [1:0][3:0]     record_cs,
+  input  logic [1:0]          record_completes,
   input  logic [1:0]          record_length_error,
   input  logic [1:0][9:0]     record_rlc,
   output logic [1:0]          record_grant,
@@ -31,6 +32,8 @@ module cdec_bank_scheduler
   output queue_entry_t        queue_entry,
   input  logic                queue_pop,
   input  logic                release_valid,
+  input  logic                release_first,
+  input  logic                release_second,
   input  logic [3:0]          release_ctx,
   input  logic                release_carrier,
 
@@ -220,6 +223,7 @@ module cdec_bank_scheduler
   logic [1:0][15:0] event_select;
   logic [1:0][1:0]  event_burst;
   logic [1:0][3:0]  event_cs;
+  logic [1:0]       event_completes;
   logic [1:0]       event_short;
   logic [1:0][9:0]  event_rlc;
   logic [1:0]       event_capture;
@@ -234,6 +238,7 @@ module cdec_bank_scheduler
     logic [15:0] select_q;
     logic [1:0]  burst_q;
     logic [3:0]  cs_q;
+    logic        completes_q;
     logic        short_q;
     logic [9:0]  rlc_q;
 
@@ -249,8 +254,9 @@ module cdec_bank_scheduler
       ctx_q    <= record_ctx[carrier];
       select_q <= 16'b1 << record_ctx[carrier];
       burst_q  <= record_burst[carrier];
-      cs_q     <= record_cs[carrier];
-      short_q  <= record_length_error[carrier];
+      cs_q        <= record_cs[carrier];
+      completes_q <= record_completes[carrier];
+      short_q     <= record_length_error[carrier];
       rlc_q    <= record_rlc[carrier];
     end
 
@@ -258,8 +264,9 @@ module cdec_bank_scheduler
     assign event_ctx[carrier]    = ctx_q;
     assign event_select[carrier] = select_q;
     assign event_burst[carrier]  = burst_q;
-    assign event_cs[carrier]     = cs_q;
-    assign event_short[carrier]  = short_q;
+    assign event_cs[carrier]        = cs_q;
+    assign event_completes[carrier] = completes_q;
+    assign event_short[carrier]     = short_q;
     assign event_rlc[carrier]    = rlc_q;
   end
 
@@ -283,8 +290,10 @@ module cdec_bank_scheduler
   logic [15:0]      record_short;
   logic [15:0]      record_carrier;
 
-  // Slot ownership: ring slots by context, landing slots by bank and carrier
-  logic [15:0]      ring_owned;
+  // Slot ownership: ring slots of bursts 0 and 1 and of burst 2 by
+  // context, landing slots by bank and carrier
+  logic [15:0]      first_owned;
+  logic [15:0]      second_owned;
   logic [7:0]       landing_owned;
 
   // Queue fill and reservations
@@ -306,6 +315,9 @@ module cdec_bank_scheduler
   logic [1:0]          closing;
   logic [1:0]          closes_record;
   logic [1:0]          closes_clean;
+  logic [1:0]          queues_first;
+  logic [1:0]          queues_second;
+  logic [1:0]          second_index;
   logic [1:0]          slot_free;
   logic [1:0][1:0]     entries_needed;
   logic [1:0]          event_ready;
@@ -320,7 +332,10 @@ module cdec_bank_scheduler
     logic       prior_broken;
     logic       prior_short;
     logic       prior_carrier;
-    logic       owned;
+    logic       owned_first;
+    logic       owned_second;
+    logic       paired;
+    logic       closes_half;
     logic       broken;
     logic       short_burst;
     logic       room;
@@ -336,7 +351,8 @@ module cdec_bank_scheduler
       prior_broken  = 1'b0;
       prior_short   = 1'b0;
       prior_carrier = 1'b0;
-      owned         = 1'b0;
+      owned_first   = 1'b0;
+      owned_second  = 1'b0;
       for (int index = 0; index < 16; index++) begin
         if (event_select[carrier][index]) begin
           active        = active | record_active[index];
@@ -345,7 +361,8 @@ module cdec_bank_scheduler
           prior_broken  = prior_broken | record_broken[index];
           prior_short   = prior_short | record_short[index];
           prior_carrier = prior_carrier | record_carrier[index];
-          owned         = owned | ring_owned[index];
+          owned_first   = owned_first | first_owned[index];
+          owned_second  = owned_second | second_owned[index];
         end
       end
     end
@@ -353,13 +370,28 @@ module cdec_bank_scheduler
     assign broken      = prior_broken || event_short[carrier];
     assign short_burst = prior_short || event_short[carrier];
 
+    // The last beat of burst 1 of MCS-8 and MCS-9 queues the first RLC
+    // block and leaves the record open, and that of burst 3 closes it.
+    assign paired                  = scheme_paired(scheme);
     assign follows[carrier]        = active && ({1'b0, last} + 3'd1 == {1'b0, event_burst[carrier]}) &&
                                      (scheme == event_cs[carrier]);
-    assign closing[carrier]        = event_burst[carrier] == 2'd3;
+    assign closing[carrier]        = event_completes[carrier];
     assign drop_now[carrier]       = event_open[carrier] && active && !follows[carrier];
-    assign closes_record[carrier]  = !event_open[carrier] && closing[carrier] && active && (last == 2'd3);
+    assign closes_record[carrier]  = !event_open[carrier] && closing[carrier] && event_burst[carrier] == 2'd3 &&
+                                     active && (last == 2'd3);
+    assign closes_half             = !event_open[carrier] && closing[carrier] && event_burst[carrier] == 2'd1 &&
+                                     active && (last == 2'd1) && paired;
     assign closes_clean[carrier]   = closes_record[carrier] && !broken;
-    assign slot_free[carrier]      = closing[carrier] ? !landing_owned[{landing, 1'(carrier)}] : !owned;
+    assign queues_first[carrier]   = (closes_half && !broken) || (closes_clean[carrier] && !paired);
+    assign queues_second[carrier]  = closes_clean[carrier];
+    assign second_index[carrier]   = closes_clean[carrier] && paired;
+    always_comb begin
+      case (event_burst[carrier])
+        2'd3:    slot_free[carrier] = !landing_owned[{landing, 1'(carrier)}];
+        2'd2:    slot_free[carrier] = !owned_second;
+        default: slot_free[carrier] = !owned_first;
+      endcase
+    end
     assign entries_needed[carrier] = 2'(drop_now[carrier]) + 2'(event_open[carrier] && closing[carrier]);
     assign room                    = 4'(entries_needed[carrier]) <= queue_room;
 
@@ -375,6 +407,7 @@ module cdec_bank_scheduler
     assign event_entry[carrier].dropped      = event_open[carrier] || broken;
     assign event_entry[carrier].length_error = event_open[carrier] ? prior_short : short_burst;
     assign event_entry[carrier].carrier      = event_open[carrier] ? prior_carrier : 1'(carrier);
+    assign event_entry[carrier].rlc_index    = second_index[carrier];
     assign event_entry[carrier].rlc          = event_open[carrier] ? 10'd0 : event_rlc[carrier];
   end
 
@@ -408,7 +441,8 @@ module cdec_bank_scheduler
   logic [1:0]   update_burst;
   logic [3:0]   update_scheme;
   logic         update_push;
-  logic         update_queued;
+  logic         update_first;
+  logic         update_second;
   logic         update_reserve;
   logic         update_unreserve;
   queue_entry_t update_entry;
@@ -429,7 +463,7 @@ module cdec_bank_scheduler
     end else begin
       update_valid   <= event_valid;
       update_carrier <= event_carrier;
-      update_push    <= (event_grant & (drop_now | closes_record)) != 2'b00;
+      update_push    <= (event_grant & (drop_now | closes_record | queues_first)) != 2'b00;
     end
   end
 
@@ -441,7 +475,8 @@ module cdec_bank_scheduler
   assign update_broken    = event_short[update_carrier];
   assign update_burst     = event_burst[update_carrier];
   assign update_scheme    = event_cs[update_carrier];
-  assign update_queued    = update_valid && closes_clean[update_carrier];
+  assign update_first     = update_valid && queues_first[update_carrier];
+  assign update_second    = update_valid && queues_second[update_carrier];
   assign update_reserve   = update_valid && update_open && closing[update_carrier];
   assign update_unreserve = update_valid && !update_open && closing[update_carrier];
   assign update_entry     = event_entry[update_carrier];
@@ -454,7 +489,8 @@ module cdec_bank_scheduler
     logic       broken_q;
     logic       short_q;
     logic       carrier_q;
-    logic       owned_q;
+    logic       first_q;
+    logic       second_q;
 
     assign hit = update_valid && update_select[ctx];
 
@@ -489,12 +525,19 @@ module cdec_bank_scheduler
 
     // Ring slots of the context
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        owned_q <= 1'b0;
-      else if (update_queued && update_select[ctx])
-        owned_q <= 1'b1;
-      else if (release_valid && release_ctx == 4'(ctx))
-        owned_q <= 1'b0;
+      if (!rst_n) begin
+        first_q  <= 1'b0;
+        second_q <= 1'b0;
+      end else begin
+        if (update_first && update_select[ctx])
+          first_q <= 1'b1;
+        else if (release_valid && release_first && release_ctx == 4'(ctx))
+          first_q <= 1'b0;
+        if (update_second && update_select[ctx])
+          second_q <= 1'b1;
+        else if (release_valid && release_second && release_ctx == 4'(ctx))
+          second_q <= 1'b0;
+      end
     end
 
     assign record_active[ctx]  = active_q;
@@ -503,7 +546,8 @@ module cdec_bank_scheduler
     assign record_broken[ctx]  = broken_q;
     assign record_short[ctx]   = short_q;
     assign record_carrier[ctx] = carrier_q;
-    assign ring_owned[ctx]     = owned_q;
+    assign first_owned[ctx]    = first_q;
+    assign second_owned[ctx]   = second_q;
   end
 
   // Landing slots by bank and carrier
@@ -511,9 +555,9 @@ module cdec_bank_scheduler
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         landing_owned[landing] <= 1'b0;
-      else if (update_queued && {update_bank + 2'd3, update_carrier} == 3'(landing))
+      else if (update_second && {update_bank + 2'd3, update_carrier} == 3'(landing))
         landing_owned[landing] <= 1'b1;
-      else if (release_valid && {release_ctx[1:0] + 2'd3, release_carrier} == 3'(landing))
+      else if (release_valid && release_second && {release_ctx[1:0] + 2'd3, release_carrier} == 3'(landing))
         landing_owned[landing] <= 1'b0;
     end
   end

@@ -33,6 +33,7 @@ module cdec_burst_writer
   output logic [3:0]  record_ctx,
   output logic [1:0]  record_burst,
   output logic [3:0]  record_cs,
+  output logic        record_completes,
   output logic        record_length_error,
   output logic [9:0]  record_rlc,
   input  logic        record_grant,
@@ -309,6 +310,7 @@ module cdec_burst_writer
   // ----------------------------------------------------------
   logic [3:0] burst_ctx;
   logic [1:0] burst_index;
+  logic       burst_ends_block;
   logic [9:0] burst_rlc;
   logic [3:0] burst_slot;
   logic [1:0] burst_bank;
@@ -321,12 +323,13 @@ module cdec_burst_writer
 
   always_ff @(posedge data_clk) begin
     if (open_grant) begin
-      burst_ctx   <= next_ctx;
-      burst_index <= next_burst;
-      burst_rlc   <= next_rlc;
-      burst_slot  <= (next_burst == 2'd3) ? {3'b110, CARRIER} : {next_burst, next_ctx[3:2]};
-      burst_bank  <= next_ctx[1:0] + next_burst;
-      burst_beats <= scheme_burst_beats(next_cs);
+      burst_ctx        <= next_ctx;
+      burst_index      <= next_burst;
+      burst_ends_block <= burst_completes(next_cs, next_burst);
+      burst_rlc        <= next_rlc;
+      burst_slot       <= (next_burst == 2'd3) ? {3'b110, CARRIER} : {next_burst, next_ctx[3:2]};
+      burst_bank       <= next_ctx[1:0] + next_burst;
+      burst_beats      <= scheme_burst_beats(next_cs);
     end
   end
 
@@ -351,7 +354,7 @@ module cdec_burst_writer
   assign can_write = !write_request || write_grant;
   assign beat_take   = (pack_state == PACK_RUN) && head_valid && !cut && (!produce || can_write);
   assign fifo_pop  = beat_take || ((pack_state == PACK_RUN) && cut && head_drop);
-  assign need_end  = length_error || (burst_index == 2'd3);
+  assign need_end  = length_error || burst_ends_block;
 
   always_comb begin
     case (phase)
@@ -403,7 +406,7 @@ module cdec_burst_writer
           if (head_last) begin
             if ((beat_used ? phase_next : phase) != 3'd0)
               pack_next = PACK_FLUSH;
-            else if ((beat_count + 6'd1 != burst_beats) || (burst_index == 2'd3))
+            else if ((beat_count + 6'd1 != burst_beats) || burst_ends_block)
               pack_next = PACK_END;
             else
               pack_next = PACK_IDLE;
@@ -507,9 +510,11 @@ module cdec_burst_writer
 
   always_ff @(posedge data_clk) begin
     if (request_free) begin
-      record_open  <= !request_close;
-      record_ctx   <= request_close ? burst_ctx : (capture ? eq_ctx : next_ctx);
-      record_burst <= request_close ? burst_index : (capture ? eq_burst : next_burst);
+      record_open      <= !request_close;
+      record_ctx       <= request_close ? burst_ctx : (capture ? eq_ctx : next_ctx);
+      record_burst     <= request_close ? burst_index : (capture ? eq_burst : next_burst);
+      record_completes <= request_close ? burst_ends_block :
+                          (capture ? burst_completes(eq_cs, eq_burst) : burst_completes(next_cs, next_burst));
     end
   end
 

@@ -14,6 +14,8 @@ module cdec_depuncture
   input  queue_entry_t     queue_entry,
   output logic             queue_pop,
   output logic             release_valid,
+  output logic             release_first,
+  output logic             release_second,
   output logic [3:0]       release_ctx,
   output logic             release_carrier,
 
@@ -87,6 +89,7 @@ module cdec_depuncture
   logic [3:0]  walk_cs;
   logic [1:0]  walk_puncturing;
   logic [1:0]  walk_bank;
+  logic        walk_pair;
   logic        queue_take;
   logic        stream_start;
   logic        block_start;
@@ -94,6 +97,7 @@ module cdec_depuncture
 
   // Radio block in progress
   logic [3:0] radio_cs;
+  logic       radio_pair;
   logic [3:0] radio_ctx;
   logic       radio_carrier;
   logic [9:0] radio_rlc;
@@ -120,14 +124,16 @@ module cdec_depuncture
   assign queue_take  = (state == CTRL_IDLE) && queue_valid && !walk_busy;
   assign block_start = (state == CTRL_BLOCK) && desc_free && !(block_ir_used && ir_pending[block_rlc[3:2]]);
 
-  // The ring streams and the walk of the first RLC block start a cycle after
-  // the take, from the registered entry. The walk of the second starts as
-  // soon as the first has passed.
+  // The ring streams and the walk of the entry's first RLC block start a
+  // cycle after the take, from the registered entry. The second RLC block of
+  // MCS-7 shares the entry, and its walk starts as soon as the first has
+  // passed. An entry of MCS-8 or MCS-9 holds one RLC block.
   assign walk_start      = stream_start ||
-                           (state == CTRL_WALK && !walk_busy && !rlc_index && scheme_blocks(radio_cs) == 2'd2);
+                           (state == CTRL_WALK && !walk_busy && !rlc_index && radio_cs == MCS7);
   assign walk_cs         = radio_cs;
-  assign walk_puncturing = applied_puncturing(radio_cs, stream_start ? radio_rlc[1:0] : radio_rlc[6:5]);
-  assign walk_bank       = radio_ctx[1:0];
+  assign walk_puncturing = applied_puncturing(radio_cs, (stream_start && !rlc_index) ? radio_rlc[1:0] : radio_rlc[6:5]);
+  assign walk_bank       = radio_ctx[1:0] + {radio_pair && rlc_index, 1'b0};
+  assign walk_pair       = radio_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +148,7 @@ module cdec_depuncture
       stream_start <= queue_take && !queue_entry.dropped;
       case (state)
         CTRL_IDLE: begin
-          rlc_index <= 1'b0;
+          rlc_index <= queue_take && queue_entry.rlc_index;
           if (queue_take && queue_entry.dropped)
             state <= CTRL_DROP;
           else if (queue_take)
@@ -180,6 +186,7 @@ module cdec_depuncture
   always_ff @(posedge data_clk) begin
     if (queue_take) begin
       radio_cs      <= queue_entry.cs;
+      radio_pair    <= scheme_paired(queue_entry.cs);
       radio_ctx     <= queue_entry.ctx;
       radio_carrier <= queue_entry.carrier;
       radio_rlc     <= queue_entry.rlc;
@@ -237,6 +244,8 @@ module cdec_depuncture
   logic [5:0]      plan_transmit;
   logic [5:0][2:0] plan_select;
   logic [1:0]      plan_rotation;
+  logic [1:0]      plan_partner;
+  logic            plan_pair;
   logic [3:0][1:0] plan_pops;
   logic            plan_first;
   logic            plan_last;
@@ -250,12 +259,15 @@ module cdec_depuncture
     .start_cs         (walk_cs),
     .start_puncturing (walk_puncturing),
     .start_bank       (walk_bank),
+    .start_pair       (walk_pair),
     .busy             (walk_busy),
     .plan_valid       (plan_valid),
     .plan_take        (plan_take),
     .plan_transmit    (plan_transmit),
     .plan_select      (plan_select),
     .plan_rotation    (plan_rotation),
+    .plan_partner     (plan_partner),
+    .plan_pair        (plan_pair),
     .plan_pops        (plan_pops),
     .plan_first       (plan_first),
     .plan_last        (plan_last),
@@ -265,7 +277,8 @@ module cdec_depuncture
   // ----------------------------------------------------------
   // Ring streams, one per bank
   // ----------------------------------------------------------
-  // Bank k holds burst (k - ctx) mod 4 of the radio block.
+  // Bank k holds burst (k - ctx) mod 4 of the radio block. An entry of
+  // MCS-8 or MCS-9 reads only the two bursts of its RLC block.
   logic [3:0]      stream_done;
   logic [3:0][1:0] stream_pop;
   logic [3:0]      have_one;
@@ -287,15 +300,17 @@ module cdec_depuncture
   for (genvar bank = 0; bank < 4; bank++) begin : g_stream
     logic [1:0] burst;
     logic [3:0] slot;
+    logic       start;
 
     assign burst = 2'(bank) - radio_ctx[1:0];
     assign slot  = (burst == 2'd3) ? {3'b110, radio_carrier} : {burst, radio_ctx[3:2]};
+    assign start = stream_start && (!radio_pair || burst[1] == rlc_index);
 
     cdec_depuncture_stream u_stream (
       .clk             (clk),
       .rst_n           (rst_n),
       .data_clk        (data_clk),
-      .start           (stream_start),
+      .start           (start),
       .start_slot      (slot),
       .start_last_word (last_word),
       .done            (stream_done[bank]),
@@ -326,6 +341,8 @@ module cdec_depuncture
     end
   end
 
+  assign release_first   = !radio_pair || !rlc_index;
+  assign release_second  = !radio_pair || rlc_index;
   assign release_ctx     = radio_ctx;
   assign release_carrier = radio_carrier;
 
@@ -399,10 +416,13 @@ module cdec_depuncture
       fetch_word <= fetch_word + 8'd1;
   end
 
-  // Transmitted values in order, then placed at their mother positions
+  // Transmitted values in order, then placed at their mother positions. For
+  // MCS-8 and MCS-9 they alternate between the rotation and partner banks.
   always_comb begin
-    for (int m = 0; m < 4; m++)
-      lead0[m] = head0[plan_rotation + 2'(m)];
+    lead0[0] = head0[plan_rotation];
+    lead0[1] = head0[plan_partner];
+    lead0[2] = plan_pair ? head1[plan_rotation] : head0[plan_rotation + 2'd2];
+    lead0[3] = plan_pair ? head1[plan_partner] : head0[plan_rotation + 2'd3];
     for (int m = 0; m < 2; m++)
       lead1[m] = head1[plan_rotation + 2'(m)];
     in_order = {lead1[1], lead1[0], lead0[3], lead0[2], lead0[1], lead0[0]};

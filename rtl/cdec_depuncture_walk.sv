@@ -14,6 +14,7 @@ module cdec_depuncture_walk
   input  logic [3:0]      start_cs,
   input  logic [1:0]      start_puncturing,
   input  logic [1:0]      start_bank,
+  input  logic            start_pair,
   output logic            busy,
 
   // Step plan
@@ -22,6 +23,8 @@ module cdec_depuncture_walk
   output logic [5:0]      plan_transmit,
   output logic [5:0][2:0] plan_select,
   output logic [1:0]      plan_rotation,
+  output logic [1:0]      plan_partner,
+  output logic            plan_pair,
   output logic [3:0][1:0] plan_pops,
   output logic            plan_first,
   output logic            plan_last,
@@ -83,6 +86,7 @@ module cdec_depuncture_walk
   logic [8:0]  last_step;
   logic [2:0]  step_values;
   logic        extra_step;
+  logic        pair;
 
   logic [10:0] mother;
   logic [10:0] unit;
@@ -108,6 +112,7 @@ module cdec_depuncture_walk
       last_step    <= scheme_steps(start_cs) - 9'd1;
       step_values  <= scheme_is_mcs(start_cs) ? 3'd6 : ((start_cs == CS4) ? 3'd2 : 3'd4);
       extra_step   <= scheme_code(start_cs) == CODE_CS;
+      pair         <= start_pair;
     end
   end
 
@@ -122,6 +127,9 @@ module cdec_depuncture_walk
   logic [5:0][10:0] residue;
   logic [8:0]       step;
   logic [1:0]       rotation;
+  logic [1:0]       partner;
+  logic [1:0]       rotation_next;
+  logic [1:0]       partner_next;
   logic             plan_load;
   logic [5:0]       transmit;
   logic [5:0][2:0]  select;
@@ -137,6 +145,7 @@ module cdec_depuncture_walk
       residue[5] <= offset;
       step       <= 9'd0;
       rotation   <= start_bank;
+      partner    <= start_bank + 2'd1;
     end else if (state == WALK_INIT) begin
       for (int i = 0; i < 5; i++)
         residue[i] <= residue[i+1];
@@ -145,7 +154,8 @@ module cdec_depuncture_walk
       for (int i = 0; i < 6; i++)
         residue[i] <= (residue[i] >= advance_wrap) ? residue[i] - advance_wrap : residue[i] + advance;
       step     <= step + 9'd1;
-      rotation <= rotation + 2'(transmit_count);
+      rotation <= rotation_next;
+      partner  <= partner_next;
     end
   end
 
@@ -168,11 +178,31 @@ module cdec_depuncture_walk
     transmit_count = 3'(transmit[0]) + 3'(transmit[1]) + 3'(transmit[2]) +
                      3'(transmit[3]) + 3'(transmit[4]) + 3'(transmit[5]);
 
-    // Transmitted value m of the step comes from bank rotation + m
-    for (int m = 0; m < 4; m++)
-      logical_pops[m] = 2'(transmit_count > 3'(m)) + 2'(transmit_count > 3'(m + 4));
-    for (int bank = 0; bank < 4; bank++)
-      bank_pops[bank] = logical_pops[2'(bank) - rotation];
+    // Transmitted value m of the step comes from bank rotation + m. For
+    // MCS-8 and MCS-9 it comes from the rotation bank for even m and from
+    // its partner for odd m, and the two swap after an odd count.
+    if (pair) begin
+      for (int m = 0; m < 2; m++)
+        logical_pops[m] = 2'(transmit_count > 3'(m)) + 2'(transmit_count > 3'(m + 2));
+      logical_pops[2] = 2'd0;
+      logical_pops[3] = 2'd0;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_pops[bank] = 2'd0;
+        if (2'(bank) == rotation)
+          bank_pops[bank] = logical_pops[0];
+        if (2'(bank) == partner)
+          bank_pops[bank] = logical_pops[1];
+      end
+      rotation_next = transmit_count[0] ? partner : rotation;
+      partner_next  = transmit_count[0] ? rotation : partner;
+    end else begin
+      for (int m = 0; m < 4; m++)
+        logical_pops[m] = 2'(transmit_count > 3'(m)) + 2'(transmit_count > 3'(m + 4));
+      for (int bank = 0; bank < 4; bank++)
+        bank_pops[bank] = logical_pops[2'(bank) - rotation];
+      rotation_next = rotation + 2'(transmit_count);
+      partner_next  = rotation + 2'(transmit_count) + 2'd1;
+    end
   end
 
   assign plan_load = (state == WALK_RUN) && !exhausted && (!plan_valid || plan_take);
@@ -182,6 +212,8 @@ module cdec_depuncture_walk
       plan_transmit <= transmit;
       plan_select   <= select;
       plan_rotation <= rotation;
+      plan_partner  <= partner;
+      plan_pair     <= pair;
       plan_pops     <= bank_pops;
       plan_first    <= step == 9'd0;
       plan_last     <= step == last_step;

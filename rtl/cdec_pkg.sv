@@ -55,6 +55,16 @@ package cdec_pkg;
     return (cs >= MCS7 && cs <= MCS9) ? 2'd2 : 2'd1;
   endfunction
 
+  // MCS-8 and MCS-9 put RLC block r in bursts 2r and 2r+1
+  function automatic logic scheme_paired(input logic [3:0] cs);
+    return cs == MCS8 || cs == MCS9;
+  endfunction
+
+  // Bursts whose last beat completes RLC blocks
+  function automatic logic burst_completes(input logic [3:0] cs, input logic [1:0] burst);
+    return burst == 2'd3 || (burst == 2'd1 && scheme_paired(cs));
+  endfunction
+
   // ----------------------------------------------------------
   // Per RLC block: data bits K, CRC bits L, steps N,
   // mother length M, transmitted values T
@@ -186,13 +196,14 @@ package cdec_pkg;
   // Shared records
   // ----------------------------------------------------------
 
-  // Block queue entry, one radio block
+  // Block queue entry: a radio block, or one RLC block of MCS-8 and MCS-9
   typedef struct packed {
     logic       dropped;
     logic       length_error;
     logic [3:0] cs;
     logic [3:0] ctx;
     logic       carrier;
+    logic       rlc_index;
     logic [9:0] rlc;
   } queue_entry_t;
 

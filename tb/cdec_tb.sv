@@ -128,6 +128,7 @@ module cdec_tb;
   bit          stalls_enabled;
   bit          per_carrier_order;
   bit          inject_after_reset;
+  bit          sweep_enabled;
 
   // ----------------------------------------------------------
   // Verdict
@@ -342,12 +343,16 @@ module cdec_tb;
   // ----------------------------------------------------------
   // Latency bookkeeping
   // ----------------------------------------------------------
+  // One entry for each burst that completes RLC blocks: burst 1 of MCS-8
+  // and MCS-9, which completes the first, and every burst 3
   typedef struct packed {
     longint      cycle;
     logic [31:0] timeslot;
     logic        carrier;
     logic [3:0]  ctx;
     logic [3:0]  cs;
+    logic        first_rlc;
+    logic [1:0]  blocks;
     longint      done_before;
   } completion_t;
 
@@ -511,19 +516,27 @@ module cdec_tb;
   // ----------------------------------------------------------
   // Latency measurement
   // ----------------------------------------------------------
+  function automatic bit paired_scheme(input logic [3:0] cs);
+    return cs == MCS8 || cs == MCS9;
+  endfunction
+
+  // The second RLC block of MCS-7 shares the entry of the first. Entries of
+  // dropped radio blocks find no header and stay behind.
   function automatic void latency_header(input logic [31:0] header);
     latency_valid = 1'b0;
     latency_index = headers_since_reset;
     headers_since_reset++;
     if (header[25:16] == 0)
       return;
-    if (!header[9]) begin
+    if (!(radio_entry_valid && header[9] && radio_entry.blocks == 2'd2 && radio_entry.carrier == header[8]
+          && radio_entry.ctx == header[7:4] && radio_entry.cs == header[3:0])) begin
       radio_entry_valid = 1'b0;
-      while (completions.size() > 0) begin
-        radio_entry = completions.pop_front();
-        if (radio_entry.carrier == header[8] && radio_entry.ctx == header[7:4] && radio_entry.cs == header[3:0]) begin
+      for (int n = 0; n < completions.size() && !radio_entry_valid; n++) begin
+        if (completions[n].carrier == header[8] && completions[n].ctx == header[7:4]
+            && completions[n].cs == header[3:0] && completions[n].first_rlc == header[9]) begin
+          radio_entry       = completions[n];
           radio_entry_valid = 1'b1;
-          break;
+          completions.delete(n);
         end
       end
     end
@@ -542,10 +555,10 @@ module cdec_tb;
       return;
     latency_valid = 1'b0;
     latency = cycle - latency_entry.cycle;
-    if (!latency_rlc && latency_entry.done_before == latency_index) begin
+    if (latency_rlc == latency_entry.first_rlc && latency_entry.done_before == latency_index) begin
       if (figures_enabled)
-        $display("latency: scheme %0d carrier %0d context %0d, last beat in cycle %0d, %0d cycles",
-                 latency_entry.cs, latency_entry.carrier, latency_entry.ctx, latency_entry.cycle, latency);
+        $display("latency: scheme %0d carrier %0d context %0d RLC block %0d, last beat in cycle %0d, %0d cycles",
+                 latency_entry.cs, latency_entry.carrier, latency_entry.ctx, latency_rlc, latency_entry.cycle, latency);
       uncontended_blocks++;
       if (latency > block_latency_max)
         block_latency_max = latency;
@@ -566,6 +579,8 @@ module cdec_tb;
     entry.carrier     = carrier[0];
     entry.ctx         = open_ctx[carrier];
     entry.cs          = open_cs[carrier];
+    entry.first_rlc   = paired_scheme(entry.cs) && open_index[carrier] == 2'd3;
+    entry.blocks      = paired_scheme(entry.cs) ? 2'd1 : scheme_blocks(entry.cs);
     entry.done_before = done_since_reset;
     completions.push_back(entry);
     if (entry.timeslot != NO_TIMESLOT && scheme_valid(entry.cs)) begin
@@ -573,7 +588,7 @@ module cdec_tb;
       timeslot_last_beat[slot] = cycle;
       if (!timeslot_pending.exists(slot))
         timeslot_pending[slot] = 0;
-      timeslot_pending[slot] += int'(scheme_blocks(entry.cs));
+      timeslot_pending[slot] += int'(entry.blocks);
     end
   endfunction
 
@@ -688,7 +703,8 @@ module cdec_tb;
             open_timeslot[p] = driven_timeslot[p];
             open_resets[p]   = core_resets;
           end
-          if (eq_last[p] && open_index[p] == 2'd3 && open_resets[p] == core_resets)
+          if (eq_last[p] && open_resets[p] == core_resets
+              && (open_index[p] == 2'd3 || (open_index[p] == 2'd1 && paired_scheme(open_cs[p]))))
             record_completion(p);
         end
       end
@@ -1202,6 +1218,79 @@ module cdec_tb;
   endtask
 
   // ----------------------------------------------------------
+  // Short core resets around the acknowledge
+  // ----------------------------------------------------------
+  realtime     clk_rise_time;
+  realtime     reg_rise_time;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_rise_time = $realtime;
+
+  // Called at a reg_clk falling edge, for a request raised there. The
+  // register side takes it at the next rising edge, and the core
+  // acknowledges at the third clk rising edge after that, behind its two
+  // synchronizer stages. Returns the time from that acknowledge to the
+  // next reg_clk rising edge, which lies between 11.5 and 24.4 ns.
+  function automatic realtime acknowledge_phase(output realtime acknowledge);
+    realtime taken;
+    realtime captured;
+    taken       = reg_rise_time + REG_PERIOD_NS;
+    acknowledge = clk_rise_time + ($floor((taken - clk_rise_time) / period_ns) + 3.0) * period_ns;
+    captured    = taken + ($floor((acknowledge - taken) / REG_PERIOD_NS) + 1.0) * REG_PERIOD_NS;
+    return captured - acknowledge;
+  endfunction
+
+  task automatic sweep_ack_reset();
+    realtime     phases [6] = '{20.0, 12.0, 14.5, 17.0, 22.0, 24.0};
+    realtime     acknowledge;
+    realtime     error;
+    logic [7:0]  addresses [2];
+    logic [31:0] data;
+    bit          completed;
+    string       where;
+
+    $display("short core reset sweep: three-cycle resets around the acknowledge of a read, then a second read");
+    foreach (phases[p]) begin
+      for (int offset = -3; offset <= 6; offset++) begin
+        for (int order = 0; order < 2; order++) begin
+          addresses[0] = order ? ADDR_CONFIG : ADDR_ID;
+          addresses[1] = order ? ADDR_ID : ADDR_CONFIG;
+          where        = $sformatf("reset %0d clk cycles after the acknowledge, reg_clk edge %0.1f ns after it", offset, phases[p]);
+          wait_register_quiet();
+          repeat (8)
+            @(negedge reg_clk);
+          for (int waited = 0; ; waited++) begin
+            error = acknowledge_phase(acknowledge) - phases[p];
+            if (error < 0.35 && error > -0.35)
+              break;
+            if (waited == 100)
+              abort_run($sformatf("clk and reg_clk never reach the phase of %0.1f ns", phases[p]));
+            @(negedge reg_clk);
+          end
+
+          fork
+            begin
+              #(acknowledge + period_ns * (offset + 0.5) - 1.0 - $realtime);
+              @(negedge clk);
+              apply_core_reset(3);
+            end
+            for (int n = 0; n < 2; n++) begin
+              reg_access(1'b0, addresses[n], 32'h0, data, completed);
+              if (!completed)
+                mismatch($sformatf("read %0d of 0x%02h abandoned, %s", n + 1, addresses[n], where));
+              else
+                check_constant_register(addresses[n], data, $sformatf("read %0d, %s", n + 1, where));
+            end
+          join
+        end
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------
   // Run
   // ----------------------------------------------------------
   initial begin
@@ -1313,6 +1402,7 @@ module cdec_tb;
     stalls_enabled     = test_name == "backpressure";
     per_carrier_order  = stalls_enabled;
     inject_after_reset = test_name == "core_reset" || test_name == "reg_reset";
+    sweep_enabled      = inject_after_reset || test_name == "ack_reset";
     if (stalls_enabled)
       ready_mode = READY_RANDOM;
 
@@ -1326,7 +1416,7 @@ module cdec_tb;
       watchdog_cycles = last_start + 2 * total_beats + 4 * expected_words_total + 1500 * block_start.size() + 20000;
       if (stalls_enabled)
         watchdog_cycles = 3 * watchdog_cycles;
-      if (inject_after_reset)
+      if (sweep_enabled)
         watchdog_cycles += 40000;
     end
     $display("case %s: %0d + %0d bursts, %0d register records, %0d + %0d resets, %0d expected blocks in %0d words, period %0.3f ns, seed %0d",
@@ -1376,6 +1466,8 @@ module cdec_tb;
       sweep_core_reset();
     if (test_name == "reg_reset")
       sweep_reg_reset();
+    if (test_name == "ack_reset")
+      sweep_ack_reset();
 
     // Identity and configuration
     wait_register_quiet();

@@ -3,7 +3,7 @@
 # ============================================================
 
 NUM_CORES   ?= 8
-DIE_WIDTH   ?= 2940
+DIE_WIDTH   ?= 2962
 BUILD       := build/flow
 VIEWS       := $(BUILD)/views
 RESULTS     := $(BUILD)/results/sky130hd/cdec/base
@@ -25,9 +25,9 @@ SDC         := constraints/cdec.sdc
 SRAM_VIEWS  := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
 FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl
 PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
-CTS         := flow/post_cts.tcl
+CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
 
-.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift views clean FORCE
+.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift views regport-sweep coverage clock-tree clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -64,7 +64,7 @@ INPUTS_synth     := $(RTL) flow/config.mk
 INPUTS_floorplan := $(STAMPS)/synth.sha $(SDC) $(FLOORPLAN)
 INPUTS_place     := $(STAMPS)/floorplan.sha $(PLACE)
 INPUTS_cts       := $(STAMPS)/place.sha $(CTS)
-INPUTS_route     := $(STAMPS)/cts.sha flow/fastroute.tcl
+INPUTS_route     := $(STAMPS)/cts.sha flow/fastroute.tcl flow/post_global_route.tcl
 INPUTS_final     := $(STAMPS)/route.sha
 
 $(STAMPS)/%.sha: FORCE
@@ -161,6 +161,40 @@ xcheck:
 	iverilog -g2012 -o build/xcheck/xcheck.vvp -I rtl $(RTL) tb/models/*.v scripts/reset_xcheck_tb.sv
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/run.log
 	@grep -q '^XCHECK PASS' build/xcheck/run.log
+
+# Register port handshake over short core resets, reg_clk phases
+# and crossing delays up to the 12 ns bound. CI runs a coarser grid.
+REGPORT_RTL  := rtl/cdec_pkg.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/cdec_clock_gate.sv \
+                tb/regport_sync.sv rtl/cdec_reset_sync.sv rtl/cdec_regport_counter.sv \
+                rtl/cdec_context_table.sv rtl/cdec_regport.sv tb/regport_tb.sv
+REGPORT_GRID ?= +phase_step=0.5 +offset_step=0.5
+
+regport-sweep:
+	mkdir -p build/regport
+	iverilog -g2012 -o build/regport/regport.vvp $(REGPORT_RTL)
+	vvp -n build/regport/regport.vvp $(REGPORT_GRID) > build/regport/run.log
+	grep -E '^(SUMMARY|PASS|FAIL)' build/regport/run.log | head -n 20
+	@grep -q '^PASS' build/regport/run.log
+
+# Line and branch coverage of the bench runs
+coverage:
+	mkdir -p build/coverage
+	python3 scripts/coverage --work build/coverage 2>&1 | tee build/coverage/coverage.log
+	@grep -q '^COVERAGE PASS' build/coverage/coverage.log
+
+# ------------------------------------------------------------
+# Clock tree: skew and insertion delay, one corner a session
+# ------------------------------------------------------------
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+
+clock-tree: $(if $(filter $(RESULTS)/%,$(CLOCK_ODB)),$(CLOCK_ODB))
+	mkdir -p $(BUILD)/clock
+	for corner in slow typical fast; do \
+	  CHECK_ODB=$(CLOCK_ODB) CHECK_CORNER=$$corner $(if $(CLOCK_SPEF),CHECK_SPEF=$(CLOCK_SPEF)/$$corner.spef) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(BUILD)/clock/$$corner.log 2>&1; \
+	  grep -v '^\[' $(BUILD)/clock/$$corner.log | grep -v STA-; \
+	done
+	@for corner in slow typical fast; do grep -q '^CLOCK TREE PASS' $(BUILD)/clock/$$corner.log || exit 1; done
 
 # ------------------------------------------------------------
 # Constraint gate and early sign-off on the placed database

@@ -116,6 +116,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$register_clock -min 0.0  $register_outputs
 }
 
+# The flow leaves scan_en and scan_mode free and times them from
+# the start of the functional cycle. That asks more of their trees
+# than the shift mode's 24 ns without sending repair after a net
+# that is constant in func mode.
+if {$mode eq "flow"} {
+  set_input_delay  {*}$core_clock     -max 0.0  [get_ports {scan_en scan_mode}]
+}
+
 # ------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------

@@ -65,7 +65,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 12820
 # floorplan hook derives the keep-out and macro rows from the die.
 # The hook runs as FOOTPRINT_TCL, right after the tracks are made,
 # which also keeps the flow's pin placer away from the placed pins.
-DIE_WIDTH   ?= 2940
+DIE_WIDTH   ?= 2962
 DIE_HEIGHT  := $(shell awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) / 1.3 }')
 CORE_MARGIN ?= 10
 
@@ -91,8 +91,14 @@ export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/padding.tcl
 # ------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------
+# Clock gates are the tree builder's macro sinks, clustered four at
+# most. Within 400 um a cluster's gates have similar branch delays;
+# the default diameter (1,366 um) joined gates whose branches
+# differed by 1.5 ns (runs/cts.rst).
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -macro_clustering_size 4 -macro_clustering_max_diameter 400
 export SKIP_CTS_REPAIR_TIMING  = 1
-export PRE_CTS_TCL             = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL             = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 0.15
 
@@ -103,3 +109,5 @@ export MIN_ROUTING_LAYER       = met1
 export MAX_ROUTING_LAYER       = met4
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/padding.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl

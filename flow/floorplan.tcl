@@ -154,7 +154,10 @@ foreach inst [dict values $macros] {
 # ------------------------------------------------------------
 # The path-metric loop is bound by its wires, so the array is
 # fenced into one region of the lower band under the decision banks.
-lassign [expr {[info exists ::env(ACS_REGION)] ? $::env(ACS_REGION) : "840 400"}] acs_width acs_height
+# The fence leaves a channel at the pin faces above and below it: a
+# fence that filled the band overflowed global routing there.
+set acs_width    [expr {[info exists ::env(ACS_WIDTH)] ? $::env(ACS_WIDTH) : 1300}]
+set acs_height   [expr {$middle_bottom - $south_top - 2 * $channel}]
 set acs_centre_x [expr {$middle_left + $middle_width / 2.0}]
 set acs_centre_y [expr {($south_top + $middle_bottom) / 2.0}]
 

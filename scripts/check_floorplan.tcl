@@ -483,6 +483,21 @@ if {$region eq "NULL"} {
   }
   check acs_region [expr {$members > 0 && $outside == 0}] [format "%.0f x %.0f um, %d cells, %d outside" \
     [microns [$box getDX]] [microns [$box getDY]] $members $outside]
+
+  # The fence keeps a full channel from every macro face
+  set nearest ""
+  foreach inst [dict values $macros] {
+    set macro [$inst getBBox]
+    set gap_x [expr {max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax])}]
+    set gap_y [expr {max([$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax])}]
+    set gap   [microns [expr {max($gap_x, $gap_y)}]]
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+      set nearest_name [$inst getName]
+    }
+  }
+  check acs_channel [expr {$nearest ne "" && $nearest >= $channel - 0.01}] \
+    [format "nearest macro %s at %.1f um, limit %.0f" $nearest_name $nearest $channel]
 }
 
 # ------------------------------------------------------------

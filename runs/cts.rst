@@ -1,0 +1,106 @@
+.. ============================================================
+.. cts.rst  Records of the clock tree runs
+.. ============================================================
+
+=================
+Clock tree runs
+=================
+
+The runs below start from the placed database of P04 (trial netlist, 50,180
+cells, die 2,940 um wide). Arrivals are clock arrivals at the clock pins in
+func mode, wires estimated from placement, from ``scripts/clock_tree.tcl``
+with one corner loaded a session, unless a line says otherwise.
+
+1. C01: stock tree
+==================
+
+``make cts`` with the stock tree. The tool's report before repair::
+
+   Clock clk
+      7.85 source latency u_depuncture/u_combine/flush$_DFF_PN0_/CLK ^
+     -3.50 target latency u_depuncture/u_data_gate/u_cell/CLK ^
+   -4.86   slack (VIOLATED)   scan_out[2]
+
+The SRAMs and the clock gates formed the tree builder's macro tree, and the
+register tree (``clk_regs``) was delayed behind seven delay buffers (2.7 ns)
+to match it. The clock port's driver (buf_2, as the sign-off limits give)
+drove 0.35 pF to a root in the middle of the die, 1.94 ns with a 2.63 ns
+slew. Repair then stalled at -2.84 ns on scan-enable pins
+(``u_regport/quiet_count[1]/SCE``), which the flow timed with the
+equalizers' 5.1 ns input delay. The run was stopped.
+
+Fixes: the SRAM clock pins leave the clock net before the tree is built and
+join the nearest leaf of the free register tree after it
+(``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``); a clkbuf_16 beside each
+clock pin drives the wire to the root; the flow times ``scan_en`` and
+``scan_mode`` from the start of the cycle. The unused port 1 of the ring and
+IR banks had its clock on the far face of the macro, up to 840 um from a
+leaf, so the RTL ties that pin low with its select.
+
+2. C02: SRAMs on the register tree
+==================================
+
+The first C02 attempt matched leaf nets by a name pattern that also took the
+leaves of gated branches (``clknet_leaf_30_u_depuncture/data_clk``), which
+would have clocked SRAMs behind a unit's clock gate. It was stopped, and
+the script now takes only leaves of the free tree. After the tree and
+repair::
+
+   repair_timing  WNS -0.541 -> +0.006 ns, 36 setup endpoints
+   [INFO RSZ-0032] Inserted 1220 hold buffers.
+
+==========  =================  ========  =========  =========================
+Corner      clk arrival ns     Mean ns   Spread ns  SRAM clock pins ns
+==========  =================  ========  =========  =========================
+slow        4.140 to 6.894     5.250     2.754      5.056 to 5.412
+typical     2.407 to 3.980     3.031     1.573      2.943 to 3.144
+fast        1.681 to 2.749     2.093     1.069      2.036 to 2.173
+==========  =================  ========  =========  =========================
+
+``reg_clk`` spread 0.08 to 0.16 ns. The SRAM pins sit with their wrappers'
+registers, but the gated branches are not balanced: the ACS array's
+branches arrive at 6.1 to 6.9 ns at ss while the depuncture unit's arrive
+at 4.1 to 4.9. The tree builder clustered the 26 clock gates in groups of
+four with a diameter of 1,366 um (CTS-0029), so gates far apart shared one
+arrival although their branches differ by up to 1.5 ns.
+
+3. Tree builder settings
+========================
+
+Each trial built the tree alone on the P04 database at the slow corner and
+timed it at once (register clock pins, slow corner, no legalization), so
+its figures are higher than C02's but comparable with each other.
+
+==========================================================  ==============
+Settings beside the flow's                                  clk arrival ns
+==========================================================  ==============
+none (macro clusters of 4 within 1,366 um)                  5.87 to 7.32
+-balance_levels                                             5.87 to 7.32
+-sink_clustering_levels 1                                   5.87 to 7.32
+-no_insertion_delay                                         4.35 to 7.78
+-macro_clustering_size 2 -macro_clustering_max_diameter 300 5.29 to 7.98
+-macro_clustering_size 4 -macro_clustering_max_diameter 400 5.54 to 6.93
+-macro_clustering_size 4 -macro_clustering_max_diameter 200 4.92 to 6.57
+-macro_clustering_size 1 -macro_clustering_max_diameter 50  crashed
+==========================================================  ==============
+
+Clusters of four gates within 400 um give the smallest spread, with every
+branch's mean between 5.85 and 6.88 ns. The flow uses them (``CTS_ARGS``).
+The remaining spread lies within the free tree itself: a few wrapper
+registers hang on a level-4 net (``clknet_4_8_0_clk_regs``) at 6.11 ns
+while most leaves arrive at 6.5 to 6.9 ns.
+
+4. G01: global route of C02
+===========================
+
+Global routing of the C02 database ran 25 of its 30 extra iterations
+(GRT-0101) and still had 8,693 overflow in 5,118 gcells. Counted in 200 um
+squares, the overflow lies at x 1,400 to 2,200 um and y 400 to 1,200 um,
+under and over the ACS fence (840 x 397 um at 46% density), whose top and
+bottom edges stood 19.6 um from the pin faces of the decision banks and of
+the south row. The run was stopped.
+
+Fix: the fence keeps a full 60 um channel at both pin faces and grows to
+1,300 um to hold its cells at about 37% density (``flow/floorplan.tcl``).
+``scripts/check_floorplan.tcl`` gained the check ``acs_channel``, which
+fails on the P04 database (19.6 um against 60).

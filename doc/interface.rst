@@ -16,38 +16,38 @@ its tags stable while valid is high and ready is low.
 
 The ports are listed by interface, with P = 0 or 1 for the two carriers.
 
-=================  ====  =====  ======  ====================================================
-Port               Dir   Width  Clock   Function
-=================  ====  =====  ======  ====================================================
-eqP_valid          in    1      clk     beat valid
-eqP_ready          out   1      clk     beat accepted
-eqP_soft           in    24     clk     eight 3-bit soft values, value i in bits 3i+2 to 3i
-eqP_first          in    1      clk     first beat of a burst
-eqP_last           in    1      clk     last beat of a burst
-eqP_ctx            in    4      clk     timeslot context
-eqP_burst          in    2      clk     burst index in the radio block, 0 to 3
-eqP_cs             in    4      clk     coding-scheme code (specification, section 2.1)
-eqP_rlc            in    10     clk     RLC-block descriptors, block 0 in bits 4 to 0
-dec_valid          out   1      clk     output word valid
-dec_ready          in    1      clk     output word accepted
-dec_data           out   32     clk     header, data or status word
-dec_first          out   1      clk     header word of a block
-dec_last           out   1      clk     status word of a block
-reg_req            in    1      reg_clk request, four-phase
-reg_we             in    1      reg_clk write (1) or read (0)
-reg_addr           in    8      reg_clk register address
-reg_wdata          in    32     reg_clk write data
-reg_ack            out   1      reg_clk acknowledge
-reg_rdata          out   32     reg_clk read data, valid while reg_ack is high after a read
-clk                in    1      --      core clock, 78 MHz
-rst_n              in    1      --      core reset, active low
-reg_clk            in    1      --      register-port clock, 40 MHz
-reg_rst_n          in    1      --      register-port reset, active low
-scan_en            in    1      --      scan shift enable
-scan_mode          in    1      --      scan mode
-scan_in            in    8      --      scan chain inputs
-scan_out           out   8      --      scan chain outputs, low until scan insertion
-=================  ====  =====  ======  ====================================================
+=================  ====  =====  =======  ====================================================
+Port               Dir   Width  Clock    Function
+=================  ====  =====  =======  ====================================================
+eqP_valid          in    1      clk      beat valid
+eqP_ready          out   1      clk      beat accepted
+eqP_soft           in    24     clk      eight 3-bit soft values, value i in bits 3i+2 to 3i
+eqP_first          in    1      clk      first beat of a burst
+eqP_last           in    1      clk      last beat of a burst
+eqP_ctx            in    4      clk      timeslot context
+eqP_burst          in    2      clk      burst index in the radio block, 0 to 3
+eqP_cs             in    4      clk      coding-scheme code (specification, section 2.1)
+eqP_rlc            in    10     clk      RLC-block descriptors, block 0 in bits 4 to 0
+dec_valid          out   1      clk      output word valid
+dec_ready          in    1      clk      output word accepted
+dec_data           out   32     clk      header, data or status word
+dec_first          out   1      clk      header word of a block
+dec_last           out   1      clk      status word of a block
+reg_req            in    1      reg_clk  request, four-phase
+reg_we             in    1      reg_clk  write (1) or read (0)
+reg_addr           in    8      reg_clk  register address
+reg_wdata          in    32     reg_clk  write data
+reg_ack            out   1      reg_clk  acknowledge
+reg_rdata          out   32     reg_clk  read data, valid while reg_ack is high after a read
+clk                in    1      --       core clock, 78 MHz
+rst_n              in    1      --       core reset, active low
+reg_clk            in    1      --       register-port clock, 40 MHz
+reg_rst_n          in    1      --       register-port reset, active low
+scan_en            in    1      --       scan shift enable
+scan_mode          in    1      --       scan mode
+scan_in            in    8      --       scan chain inputs
+scan_out           out   8      --       scan chain outputs, low until scan insertion
+=================  ====  =====  =======  ====================================================
 
 An RLC-block descriptor has five bits.
 

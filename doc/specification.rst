@@ -259,7 +259,7 @@ defined once a replace has written the positions that a combine reads.
 ------------------
 
 The cost of a value u against an expected coded bit c is zero when the
-value's hard decision (1 when u < 0) equals c, and |u| (0 to 8) otherwise.
+value's hard decision (1 when u < 0) equals c, and ``|u|`` (0 to 8) otherwise.
 The branch metric of a radix-4 branch is the sum of the costs of its step's
 values against the branch's coded bits, at most 48 for MCS and 32 for CS.
 For the extra CS step every cost is zero.
@@ -580,11 +580,26 @@ Until scan insertion the RTL drives ``scan_out`` low.
 
 The die is a 1.3:1 rectangle with a square keep-out, a sixth of the die's
 width, at the northeast corner for the chip's fuse bank. The keep-out holds
-no cell, wire or supply strap. Its size is fixed at RTL freeze from 46%
+no cell, wire or supply strap. The outline was fixed at RTL freeze from 46%
 utilization, counted as standard cells, taps and macros over the core less
-the keep-out. With about 0.41 mm2 of cells after scan, 0.06 mm2 of taps and
-2.47 mm2 of macros, the core less the keep-out is about 6.4 mm2, so that the
-die is about 2,940 x 2,262 um and the keep-out about 490 um square.
+the keep-out, on the placed database of the frozen RTL (run P05).
+
+==============================  ======================
+Item                            Value
+==============================  ======================
+Die                             2,962.00 x 2,278.46 um
+Core, 10 um inside the die      2,942.00 x 2,258.46 um
+Keep-out                        493.7 um square
+Core less the keep-out          6.401 mm2
+Standard cells after scan       0.412 mm2
+Taps                            0.065 mm2
+Macros                          2.470 mm2
+Utilization                     46.1%
+==============================  ======================
+
+The die's width sets the rest. It follows from the placed cell area of the
+trial netlist (0.409 mm2 at 46.7% on a 2,940 um die, run P04), scaled to the
+frozen cell count and solved for 46%, with taps in proportion to the rows.
 
 7.2 Macro rows
 --------------
@@ -592,13 +607,13 @@ die is about 2,940 x 2,262 um and the keep-out about 490 um square.
 The macros stand in three rows, so that each single-port bank faces its
 logic and the decision banks have logic on both faces.
 
-=====================================  =========================  =======================
-Row                                    Macros, west to east       Faces
-=====================================  =========================  =======================
-North, against the north edge          u_ring0, u_ring1, u_ir0    port 0 south
-Middle, east part, 60 um from the edge u_dec0 to u_dec3           port 0 south, 1 north
-South, against the south edge (MX)     u_ring2, u_ring3, u_ir1    port 0 north
-=====================================  =========================  =======================
+======================================  =========================  =======================
+Row                                     Macros, west to east       Faces
+======================================  =========================  =======================
+North, against the north edge           u_ring0, u_ring1, u_ir0    port 0 south
+Middle, east part, 60 um from the edge  u_dec0 to u_dec3           port 0 south, 1 north
+South, against the south edge (MX)      u_ring2, u_ring3, u_ir1    port 0 north
+======================================  =========================  =======================
 
 Every macro face that carries pins has a routing channel of at least 60 um,
 including the die edge beside the westmost macros and the east end of the
@@ -749,20 +764,21 @@ hierarchical synthesis, 32 states per cycle give 50,180 cells and 64 give
 table gives the cells of each unit at 32 states per cycle against the
 plan's estimates, which were made for 64.
 
-==========================  =======  =======
-Unit                        Plan 64  Run R09
-==========================  =======  =======
-Burst writers, two          3,000    1,578
-Bank scheduler              2,500    3,767
-Depuncture unit             3,000    5,455
-Viterbi unit                24,000   34,914
-Check unit                  1,500    2,447
-Register port               2,500    996
-Wrappers and synchronizers  1,000    1,023
-Total                       35,500   50,180
-==========================  =======  =======
+==========================  =======  =======  =======
+Unit                        Plan 64  Run R09  Run R11
+==========================  =======  =======  =======
+Burst writers, two          3,000    1,578    1,614
+Bank scheduler              2,500    3,767    3,966
+Depuncture unit             3,000    5,455    5,554
+Viterbi unit                24,000   34,914   34,674
+Check unit                  1,500    2,447    2,387
+Register port               2,500    996      996
+Wrappers and synchronizers  1,000    1,023    1,023
+Total                       35,500   50,180   50,214
+==========================  =======  =======  =======
 
-The block is 39% above the planned count. Each of the 32 ACS units is
+Run R11 is the frozen RTL, with the MCS-8 and MCS-9 placement of section
+2.5. The block is 39% above the planned count. Each of the 32 ACS units is
 mapped on its own, at 629 cells against about 350 in the plan, since its
 prefix adders and six modulo comparators are kept whole for the path-metric
 loop. The best-state search of the traceback adds about 2,400 cells, and the

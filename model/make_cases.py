@@ -14,10 +14,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cdec_model import (  # noqa: E402
     NOMINAL, PROFILES, REG_BLOCKS, REG_BURST_DROPS, REG_CONFIG, REG_CRC_FAILS, REG_CTX, REG_ID,
-    REG_IR_FLAGS, REG_RADIO_DROPS, SCHEMES, Burst, Chip, CoreReset, ModelError, Profile,
-    RegisterRead, RegisterReset, RegisterWrite, beat_words, check_bits, input_bits, interleave,
-    mother_codeword, mother_values, quantize, saturate, scheme, states_per_cycle,
-    transmitted_positions, viterbi,
+    REG_IR_FLAGS, REG_RADIO_DROPS, SCHEMES, SEGMENT_WORDS, TRELLIS, WARMUP_WORDS, Burst, Chip,
+    CoreReset, ModelError, Profile, RegisterRead, RegisterReset, RegisterWrite, beat_words,
+    branch_metrics, check_bits, input_bits, interleave, mother_codeword, mother_values, quantize,
+    saturate, scheme, states_per_cycle, step_values, survivor, traceback, transmitted_positions,
+    viterbi,
 )
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -132,10 +133,14 @@ class Case:
     # --------------------------------------------------------
     # Model runs
     # --------------------------------------------------------
+    def settled(self):
+        # first cycle after the records so far under the slowest profile
+        return Chip(self.profiles[-1]).run([r for r in self.records if r.start is not None]).end + 300
+
     def run(self):
         late = [record for record in self.records if record.start is None]
         if late:
-            settled = Chip(self.profiles[-1]).run([r for r in self.records if r.start is not None]).end + 300
+            settled = self.settled()
             for n, record in enumerate(late):
                 record.start = settled + n * ACCESS
         results = []
@@ -316,6 +321,63 @@ def ir_sequence(case, name, puncturings, sigma, tries=400):
     raise ModelError(f"no {name} IR sequence found")
 
 
+def step_metrics(code_scheme, mother):
+    # decisions and path metrics of every step
+    branches = TRELLIS["mcs" if code_scheme.is_mcs else "cs"]
+    metrics = [0] + [256] * 63
+    decisions = []
+    history = []
+    for values in step_values(code_scheme, mother):
+        branch = branch_metrics(values)
+        candidates = [[metrics[p] + branch[pattern] for p, pattern in row] for row in branches]
+        choice = [survivor(row) for row in candidates]
+        metrics = [row[p] for row, p in zip(candidates, choice)]
+        decisions.append(choice)
+        history.append(metrics)
+    return decisions, history
+
+
+def pair_lost_search(metrics, group, pair):
+    # Best state when the search takes the metric of a group of four
+    # states from its other pair but keeps the group's best state
+    reported = []
+    for g in range(16):
+        quad = metrics[4 * g:4 * g + 4]
+        lowest = min(quad)
+        if g == group:
+            lowest = min(quad[2 - 2 * pair:4 - 2 * pair])
+        reported.append((lowest, 4 * g + quad.index(min(quad))))
+    return min(reported, key=lambda item: item[0])[1]
+
+
+def warmup_block(case, group, pair, puncturing, sigma, tries=400):
+    # MCS-9 data whose first warm-up starts in the given pair of a group
+    # of four states, and whose bits change when the best-state search
+    # loses that pair's metric. The values carry some noise, since
+    # noiseless ones tie the runners-up at the cost of one value and the
+    # group of state 0 wins every such tie.
+    code_scheme = scheme("MCS-9")
+    word = SEGMENT_WORDS + WARMUP_WORDS - 1
+    for _ in range(tries):
+        state = 4 * group + 2 * pair + case.rng.getrandbits(1)
+        data = case.data("MCS-9")
+        for i in range(6):
+            data[2 * word + 1 - i] = state >> (5 - i) & 1
+        values = case.transmission("MCS-9", data, puncturing, sigma=sigma)
+        mother = mother_values(code_scheme, interleave(code_scheme, [values, values]), 0, puncturing)
+        decisions, history = step_metrics(code_scheme, mother)
+        best = [metrics.index(min(metrics)) for metrics in history]
+        if best[word] != state:
+            continue
+        bits = traceback(decisions, SEGMENT_WORDS, WARMUP_WORDS, best)
+        found, passed = check_bits(code_scheme, bits)
+        lost = list(best)
+        lost[word] = pair_lost_search(history[word], group, pair)
+        if passed and found == data and traceback(decisions, SEGMENT_WORDS, WARMUP_WORDS, lost) != bits:
+            return values
+    raise ModelError(f"no MCS-9 block found for pair {pair} of states {4 * group} to {4 * group + 3}")
+
+
 def shared_banks(case, start, plan):
     # Carrier 1 lags one burst behind carrier 0 on a context one bank
     # further, so that burst b + 1 of carrier 0 and burst b of carrier 1
@@ -410,6 +472,17 @@ def case_schemes():
     t += 300
     for n, (name, descriptors) in enumerate(plan):
         t, _ = case.radio_block(0, t, 2 * (n % 8), name, descriptors, gap=2)
+
+    # Every context is bound to the other carrier, so that each context has
+    # used its ring slots and landing slot on both carriers. One carrier's
+    # blocks leave before the other's start, which keeps the queue order
+    # alike under every timing profile.
+    t = case.program(case.settled(), {ctx: (1 - ctx % 2, 0) for ctx in range(16)}) + 100
+    names = ("MCS-1", "CS-4", "MCS-2", "CS-1")
+    for carrier in (0, 1):
+        for n, ctx in enumerate(range(1 - carrier, 16, 2)):
+            t, _ = case.radio_block(carrier, t, ctx, names[n % 4])
+        t += stretched(1500)
     case.read_counters(None)
     return case
 
@@ -489,7 +562,7 @@ def case_ir():
 
 
 def case_noise():
-    case = Case("noise", 104, "noisy blocks that the code corrects, and CRC failures")
+    case = Case("noise", 104, "noisy blocks that the code corrects, CRC failures, warm-up start states")
     t = case.program(20, {0: (0, 0), 2: (0, 0), 1: (1, 0)}) + 100
 
     def corrected(passed, errors, *_):
@@ -520,6 +593,12 @@ def case_noise():
         blocks = [noisy_block(case, name, puncturing, sigma, wanted) for _ in range(code_scheme.blocks)]
         t, _ = case.radio_block(0, t, 2 * (n % 2), name, [(puncturing, 0, 0)] * code_scheme.blocks,
                                 transmissions=[values for _, values in blocks], gap=3)
+
+    # a first warm-up start in each pair of each group of four states
+    for group in range(16):
+        descriptors = [((2 * group + pair) % 3, 0, 0) for pair in (0, 1)]
+        transmissions = [warmup_block(case, group, pair, descriptors[pair][0], 0.6) for pair in (0, 1)]
+        t, _ = case.radio_block(0, t, 2 * (group % 2), "MCS-9", descriptors, transmissions=transmissions, gap=3)
 
     case.read_counters(None)
     return case

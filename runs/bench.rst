@@ -10,7 +10,8 @@ Run record: bench and figures
 ========
 
 ``signoff run signoff/cdec.toml --only lock,design,bench`` builds the bench
-with Verilator and runs its nine runs on the RTL. The figures are those
+with Verilator and runs its runs on the RTL (nine until B02, ten from B03).
+The figures are those
 that the workload run prints as ``FIGURE block_latency_cycles`` and
 ``FIGURE timeslot_latency_cycles``.
 
@@ -19,7 +20,14 @@ Run    States  Result                 Block      Timeslot      Bench time
 =====  ======  =====================  =========  ============  ==============
 B01    64      13 of 13 items passed  509        1,570         74 s
 B02    32      13 of 13 items passed  761        2,600         49 s
+B03    32      14 of 14 items passed  761        2,032         71 s
 =====  ======  =====================  =========  ============  ==============
+
+B03 is the frozen RTL, with MCS-8 and MCS-9 in the placement of TS 45.003
+and the latency of each RLC block counted from its own last burst
+(specification, section 5.1). The worst timeslot now completes four MCS-7
+blocks, since the first MCS-8 or MCS-9 block leaves after burst 1; the
+budget of section 5.2 expects about 2,025 cycles.
 
 The bounds are 600 and 1,800 cycles at 64 states per cycle, and 800 and
 3,000 at 32 (requirements, item 2), which the design uses. The locked
@@ -44,13 +52,15 @@ The bits stream now carries 32-bit chunks.
 the RTL of B02 first caught 25 of 30 mutants over all modules, against 26
 needed, and 17 of 20 in control logic, against 14 (run M01). The cases
 gained the tests in section 3, and the same draw then gave 28 of 30 and 18
-of 20 (run M02), which passes.
+of 20 (run M02), which passes. On the frozen RTL the draw left two new
+survivors (all 14 and all 26 below); with their tests the run gave 28 of 30
+and 18 of 20 again (run M03, 453 s on four threads).
 
 3. Survivors
 ============
 
-Each survivor of M01 was answered with a test where its change reaches the
-outputs. Four change only timing, or nothing at the ports.
+Each survivor of M01 and M03 was answered with a test where its change
+reaches the outputs. Four change only timing, or nothing at the ports.
 
 =======  ============================================  ==================================================
 Mutant   Change                                        Answer
@@ -70,6 +80,11 @@ ctl 110  scheduler write priority inverted             survives: only the first 
                                                        changes, which the specification leaves free
 all 6    check unit block register without reset       survives: every use after a reset follows a
                                                        reload, so no output changes
+M03 14   best-state search metric of states 44 to 47   caught (noise: a warm-up start in each pair of
+         taken from 46 and 47                          every group of four states, with bits that
+                                                       depend on that pair's metric)
+M03 26   context 15 burst 2 slot seen owned on         caught (schemes: every context bound to each
+         carrier 0                                     carrier in turn)
 =======  ============================================  ==================================================
 
 While writing the drops test, the model was found to report a dropped radio

@@ -71,18 +71,18 @@ Each trial built the tree alone on the P04 database at the slow corner and
 timed it at once (register clock pins, slow corner, no legalization), so
 its figures are higher than C02's but comparable with each other.
 
-==========================================================  ==============
-Settings beside the flow's                                  clk arrival ns
-==========================================================  ==============
-none (macro clusters of 4 within 1,366 um)                  5.87 to 7.32
--balance_levels                                             5.87 to 7.32
--sink_clustering_levels 1                                   5.87 to 7.32
--no_insertion_delay                                         4.35 to 7.78
--macro_clustering_size 2 -macro_clustering_max_diameter 300 5.29 to 7.98
--macro_clustering_size 4 -macro_clustering_max_diameter 400 5.54 to 6.93
--macro_clustering_size 4 -macro_clustering_max_diameter 200 4.92 to 6.57
--macro_clustering_size 1 -macro_clustering_max_diameter 50  crashed
-==========================================================  ==============
+===========================================================  ==============
+Settings beside the flow's                                   clk arrival ns
+===========================================================  ==============
+none (macro clusters of 4 within 1,366 um)                   5.87 to 7.32
+-balance_levels                                              5.87 to 7.32
+-sink_clustering_levels 1                                    5.87 to 7.32
+-no_insertion_delay                                          4.35 to 7.78
+-macro_clustering_size 2 -macro_clustering_max_diameter 300  5.29 to 7.98
+-macro_clustering_size 4 -macro_clustering_max_diameter 400  5.54 to 6.93
+-macro_clustering_size 4 -macro_clustering_max_diameter 200  4.92 to 6.57
+-macro_clustering_size 1 -macro_clustering_max_diameter 50   crashed
+===========================================================  ==============
 
 Clusters of four gates within 400 um give the smallest spread, with every
 branch's mean between 5.85 and 6.88 ns. The flow uses them (``CTS_ARGS``).

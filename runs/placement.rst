@@ -116,9 +116,27 @@ scan_en high, and every bit left its chain after exactly the chain's length:
    chains failed: 0
    SCAN SHIFT PASS
 
-5. Not run
-==========
+5. P05: frozen RTL on the fixed outline
+=======================================
 
-No run has reached the clock tree, global routing or detailed routing, so
-hold, overflow, DRC, antennas and the grid's drop are not measured. The
-slack above is the placement estimate, before the clock tree and extraction.
+P05 is ``make place`` on the frozen RTL (run R11, 50,214 cells) with the
+outline fixed for 46% utilization (die 2,962 um wide, specification section
+7.1) and the ACS fence of 1,300 x 321 um, which keeps a 60 um channel at the
+pin faces of the decision banks and the south row (runs/cts.rst, G01).
+Detailed placement reports setup WNS +0.31 ns and TNS 0 at ss. The worst
+path runs from the input ``eq1_ctx[0]`` into ``u_writer1/record_ctx[0]``;
+the worst register-to-register path of the clk group has 0.18 ns.
+
+The floorplan check reads 46.1% utilization (cells 0.412 mm2, taps 0.065
+mm2, macros 2.470 mm2 over 6.401 mm2), 28 pin faces with 60 um or more (the
+tied clocks of the unused ports left their faces), the fence 61.5 um from
+the nearest macro, and every other rule as in P04. The scan check finds
+5,816 flops in eight chains of 727, two lockup latches, and 5,844 scan-enable
+pins on ``scan_en``.
+
+6. Later stages
+===============
+
+The slack above is the placement estimate, before the clock tree and
+extraction. The clock tree and routing of P05 are recorded in cts.rst and
+route.rst.

@@ -33,9 +33,11 @@ R03    hierarchical, without ABC                   32      51,683   -1.00      -
 R04    hierarchical, ABC                           32      44,784   -0.84      -6.44
 R05    flat, ABC speed script                      32      31,665   -5.28      -7,641
 R06    flat, ABC speed script                      64      39,834   diverged   --
-R07    flat, ABC speed script                      32, 64  32,393, 40,933  --  --
+R07    flat, ABC speed script                      32      32,393   --         --
+R07    flat, ABC speed script                      64      40,933   --         --
 R09    hierarchical, ABC (the flow)                32      50,180   see below  see below
 R10    hierarchical, ABC (the flow)                64      70,199   --         --
+R11    the flow, frozen RTL                        32      50,214   +0.31 P05  0.00
 =====  ==========================================  ======  =======  =========  ==========
 
 R06 stopped in global placement with ``[ERROR GPL-0307] RePlAce divergence
@@ -85,3 +87,11 @@ best-state search that the traceback needs (specification, section 3.4)
 adds about 2,400 cells. The depuncture unit and the scheduler carry the
 registered handshakes and write buffers that placed timing called for
 (R04). No function was cut or padded to move the count.
+
+R11 is the frozen RTL (MCS-8 and MCS-9 in the placement of TS 45.003,
+ports of the ring and IR banks' unused clock tied low). It has 34 cells
+more than R09: the writers, the scheduler and the depuncture unit gained
+the per-block queueing and the two-bank walk (+334), and the check unit and
+the Viterbi unit came out 300 smaller. Its
+placed slack is run P05's (runs/placement.rst).
+

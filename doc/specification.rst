@@ -622,8 +622,8 @@ with a placement blockage over any sliver row left beneath. The burst writers
 and the scheduler's arbiter lie in the west region, free of macros over the
 full height between the north and south rows. The depuncture unit, branch
 metrics and the ACS array lie in the lower band under the decision banks,
-the ACS array in one placement region of 1,300 um by the band's height less
-a channel at each pin face (about 317 um), at about 37% density. The traceback
+both in one placement region of 1,400 um by the band's height less a
+channel at each pin face (321 um), at about 41% density. The traceback
 and check unit lie in the upper band, the check unit at the east edge beside
 its pins. The register port lies in the southeast beside the south pins,
 which stand east of the south row.

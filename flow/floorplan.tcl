@@ -154,9 +154,11 @@ foreach inst [dict values $macros] {
 # ------------------------------------------------------------
 # The path-metric loop is bound by its wires, so the array is
 # fenced into one region of the lower band under the decision banks.
+# The branch metrics feed every ACS unit and share the fence: left
+# outside, they filled the channel between two decision banks.
 # The fence leaves a channel at the pin faces above and below it: a
 # fence that filled the band overflowed global routing there.
-set acs_width    [expr {[info exists ::env(ACS_WIDTH)] ? $::env(ACS_WIDTH) : 1300}]
+set acs_width    [expr {[info exists ::env(ACS_WIDTH)] ? $::env(ACS_WIDTH) : 1400}]
 set acs_height   [expr {$middle_bottom - $south_top - 2 * $channel}]
 set acs_centre_x [expr {$middle_left + $middle_width / 2.0}]
 set acs_centre_y [expr {($south_top + $middle_bottom) / 2.0}]
@@ -181,13 +183,13 @@ odb::dbBox_create $region {*}$acs_box
 set group [odb::dbGroup_create $region acs_group]
 set acs_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_viterbi[/.]u_acs[/.]} [$inst getName]]} {
+  if {[regexp {^u_viterbi[/.]u_(acs|branch_metric)[/.]} [$inst getName]]} {
     $group addInst $inst
     incr acs_cells
   }
 }
 if {$acs_cells == 0} {
-  error "floorplan: no cell of u_viterbi/u_acs found for the ACS region"
+  error "floorplan: no cell of u_viterbi/u_acs or u_branch_metric found for the ACS region"
 }
 puts "floorplan: $acs_cells cells in the ACS region"
 

@@ -104,3 +104,44 @@ Fix: the fence keeps a full 60 um channel at both pin faces and grows to
 1,300 um to hold its cells at about 37% density (``flow/floorplan.tcl``).
 ``scripts/check_floorplan.tcl`` gained the check ``acs_channel``, which
 fails on the P04 database (19.6 um against 60).
+
+5. C03: the flow on P05
+=======================
+
+``make cts`` on the placed database of P05 (frozen RTL, fixed outline) with
+the settings of section 3. Fourteen SRAM clock pins left the net before the
+tree (the six tied clocks of unused ports stay tied) and joined leaves of
+the free tree 52 to 190 um from their buffers. Timing repair after the tree
+found no setup violation and inserted 647 hold buffers for 734 endpoints
+(0.2% of the area). ``scripts/clock_tree.tcl``, wires estimated from
+placement:
+
+==========  =================  ========  =========  ===================  ======
+Corner      clk arrival ns     Mean ns   Spread ns  SRAM clock pins ns   Result
+==========  =================  ========  =========  ===================  ======
+slow        3.855 to 5.293     4.548     1.439      4.608 to 5.174       pass
+typical     2.227 to 3.050     2.625     0.823      2.681 to 3.004       pass
+fast        1.543 to 2.091     1.811     0.549      1.856 to 2.069       pass
+==========  =================  ========  =========  ===================  ======
+
+``reg_clk`` arrives at 1.72 to 1.89 ns at ss. Every sink lies within 0.75 ns
+of its clock's mean at every corner, against the specification's 1.0 ns
+(section 6.1). On the placed database, before any tree, the same script
+fails: every sink of both clocks is driven without a clock buffer.
+
+6. G02: global route of C03
+===========================
+
+Global routing of C03 still overflowed: 3,930 after 10 extra iterations and
+3,215 in 2,045 gcells after 25, with no sign of reaching zero, so the run
+was stopped. The overflow had moved from the fence's edges to the middle
+row, at x 1,600 to 2,000 um and y 800 to 1,400 um. Counting cells by unit
+showed why: 1,985 of the 4,041 cells of the branch-metric unit, and the
+Viterbi unit's own step registers, sat in the 60 um channel between
+``u_dec1`` and ``u_dec2``, the free space nearest the middle of the fence,
+and the nets of the branch metrics (2,457 overflowing gcells) and of the
+top level (2,260) crowded through it.
+
+Fix: the branch-metric unit joins the ACS array's fence, which it feeds
+with every branch metric, and the fence grows to 1,400 x 321 um to hold
+both at about 41% density (run P06).

@@ -9,10 +9,11 @@ Runs table
 Every run of the flow that decided something is listed, failed ones too,
 with the stage it reached. Slack is setup slack at ss, 1.60 V, 100 C, 0.4 ns
 uncertainty and 5% derate, as the placement stage reports it after its
-repair. Area is the placed standard-cell and tap area. Hold, overflow
-and DRC count need a clock tree and routing, which no run has reached yet.
-The records are synthesis.rst (R runs), bench.rst (B runs) and
-placement.rst (P runs).
+repair. Area is the placed standard-cell and tap area. Hold is the
+flow's own repair target after the tree (0.15 ns margin at both corners),
+and overflow the global router's count where it stopped. The records are
+synthesis.rst (R runs), bench.rst (B runs), placement.rst (P runs),
+cts.rst (C and G runs) and route.rst (the routed runs).
 
 =====  =============================  ==============  =======  ========  ======  ========  =====  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC    Area mm2
@@ -31,4 +32,11 @@ P01    the flow, 32, fence 820x440    detailed place  failed   --        --     
 P02    fence 840x400, joined by name  placement       -11.69   -4,189    --      --        --     --
 P03    fence joined by place          placement       -11.53   -4,200    --      --        --     --
 P04    the flow, 32, fence 840x400    placement       +0.01    0.00      --      --        --     0.472
+C01    P04, stock tree                clock tree      -4.86    -371      --      --        --     --
+C02    P04, SRAMs on register tree    clock tree      +0.006   0.00      +0.15   --        --     --
+G01    C02                            global route    --       --        --      8,693     --     --
+R11    frozen RTL                     synthesis       --       --        --      --        --     --
+P05    R11, outline 2,962, fence 1300 placement       +0.31    0.00      --      --        --     0.478
+C03    P05                            clock tree      met      0.00      +0.15   --        --     --
+G02    C03                            global route    --       --        --      3,215     --     --
 =====  =============================  ==============  =======  ========  ======  ========  =====  ==========

@@ -122,15 +122,21 @@ proc driver_master {pin} {
 
 set srams [sram_pins]
 foreach clock {clk reg_clk} {
-  set sinks [concat [all_registers -clock_pins -clock $clock] [all_registers -level_sensitive -clock_pins -clock $clock]]
+  # A tied clock pin (an unused SRAM port) has no clock and is no sink
+  set all_sinks {}
   set macro_sinks {}
-  foreach pin $srams {
-    set clocks [get_property $pin clocks]
-    if {[lsearch -exact [get_property $clocks full_name] $clock] >= 0} {
-      lappend macro_sinks $pin
+  foreach pin [concat [all_registers -clock_pins -clock $clock] [all_registers -level_sensitive -clock_pins -clock $clock] $srams] {
+    foreach pin_clock [get_property $pin clocks] {
+      if {[get_property $pin_clock full_name] eq $clock} {
+        lappend all_sinks $pin
+        if {[lsearch -exact $srams $pin] >= 0} {
+          lappend macro_sinks $pin
+        }
+      }
     }
   }
-  set all_sinks [lsort -unique [concat $sinks $macro_sinks]]
+  set all_sinks [lsort -unique $all_sinks]
+  set macro_sinks [lsort -unique $macro_sinks]
   set count [llength $all_sinks]
   if {$count == 0} {
     result FAIL "$clock sinks" "no register or macro clock pin is clocked by $clock"

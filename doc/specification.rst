@@ -511,7 +511,9 @@ Each clock has one tree from a root buffer beside its pin. The branches
 behind clock gates are balanced against the free branch, and the SRAM clock
 pins hang on leaves of the free branch beside them, so that each macro is
 clocked with the registers of its wrapper. The unused port 1 of the ring
-and IR banks has its clock pin tied low. At every corner each register,
+and IR banks is deselected, and its clock pin hangs on the leaf nearest
+that pin, since a tied clock pin would leave a register pin of the macro
+unclocked in timing analysis. At every corner each register,
 latch and SRAM clock pin lies within 1.0 ns of its clock's mean arrival,
 and no arrival exceeds 8.0 ns. The port budgets count from that mean, so
 the insertion delay moves them but costs no slack.
@@ -582,7 +584,8 @@ The die is a 1.3:1 rectangle with a square keep-out, a sixth of the die's
 width, at the northeast corner for the chip's fuse bank. The keep-out holds
 no cell, wire or supply strap. The outline was fixed at RTL freeze from 46%
 utilization, counted as standard cells, taps and macros over the core less
-the keep-out, on the placed database of the frozen RTL (run P05).
+the keep-out, on a placed database with the frozen RTL's cell count (run
+P05).
 
 ==============================  ======================
 Item                            Value
@@ -765,7 +768,7 @@ table gives the cells of each unit at 32 states per cycle against the
 plan's estimates, which were made for 64.
 
 ==========================  =======  =======  =======
-Unit                        Plan 64  Run R09  Run R11
+Unit                        Plan 64  Run R09  Run R12
 ==========================  =======  =======  =======
 Burst writers, two          3,000    1,578    1,614
 Bank scheduler              2,500    3,767    3,966
@@ -777,7 +780,7 @@ Wrappers and synchronizers  1,000    1,023    1,023
 Total                       35,500   50,180   50,214
 ==========================  =======  =======  =======
 
-Run R11 is the frozen RTL, with the MCS-8 and MCS-9 placement of section
+Run R12 is the frozen RTL, with the MCS-8 and MCS-9 placement of section
 2.5. The block is 39% above the planned count. Each of the 32 ACS units is
 mapped on its own, at 629 cells against about 350 in the plan, since its
 prefix adders and six modulo comparators are kept whole for the path-metric

@@ -109,5 +109,8 @@ export MIN_ROUTING_LAYER       = met1
 export MAX_ROUTING_LAYER       = met4
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/padding.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+# Global routing ends with its overflow reported rather than
+# stopping, so that detailed routing and sign-off list every miss.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_ANTENNA_REPAIR     = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl

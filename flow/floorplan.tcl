@@ -150,6 +150,24 @@ foreach inst [dict values $macros] {
 }
 
 # ------------------------------------------------------------
+# Channels between the macros of a row
+# ------------------------------------------------------------
+# The placer filled these channels with the units that talk across
+# a row, and global routing overflowed in them. Soft blockages keep
+# them for wires and leave room for repair buffers.
+foreach row [list $north_row $south_row $middle_row] {
+  set previous ""
+  foreach name $row {
+    set box [[dict get $macros $name] getBBox]
+    if {$previous ne ""} {
+      set blockage [odb::dbBlockage_create $block [$previous xMax] [$box yMin] [$box xMin] [$box yMax]]
+      $blockage setSoft
+    }
+    set previous $box
+  }
+}
+
+# ------------------------------------------------------------
 # ACS region
 # ------------------------------------------------------------
 # The path-metric loop is bound by its wires, so the array is

@@ -56,9 +56,9 @@ module cdec_sram_512 (
     .addr0  (address_q),
     .din0   (write_data_q),
     .dout0  (macro_data),
-    // Port 1 is unused. Its clock pin lies on the far face, so it is
-    // tied low with its select rather than fed round the macro.
-    .clk1   (1'b0),
+    // Port 1 is unused and deselected. Its clock stays on clk, since
+    // a tied clock pin leaves a register pin of the macro unclocked.
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()

@@ -34,8 +34,12 @@ join the nearest leaf of the free register tree after it
 (``flow/pre_cts.tcl``, ``flow/sram_clocks.tcl``); a clkbuf_16 beside each
 clock pin drives the wire to the root; the flow times ``scan_en`` and
 ``scan_mode`` from the start of the cycle. The unused port 1 of the ring and
-IR banks had its clock on the far face of the macro, up to 840 um from a
-leaf, so the RTL ties that pin low with its select.
+IR banks has its clock on the far face of the macro, up to 840 um from a
+leaf. The RTL tied that pin low for runs P05 to P07, but the constraint
+gate then failed in both modes (``check_setup``: six unclocked register
+pins, ``u_ring*/u_macro/clk1`` and ``u_ir*/u_macro/clk1``), and neither case
+analysis nor a disabled arc on the pin cleared it. From P08 the pin is on
+clk again and hangs on the leaf nearest it.
 
 2. C02: SRAMs on the register tree
 ==================================
@@ -145,3 +149,23 @@ top level (2,260) crowded through it.
 Fix: the branch-metric unit joins the ACS array's fence, which it feeds
 with every branch metric, and the fence grows to 1,400 x 321 um to hold
 both at about 41% density (run P06).
+
+7. P06, C04 and G03: branch metrics in the fence
+================================================
+
+P06 placed the frozen RTL with the branch metrics in the fence (30,588
+cells in 1,400 x 321 um): WNS +0.69 ns at placement, 46.1% utilization.
+C04 built its tree (851 hold buffers for 830 endpoints); the clock check
+passes at every corner, with clk at 3.96 to 5.47 ns at ss (spread 1.52 ns),
+2.27 to 3.17 ns at typical and 1.56 to 2.18 ns at ff.
+
+Global routing of C04 (G03) overflowed more than G02: 6,098 in 4,263
+gcells after 10 extra iterations, again around x 1,800 um, y 1,200 um, and
+it was stopped. The depuncture unit, now the nearest unit to the channels,
+had 1,864 of its 5,790 cells in the band of the middle row, and its nets
+were in 5,755 of the overflowing gcells. In all, 1,730 cells stood in the
+three channels between the decision banks.
+
+Fix: soft placement blockages over every channel between the macros of a
+row (``flow/floorplan.tcl``). In the next global placement 14 cells were
+left in the middle row's channels.

@@ -37,7 +37,8 @@ R07    flat, ABC speed script                      32      32,393   --         -
 R07    flat, ABC speed script                      64      40,933   --         --
 R09    hierarchical, ABC (the flow)                32      50,180   see below  see below
 R10    hierarchical, ABC (the flow)                64      70,199   --         --
-R11    the flow, frozen RTL                        32      50,214   +0.31 P05  0.00
+R11    the flow, unused SRAM clocks tied low       32      50,214   +0.31 P05  0.00
+R12    the flow, frozen RTL                        32      50,214   see P08    see P08
 =====  ==========================================  ======  =======  =========  ==========
 
 R06 stopped in global placement with ``[ERROR GPL-0307] RePlAce divergence
@@ -88,10 +89,12 @@ adds about 2,400 cells. The depuncture unit and the scheduler carry the
 registered handshakes and write buffers that placed timing called for
 (R04). No function was cut or padded to move the count.
 
-R11 is the frozen RTL (MCS-8 and MCS-9 in the placement of TS 45.003,
-ports of the ring and IR banks' unused clock tied low). It has 34 cells
+R11 is the RTL with MCS-8 and MCS-9 in the placement of TS 45.003 and the
+clock pins of the ring and IR banks' unused ports tied low. It has 34 cells
 more than R09: the writers, the scheduler and the depuncture unit gained
 the per-block queueing and the two-bank walk (+334), and the check unit and
 the Viterbi unit came out 300 smaller. Its
-placed slack is run P05's (runs/placement.rst).
+placed slack is run P05's (runs/placement.rst). R12, the frozen RTL, puts
+those clock pins back on clk (runs/cts.rst, section 1) and has the same
+count, since the tie cell stays for the ports' select pins.
 

@@ -107,7 +107,7 @@ export HOLD_SLACK_MARGIN       = 0.15
 # ------------------------------------------------------------
 export MIN_ROUTING_LAYER       = met1
 export MAX_ROUTING_LAYER       = met4
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_global_route.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 # Global routing ends with its overflow reported rather than
 # stopping, so that detailed routing and sign-off list every miss.

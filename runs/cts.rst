@@ -169,3 +169,39 @@ three channels between the decision banks.
 Fix: soft placement blockages over every channel between the macros of a
 row (``flow/floorplan.tcl``). In the next global placement 14 cells were
 left in the middle row's channels.
+
+8. P07 and G04: channels kept free
+==================================
+
+P07 placed the R11 netlist with the channel blockages: WNS -0.75 ns at
+placement (a depuncture path, its cells now spread on both sides of the
+middle row), +0.055 ns after the tree's repair (914 hold buffers). Its
+global route (G04) overflowed far less than G03: 2,761 after 5 extra
+iterations (against 9,563 for G03), 1,583 after 10 and 1,217 after 15.
+What remained lay along the 60 um strip between the fence and the decision
+banks' pin faces (x 1,400 to 2,200 um, y 800 to 1,000 um), two thirds of
+it horizontal, in the nets of the ACS array (5,735 of the gcells) and of
+the depuncture unit (2,456).
+
+Fix: the global router's adjustment of met1 falls from 0.45 to 0.30, set
+again before global routing (``flow/pre_global_route.tcl``), since the
+floorplan stores the adjustments in the database.
+
+9. P08 and C05: the frozen RTL
+==============================
+
+P08 is the frozen RTL (R12) with the settings above: WNS +0.08 ns and TNS 0
+at placement. C05, its tree, took all 20 SRAM clock pins off the net and
+hung them on leaves; repair found 204 setup endpoints (to +0.072 ns) and
+inserted 939 hold buffers for 923 endpoints. ``scripts/clock_tree.tcl``:
+
+==========  =================  ========  =========  ===================  ======
+Corner      clk arrival ns     Mean ns   Spread ns  SRAM clock pins ns   Result
+==========  =================  ========  =========  ===================  ======
+slow        3.746 to 5.210     4.563     1.463      4.695 to 5.210       pass
+typical     2.167 to 3.051     2.635     0.884      2.724 to 3.051       pass
+fast        1.494 to 2.123     1.816     0.629      1.887 to 2.123       pass
+==========  =================  ========  =========  ===================  ======
+
+``reg_clk`` arrives at 1.68 to 1.75 ns at ss, 0.92 to 0.96 ns at typical and
+0.62 to 0.65 ns at ff.

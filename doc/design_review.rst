@@ -102,8 +102,10 @@ The findings are listed with their failing case, severity, fix and cover.
      - A routing channel of at least 60 um on every face that carries pins,
        including the die edge beside the westmost macros and the east end
        of the middle row.
-     - The floorplan check in CI (macro faces and channels), and the first
-       global route.
+     - The floorplan check in CI: 34 pin faces with 60 um or more (run
+       P08). Global route G05 of the frozen RTL has no overflow, after the
+       fence kept a channel at the pin faces (G01) and the channels between
+       macros were kept free of cells (G03, G04; runs/cts.rst).
    * - DR-8
      - The SRAM Liberty sets 0.04 ns on address and mask pins. At ss even
        buf_16 gives 0.046 ns, so repair stops (RSZ-0090) and the electrical
@@ -113,7 +115,9 @@ The findings are listed with their failing case, severity, fix and cover.
        0.04 ns limit, which the flow and the sign-off configuration both
        read, since OpenSTA takes no pin in set_max_transition. Each pin is
        driven by its wrapper's request register beside the macro.
-     - The placed and final electrical reports.
+     - No repair stopped on an SRAM pin (RSZ-0090) in placement, tree or
+       global route of P08 to G05 with the 0.10 ns view. The final
+       electrical check waits for a routed database (runs/route.rst).
    * - DR-9
      - The scan flop's clock-to-output and setup are 1.20 ns at ss, and the
        array fits the band only as a region about 800 um wide, so the
@@ -137,7 +141,8 @@ The findings are listed with their failing case, severity, fix and cover.
      - minor
      - Every row's top edge lies about 0.8 um above a multiple of 6.9 um,
        with a placement blockage over any sliver row beneath.
-     - The floorplan check and global route.
+     - The floorplan check (macro_top_edges, run P08) and global route G05,
+       which has no overflow beside any macro.
    * - DR-12
      - TS 45.003 spreads each RLC block of MCS-8 and MCS-9 over two bursts.
      - minor

@@ -7,3 +7,15 @@ source [file join [file dirname [info script]] padding.tcl]
 # The floorplan stored the layer adjustments in the database, so
 # they are set again here from the same file.
 source [file join [file dirname [info script]] fastroute.tcl]
+
+# The tree builder gives its trunk nets a non-default rule. Global
+# routing dropped those rules one net per round of 30 congestion
+# iterations, so they are taken off before it starts.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "pre_global_route: non-default rule taken off $ndr_nets nets"

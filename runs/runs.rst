@@ -35,8 +35,17 @@ P04    the flow, 32, fence 840x400    placement       +0.01    0.00      --     
 C01    P04, stock tree                clock tree      -4.86    -371      --      --        --     --
 C02    P04, SRAMs on register tree    clock tree      +0.006   0.00      +0.15   --        --     --
 G01    C02                            global route    --       --        --      8,693     --     --
-R11    frozen RTL                     synthesis       --       --        --      --        --     --
-P05    R11, outline 2,962, fence 1300 placement       +0.31    0.00      --      --        --     0.478
+R11    unused SRAM clocks tied low    synthesis       --       --        --      --        --     --
+P05    R11, die 2,962, fence 1300     placement       +0.31    0.00      --      --        --     0.478
 C03    P05                            clock tree      met      0.00      +0.15   --        --     --
 G02    C03                            global route    --       --        --      3,215     --     --
+P06    P05, branch metrics in fence   placement       +0.69    0.00      --      --        --     0.478
+C04    P06                            clock tree      met      0.00      +0.15   --        --     --
+G03    C04                            global route    --       --        --      6,098     --     --
+P07    P06, channel blockages         placement       -0.75    -20.21    --      --        --     --
+G04    tree of P07                    global route    --       --        --      1,217     --     --
+R12    frozen RTL                     synthesis       --       --        --      --        --     --
+P08    R12 on P07's floorplan         placement       +0.08    0.00      --      --        --     --
+C05    P08                            clock tree      +0.072   0.00      +0.15   --        --     --
+G05    C05, met1 0.30, no trunk rule  global route    +0.060   0.00      +0.15   0         --     --
 =====  =============================  ==============  =======  ========  ======  ========  =====  ==========

@@ -12,16 +12,18 @@ hooks.
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed block (run P04): SRAM macros in green, the ACS
-array fenced in orange under the decision banks, other cells in blue, the
-fuse-bank keep-out in purple at the northeast corner and the pins in yellow.
+The picture shows the block after its clock tree (run C05, frozen RTL):
+SRAM macros in green, the ACS array and branch metrics fenced in orange
+under the decision banks, other cells in blue, the fuse-bank keep-out and
+the blocked channels between macros in purple, and the pins in yellow.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen, and the first full pass
-has taken the frozen RTL through placement, clock tree, routing and GDS to
-a whole sign-off run; its misses stand in signoff/pending with their
-figures. The ECO revision follows the signed-off base.
+has taken the frozen RTL through placement, the clock tree and a global
+route without overflow. Detailed routing does not yet converge (runs
+D01 and D02), so no GDS exists and the whole sign-off run has not been
+made. The ECO revision follows the signed-off base.
 
 ## RTL freeze
 
@@ -32,7 +34,22 @@ outline was fixed at freeze for 46% utilization (specification, section
 Later RTL changes need a reason from a report, a review or a failing test.
 CI runs line and branch coverage from the freeze on.
 
-TARGETS_TABLE
+| Target | Bound | Measured | Run |
+|---|---|---|---|
+| Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
+| Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
+| Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
+| Setup and hold after routing, sign-off | 0 | not reached | |
+| Global route overflow, met1 to met4 | 0 | 0 | G05 |
+| Detailed route violations | 0 | 34,569 after two passes, not converged | D01 |
+| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns) | C05 |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% | P05, P08 |
+| Static IR drop per rail | 3% | not run | |
+| Block latency without contention, 32 states per cycle | 800 cycles | 761 | B03 (runs/bench.rst) |
+| Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B03 |
+| Line and branch coverage of the bench | 90% each | 95.5%, 94.8% | `make coverage` at freeze |
+| Mutants caught, all modules and control | 85%, 70% | 28 of 30, 18 of 20 | M03 (runs/bench.rst) |
+| Standard cells | about 36,000 | 50,214 | R12 (runs/synthesis.rst) |
 
 ## Contents
 

@@ -205,3 +205,8 @@ fast        1.494 to 2.123     1.816     0.629      1.887 to 2.123       pass
 
 ``reg_clk`` arrives at 1.68 to 1.75 ns at ss, 0.92 to 0.96 ns at typical and
 0.62 to 0.65 ns at ff.
+
+``make scan-shift`` on C05's database (``scripts/scan_shift`` with the chain
+list written at stitching) shifted 160 bits through each of the eight
+chains of 727 flops, and every bit left its chain after exactly 727 shifts
+(SCAN SHIFT PASS).

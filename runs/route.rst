@@ -71,3 +71,11 @@ from the Viterbi unit's step registers (``u_viterbi/held_code[0]``, buffer
 ``u_viterbi/place5584``) into the branch metrics in the fence, which those
 registers stay outside of.
 
+3. G06: met1 back at 0.45
+=========================
+
+G06 repeats G05 on C05 with the met1 adjustment at 0.45 and the trunk rules
+taken off, on six threads. Its overflow fell from 831 after 5 congestion
+iterations to 166, 69, 8 and 1 after 10, 15, 20 and 25, and the final
+congestion report has none.
+

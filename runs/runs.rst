@@ -15,37 +15,39 @@ and overflow the global router's count where it stopped. The records are
 synthesis.rst (R runs), bench.rst (B runs), placement.rst (P runs),
 cts.rst (C and G runs) and route.rst (the routed runs).
 
-=====  =============================  ==============  =======  ========  ======  ========  =====  ==========
-Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC    Area mm2
-=====  =============================  ==============  =======  ========  ======  ========  =====  ==========
-R01    hierarchical, no ABC, 64       synthesis       --       --        --      --        --     --
-R02    hierarchical, ABC, 64          synthesis       --       --        --      --        --     --
-R03    hierarchical, no ABC, 32       placement       -1.00    -2.97     --      --        --     --
-R04    hierarchical, ABC, 32          placement       -0.84    -6.44     --      --        --     --
-R05    flat, ABC speed, 32            placement       -5.28    -7,641    --      --        --     --
-R06    flat, ABC speed, 64            global place    failed   --        --      --        --     --
-R07    flat, ABC speed, 32 and 64     synthesis       --       --        --      --        --     --
-R08    R04 with registered front end  placement       +0.23    0.00      --      --        --     --
-R09    the flow, 32                   synthesis       --       --        --      --        --     --
-R10    the flow, 64                   synthesis       --       --        --      --        --     --
-P01    the flow, 32, fence 820x440    detailed place  failed   --        --      --        --     --
-P02    fence 840x400, joined by name  placement       -11.69   -4,189    --      --        --     --
-P03    fence joined by place          placement       -11.53   -4,200    --      --        --     --
-P04    the flow, 32, fence 840x400    placement       +0.01    0.00      --      --        --     0.472
-C01    P04, stock tree                clock tree      -4.86    -371      --      --        --     --
-C02    P04, SRAMs on register tree    clock tree      +0.006   0.00      +0.15   --        --     --
-G01    C02                            global route    --       --        --      8,693     --     --
-R11    unused SRAM clocks tied low    synthesis       --       --        --      --        --     --
-P05    R11, die 2,962, fence 1300     placement       +0.31    0.00      --      --        --     0.478
-C03    P05                            clock tree      met      0.00      +0.15   --        --     --
-G02    C03                            global route    --       --        --      3,215     --     --
-P06    P05, branch metrics in fence   placement       +0.69    0.00      --      --        --     0.478
-C04    P06                            clock tree      met      0.00      +0.15   --        --     --
-G03    C04                            global route    --       --        --      6,098     --     --
-P07    P06, channel blockages         placement       -0.75    -20.21    --      --        --     --
-G04    tree of P07                    global route    --       --        --      1,217     --     --
-R12    frozen RTL                     synthesis       --       --        --      --        --     --
-P08    R12 on P07's floorplan         placement       +0.08    0.00      --      --        --     --
-C05    P08                            clock tree      +0.072   0.00      +0.15   --        --     --
-G05    C05, met1 0.30, no trunk rule  global route    +0.060   0.00      +0.15   0         --     --
-=====  =============================  ==============  =======  ========  ======  ========  =====  ==========
+=====  =============================  ==============  =======  ========  ======  ========  ======  ==========
+Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2
+=====  =============================  ==============  =======  ========  ======  ========  ======  ==========
+R01    hierarchical, no ABC, 64       synthesis       --       --        --      --        --      --
+R02    hierarchical, ABC, 64          synthesis       --       --        --      --        --      --
+R03    hierarchical, no ABC, 32       placement       -1.00    -2.97     --      --        --      --
+R04    hierarchical, ABC, 32          placement       -0.84    -6.44     --      --        --      --
+R05    flat, ABC speed, 32            placement       -5.28    -7,641    --      --        --      --
+R06    flat, ABC speed, 64            global place    failed   --        --      --        --      --
+R07    flat, ABC speed, 32 and 64     synthesis       --       --        --      --        --      --
+R08    R04 with registered front end  placement       +0.23    0.00      --      --        --      --
+R09    the flow, 32                   synthesis       --       --        --      --        --      --
+R10    the flow, 64                   synthesis       --       --        --      --        --      --
+P01    the flow, 32, fence 820x440    detailed place  failed   --        --      --        --      --
+P02    fence 840x400, joined by name  placement       -11.69   -4,189    --      --        --      --
+P03    fence joined by place          placement       -11.53   -4,200    --      --        --      --
+P04    the flow, 32, fence 840x400    placement       +0.01    0.00      --      --        --      0.472
+C01    P04, stock tree                clock tree      -4.86    -371      --      --        --      --
+C02    P04, SRAMs on register tree    clock tree      +0.006   0.00      +0.15   --        --      --
+G01    C02                            global route    --       --        --      8,693     --      --
+R11    unused SRAM clocks tied low    synthesis       --       --        --      --        --      --
+P05    R11, die 2,962, fence 1300     placement       +0.31    0.00      --      --        --      0.478
+C03    P05                            clock tree      met      0.00      +0.15   --        --      --
+G02    C03                            global route    --       --        --      3,215     --      --
+P06    P05, branch metrics in fence   placement       +0.69    0.00      --      --        --      0.478
+C04    P06                            clock tree      met      0.00      +0.15   --        --      --
+G03    C04                            global route    --       --        --      6,098     --      --
+P07    P06, channel blockages         placement       -0.75    -20.21    --      --        --      --
+G04    tree of P07                    global route    --       --        --      1,217     --      --
+R12    frozen RTL                     synthesis       --       --        --      --        --      --
+P08    R12 on P07's floorplan         placement       +0.08    0.00      --      --        --      --
+C05    P08                            clock tree      +0.072   0.00      +0.15   --        --      --
+G05    C05, met1 0.30, no trunk rule  global route    +0.060   0.00      +0.15   0         --      --
+D01    G05                            detailed route  --       --        --      --        34,200  --
+G06    C05, met1 0.45, six threads    global route    --       --        --      0         --      --
+=====  =============================  ==============  =======  ========  ======  ========  ======  ==========

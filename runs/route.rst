@@ -79,3 +79,8 @@ taken off, on six threads. Its overflow fell from 831 after 5 congestion
 iterations to 166, 69, 8 and 1 after 10, 15, 20 and 25, and the final
 congestion report has none.
 
+Repair on G06's routes took setup to +0.019 ns and inserted 7 hold buffers.
+Its detailed route (D02, first pass only, to compare met1 shorts with D01)
+had not finished its first pass when the session's runs ended, so it has
+no figure yet.
+

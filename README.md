@@ -21,8 +21,8 @@ the blocked channels between macros in purple, and the pins in yellow.
 
 The block is **not signed off**. The RTL is frozen, and the first full pass
 has taken the frozen RTL through placement, the clock tree and a global
-route without overflow. Detailed routing does not yet converge (runs
-D01 and D02), so no GDS exists and the whole sign-off run has not been
+route without overflow. Detailed routing has not yet converged (run D01,
+runs/route.rst), so no GDS exists and the whole sign-off run has not been
 made. The ECO revision follows the signed-off base.
 
 ## RTL freeze

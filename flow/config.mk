@@ -113,4 +113,10 @@ export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
 # stopping, so that detailed routing and sign-off list every miss.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_ANTENNA_REPAIR     = 1
+# No repair after global routing: the flow's incremental reroute of
+# the nets that its legalization moved had not ended after 40 to 90
+# minutes (G07, G10 in runs/route.rst), nor had that of a repair in
+# the hook once the antenna round's diodes stood (G13, G16). Setup
+# is judged on the routed database, and the ECO revision repairs it.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl

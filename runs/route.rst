@@ -84,3 +84,159 @@ Its detailed route (D02, first pass only, to compare met1 shorts with D01)
 had not finished its first pass when the session's runs ended, so it has
 no figure yet.
 
+
+4. G07: C05 rebuilt, seven threads
+==================================
+
+The build folder was laid anew, and synthesis to the tree repeated R12, P08
+and C05 exactly: 939 hold buffers and +0.072 ns of setup after the tree,
++0.072 ns again with placement parasitics read back from the tree's
+database, after its legalization. G07 is the global route of that tree on
+seven threads. It reached zero overflow like G06::
+
+   met1            637653        130274           20.43%             0 /  0 /  0
+   met2            659703        140373           21.28%             0 /  0 /  0
+   met3            706740        126221           17.86%             0 /  0 /  0
+   met4            448028         61503           13.73%             0 /  0 /  0
+   Total          2452124        458371           18.69%             0 /  0 /  0
+
+On the global routes' parasitics setup read -2.480 ns before repair (the
+descriptor register ``u_depuncture/desc[10]``), and repair took it to
++0.043 ns with 7 hold buffers. The flow's incremental reroute of the nets
+that legalization then moved had not ended after 90 minutes; a stack trace
+showed it in maze routing (``GlobalRouter::updateDirtyRoutes``,
+``FastRouteCore::mazeRouteMSMD``), the same place where the second antenna
+round of G05 stalled. The run was stopped.
+
+5. G08: wider layer adjustments
+===============================
+
+A trial on the same tree with the adjustments of 0.60, 0.45, 0.20 and 0.15
+on met1 to met4, which gave half the detailed-routing time on another sky130
+block, ended its 30 congestion iterations with 7,867 overflow (1,791 on met1,
+3,239 on met2). The adjustments stay at 0.45, 0.35, 0.10 and 0.10.
+
+6. G09: repair followed by a full reroute
+=========================================
+
+To avoid the incremental reroute, a trial skipped the flow's own repair
+(``SKIP_INCREMENTAL_REPAIR``) and repaired in the hook after global routing,
+followed by a fresh ``global_route`` of the whole design. Repair gave
++0.043 ns as in G07, but the fresh route ended with 144 overflow (95 on
+met3, 47 on met4), and setup on its parasitics read -3.92 ns. The antenna
+round's reroute then had not ended after 25 minutes. The run was stopped;
+the repaired placement does not route as well as the one that the first
+route was made for.
+
+A probe of the other suspect, the legalization of cells that repair puts
+inside the exclusive ACS region: before global placement's result is
+legalized, 893 cells outside the region's group have their centre inside
+it. Making them members before legalization left the detailed placer
+unable to place an ACS cell (DPL-0017), and with a wider search it moved
+cells 44 um on average (HPWL +184%). Since setup after the tree is the
+same before and after its legalization (+0.072 ns), the region's
+evictions are not what costs setup at global route, and the probe was
+dropped.
+
+7. G10: G06's settings again
+============================
+
+G10 repeats G06 on C05 (six threads) with the flow's own repair after global
+routing. Repair ended as in G07, and the incremental reroute after it had
+not ended after 40 minutes. The run was stopped, and the flow's repair after
+global routing is skipped from here on (``SKIP_INCREMENTAL_REPAIR``).
+
+8. G11: no repair after global routing
+======================================
+
+G11 is G07 without any repair after global routing. The global route took
+223 s and reached zero overflow, and the antenna hook took 345 s; its one
+round left 214 nets and 253 pins over the ratio for detailed routing. Setup
+on the global routes stands at the -2.48 ns that G07 read before repair.
+
+9. D03: detailed route of G11
+=============================
+
+Detailed routing of G11 on eight threads converged where D01 had not. Its
+passes left these violation counts:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      41,513
+1      22,676
+2      20,933
+3      7,045
+4      2,053
+11     10
+12     0
+=====  ==========
+
+The first pass took 7.5 minutes and left 18,046 met1 shorts, a third of
+D01's, and the thirteen passes about 45 minutes in all. The antenna check
+after it found 240 violations; the repair inserted diodes, and the detailed
+route that followed went from 13,359 to 6,314 violations in three passes
+when the session's runs ended. D03 reached no database.
+
+10. G12: slew and setup repair in the hook
+==========================================
+
+G12 puts repair back in ``flow/post_global_route.tcl`` in two steps, each
+followed by legalization and an incremental reroute: ``repair_design``, then
+``repair_timing -setup``. Both reroutes ended within minutes, where the
+flow's single repair of setup and hold together had not (G07, G10). Setup
+on the global routes went from -2.48 ns to +0.01 ns with no negative slack
+left, and hold read -0.99 ns on scan paths into the Viterbi unit's decision
+registers (``u_viterbi/u_acs``), which the tree's repair had met on
+placement parasitics. G12 stopped before its antenna round.
+
+11. G13: G12's repair, then the antenna round
+=============================================
+
+G13 rebuilt the tree (C05 again, 939 hold buffers) and ran the global route
+with G12's hook, the antenna round after the repair. Global routing reached
+zero overflow in 333 s, and the repair read as in G12::
+
+   worst slack max 0.01
+   worst slack min -0.99
+   tns max 0.00
+
+The antenna round found 1,489 violations and inserted 4,692 diodes, and its
+reroute had not ended after 19 minutes, where G11's, without repair, had
+taken minutes. A stack trace showed it in maze routing
+(``GlobalRouter::repairAntennas``, ``GlobalRouter::updateDirtyRoutes``,
+``FastRouteCore::mazeRouteMSMD``). The run was stopped, and the antenna
+round moved ahead of the repair (G15, G16).
+
+12. G15 and G16: the antenna round ahead of the repair
+======================================================
+
+G15 ran the antenna round first, as in G11 (5,134 diodes, 214 nets and 253
+pins left), and ``repair_design`` then stopped at once::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+G16 took the estimate again from placement and then from the global routes
+before ``repair_design``, and opened the incremental route ahead of it.
+``repair_design`` then ran (331 slew, 47 capacitance violations; 266
+buffers, 241 cells resized, 257 s), but the incremental reroute after its
+legalization had not ended after 12 minutes, again in
+``GlobalRouter::endIncremental``, ``updateDirtyRoutes`` and
+``FastRouteCore::mazeRouteMSMD``. With the diodes in place, no repair on
+the global routes ended in this session's time, so the base goes on from
+G14, which has none.
+
+13. G14 and D04: the base
+=========================
+
+G14 repeats G11 on the rebuilt tree (seven threads): zero overflow in
+340 s, 5,134 diodes from the antenna round, 214 nets and 253 pins left over
+the ratio. Its detailed route D04 (seven threads) followed D03 pass for
+pass, from 41,513 violations after the first pass to none after the
+thirteenth, in 97 minutes (5,835 s) beside two other runs::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 5835 seconds: detailed_route ... -droute_end_iter 64
+
+The antenna check after it found 240 violations, and the repair inserted
+1,002 diodes before the router's next round.

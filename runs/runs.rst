@@ -11,7 +11,10 @@ with the stage it reached. Slack is setup slack at ss, 1.60 V, 100 C, 0.4 ns
 uncertainty and 5% derate, as the placement stage reports it after its
 repair. Area is the placed standard-cell and tap area. Hold is the
 flow's own repair target after the tree (0.15 ns margin at both corners),
-and overflow the global router's count where it stopped. The records are
+and overflow the global router's count where it stopped. From G05 on,
+slack is that of the global routes' parasitics after the run's repair
+(before any repair for G09 and G11), and hold the worst hold slack read
+there; DRC is the detailed router's count at its last pass. The records are
 synthesis.rst (R runs), bench.rst (B runs), placement.rst (P runs),
 cts.rst (C and G runs) and route.rst (the routed runs).
 
@@ -50,4 +53,16 @@ C05    P08                            clock tree      +0.072   0.00      +0.15  
 G05    C05, met1 0.30, no trunk rule  global route    +0.060   0.00      +0.15   0         --      --
 D01    G05                            detailed route  --       --        --      --        34,200  --
 G06    C05, met1 0.45, six threads    global route    --       --        --      0         --      --
+G07    C05 rebuilt, seven threads     global route    +0.043   --        --      0         --      --
+G08    adjustments 0.60 to 0.15       global route    --       --        --      7,867     --      --
+G09    repair, then a full reroute    global route    -3.92    --        --      144       --      --
+G10    G06 repeated                   global route    --       --        --      0         --      --
+G11    no repair after global route   global route    -2.48    --        --      0         --      --
+D03    G11, eight threads             detailed route  --       --        --      --        6,314   --
+G12    slew and setup repair in hook  global route    +0.01    0.00      -0.99   0         --      --
+G13    G12 with C05 rebuilt           global route    +0.01    0.00      -0.99   0         --      --
+G14    G11 on the rebuilt tree        global route    -2.48    --        --      0         --      --
+G15    antennas, then repair          global route    failed   --        --      0         --      --
+G16    G15, estimate taken again      global route    --       --        --      0         --      --
+D04    G14, seven threads             detailed route  --       --        --      --        0       --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

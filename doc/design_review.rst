@@ -105,7 +105,9 @@ The findings are listed with their failing case, severity, fix and cover.
      - The floorplan check in CI: 34 pin faces with 60 um or more (run
        P08). Global route G05 of the frozen RTL has no overflow, after the
        fence kept a channel at the pin faces (G01) and the channels between
-       macros were kept free of cells (G03, G04; runs/cts.rst).
+       macros were kept free of cells (G03, G04; runs/cts.rst). The first
+       full pass routes globally without overflow (G14) and in detail with
+       no violation before its antenna round (D04, runs/route.rst).
    * - DR-8
      - The SRAM Liberty sets 0.04 ns on address and mask pins. At ss even
        buf_16 gives 0.046 ns, so repair stops (RSZ-0090) and the electrical
@@ -141,8 +143,10 @@ The findings are listed with their failing case, severity, fix and cover.
      - minor
      - Every row's top edge lies about 0.8 um above a multiple of 6.9 um,
        with a placement blockage over any sliver row beneath.
-     - The floorplan check (macro_top_edges, run P08) and global route G05,
-       which has no overflow beside any macro.
+     - The floorplan check (macro_top_edges, run P08) and global routes
+       G05 and G14, which have no overflow beside any macro; detailed route
+       D04 of the first full pass, with no violation before its antenna
+       round (runs/route.rst).
    * - DR-12
      - TS 45.003 spreads each RLC block of MCS-8 and MCS-9 over two bursts.
      - minor

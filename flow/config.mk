@@ -120,3 +120,8 @@ export SKIP_ANTENNA_REPAIR     = 1
 # is judged on the routed database, and the ECO revision repairs it.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
+# One antenna round after detailed routing: each round reroutes the
+# design from its first pass (D04: 18,219 violations after it, 6,314
+# after the third), about as long as the first route. Sign-off lists
+# any antenna left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -231,7 +231,19 @@ G14, which has none.
 
 G14 repeats G11 on the rebuilt tree (seven threads): zero overflow in
 340 s, 5,134 diodes from the antenna round, 214 nets and 253 pins left over
-the ratio. Its detailed route D04 (seven threads) followed D03 pass for
+the ratio. Without repair, the flow's report on the global routes reads::
+
+   tns max -407.50
+   wns max -7.55
+   clk period_min = 20.37 fmax = 49.10
+   reg_clk period_min = 13.88 fmax = 72.07
+
+The worst path is a recovery check at ss from the core reset synchronizer
+(``u_core_reset_sync/stage2``) through its buffer tree to
+``u_viterbi/u_traceback/read_pointer[3]``: the synchronizer's scan flop
+drives 1.25 ns of slew into a ``nand2_1``, and the tree's buffers reach
+0.94 ns of slew on the global routes' loads. The placement's repair met
+these paths on its own wire estimate (P08, C05). Its detailed route D04 (seven threads) followed D03 pass for
 pass, from 41,513 violations after the first pass to none after the
 thirteenth, in 97 minutes (5,835 s) beside two other runs::
 

@@ -13,10 +13,12 @@ repair. Area is the placed standard-cell and tap area. Hold is the
 flow's own repair target after the tree (0.15 ns margin at both corners),
 and overflow the global router's count where it stopped. From G05 on,
 slack is that of the global routes' parasitics after the run's repair
-(before any repair for G09 and G11), and hold the worst hold slack read
-there; DRC is the detailed router's count at its last pass. The records are
-synthesis.rst (R runs), bench.rst (B runs), placement.rst (P runs),
-cts.rst (C and G runs) and route.rst (the routed runs).
+(before any repair for G09, G11 and G14; G11's figure is the setup slack
+that repair reads, G14's the flow's report, which includes recovery
+checks), and hold the worst hold slack read there; DRC is the detailed
+router's count at its last pass. The records are synthesis.rst (R runs),
+bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs) and
+route.rst (the routed runs).
 
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2
@@ -61,7 +63,7 @@ G11    no repair after global route   global route    -2.48    --        --     
 D03    G11, eight threads             detailed route  --       --        --      --        6,314   --
 G12    slew and setup repair in hook  global route    +0.01    0.00      -0.99   0         --      --
 G13    G12 with C05 rebuilt           global route    +0.01    0.00      -0.99   0         --      --
-G14    G11 on the rebuilt tree        global route    -2.48    --        --      0         --      --
+G14    G11 on the rebuilt tree        global route    -7.55    -407.50   --      0         --      --
 G15    antennas, then repair          global route    failed   --        --      0         --      --
 G16    G15, estimate taken again      global route    --       --        --      0         --      --
 D04    G14, seven threads             detailed route  --       --        --      --        0       --

@@ -20,10 +20,15 @@ the blocked channels between macros in purple, and the pins in yellow.
 ## Status
 
 The block is **not signed off**. The RTL is frozen, and the first full pass
-has taken the frozen RTL through placement, the clock tree and a global
-route without overflow. Detailed routing has not yet converged (run D01,
-runs/route.rst), so no GDS exists and the whole sign-off run has not been
-made. The ECO revision follows the signed-off base.
+has taken the frozen RTL through placement, the clock tree, a global route
+without overflow (G14) and a detailed route with no violation before its
+antenna round (D04, runs/route.rst). No repair runs after global routing,
+since no incremental reroute after one had ended after 12 to 90 minutes;
+the global routes' estimate then read -7.55 ns of worst slack (a recovery
+check on the core reset's tree). The antenna
+round's second detailed route, the final database, the GDS and the whole
+sign-off run are not complete, so no sign-off figure exists yet. The ECO
+revision follows the base.
 
 ## RTL freeze
 
@@ -40,8 +45,9 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
 | Setup and hold after routing, sign-off | 0 | not reached | |
-| Global route overflow, met1 to met4 | 0 | 0 | G05 |
-| Detailed route violations | 0 | 34,569 after two passes, not converged | D01 |
+| Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns | G14 (runs/route.rst) |
+| Global route overflow, met1 to met4 | 0 | 0 | G05, G14 |
+| Detailed route violations, before the antenna round | 0 | 0 after 13 passes | D04 |
 | Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns) | C05 |
 | Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% | P05, P08 |
 | Static IR drop per rail | 3% | not run | |

@@ -251,4 +251,48 @@ thirteenth, in 97 minutes (5,835 s) beside two other runs::
    Took 5835 seconds: detailed_route ... -droute_end_iter 64
 
 The antenna check after it found 240 violations, and the repair inserted
-1,002 diodes before the router's next round.
+1,002 diodes before the router's next round (one round,
+``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``). That round rerouted the design from
+its first pass, 8.4 minutes of pin access and then these passes:
+
+=====  ==========  =======
+Pass   Violations  Minutes
+=====  ==========  =======
+0      18,219      10.9
+1      7,244       7.1
+2      6,314       6.8
+3      2,666       14.1
+4      1,690       8.8
+5      1,233       5.2
+6      1,076       4.4
+7      948         6.8
+8      784         7.2
+9      391         13.3
+10     256         6.9
+11     189         4.1
+12     119         4.0
+13     86          7.3
+14     85          3.5
+15     85          2.7
+=====  ==========  =======
+
+From the ninth pass on the router's CPU time equals its elapsed time: the
+violations left lie in a few tiles, which one thread works on. The count
+fell to 17 at pass 17 and to 4 at pass 19, and stayed at 4 through pass
+28: three met1 shorts and one met2 short in one spot of the IR combiner,
+between ``u_depuncture/u_combine/net4363``, ``_0641_``, ``_0255_``,
+``_0258_``, ``_0534_`` and ``carry[22]``, at about (1967, 897) um::
+
+   violation type: Short
+   	srcs: net:u_depuncture/u_combine/_0641_ net:u_depuncture/u_combine/net4363
+   	bbox = (1967.1200, 896.6800) - (1967.2600, 896.8200) on Layer met1
+
+The round had run 2 h 40 min, without a database yet, when the run was
+stopped at pass 29. The first full pass thus has no final database, GDS
+or sign-off run.
+
+For the next run: the antenna round after detailed routing costs as much
+as the first route, and repairs 240 nets that global routing's round,
+with its 30% margin, left or made. Fewer such nets (more margin or a
+second global round made before anything else is rerouted), or the
+remaining antennas left to the ECO revision, each save about two hours.

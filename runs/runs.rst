@@ -66,5 +66,5 @@ G13    G12 with C05 rebuilt           global route    +0.01    0.00      -0.99  
 G14    G11 on the rebuilt tree        global route    -7.55    -407.50   --      0         --      --
 G15    antennas, then repair          global route    failed   --        --      0         --      --
 G16    G15, estimate taken again      global route    --       --        --      0         --      --
-D04    G14, seven threads             detailed route  --       --        --      --        0       --
+D04    G14, seven threads             detailed route  --       --        --      --        4       --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -26,8 +26,9 @@ antenna round (D04, runs/route.rst). No repair runs after global routing,
 since no incremental reroute after one had ended after 12 to 90 minutes;
 the global routes' estimate then read -7.55 ns of worst slack (a recovery
 check on the core reset's tree). The antenna
-round's second detailed route, the final database, the GDS and the whole
-sign-off run are not complete, so no sign-off figure exists yet. The ECO
+round's second detailed route was stopped with four shorts left after 2 h
+40 min, so the final database, the GDS and the whole sign-off run are not
+made, and no sign-off figure exists yet. The ECO
 revision follows the base.
 
 ## RTL freeze
@@ -48,6 +49,7 @@ CI runs line and branch coverage from the freeze on.
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns | G14 (runs/route.rst) |
 | Global route overflow, met1 to met4 | 0 | 0 | G05, G14 |
 | Detailed route violations, before the antenna round | 0 | 0 after 13 passes | D04 |
+| Detailed route violations, antenna round | 0 | 4 shorts from pass 19 to 28, stopped | D04 |
 | Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns) | C05 |
 | Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% | P05, P08 |
 | Static IR drop per rail | 3% | not run | |

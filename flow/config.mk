@@ -125,3 +125,8 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
 # after the third), about as long as the first route. Sign-off lists
 # any antenna left.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# That round is skipped for now: in D04 it ran 2 h 40 min and still
+# left four shorts in the IR combiner at pass 29 (runs/route.rst).
+# The antennas that global routing's round leaves are listed at
+# sign-off and repaired by the ECO revision, with the other misses.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -113,10 +113,12 @@ The findings are listed with their failing case, severity, fix and cover.
        buf_16 gives 0.046 ns, so repair stops (RSZ-0090) and the electrical
        check fails on all 158 such pins.
      - serious
-     - A run-time copy of the Liberty views with 0.10 ns in place of the
-       0.04 ns limit, which the flow and the sign-off configuration both
-       read, since OpenSTA takes no pin in set_max_transition. Each pin is
-       driven by its wrapper's request register beside the macro.
+     - The flow reads a run-time copy of the Liberty views with 0.10 ns in
+       place of the 0.04 ns limit, since OpenSTA takes no pin in
+       set_max_transition. Sign-off reads the kit's own view and lists
+       those pins as macro pins held to the SDC's limit, with the reason.
+       Each pin is driven by its wrapper's request register beside the
+       macro.
      - No repair stopped on an SRAM pin (RSZ-0090) in placement, tree or
        global route of P08 to G05 with the 0.10 ns view. The final
        electrical check waits for a routed database (runs/route.rst).

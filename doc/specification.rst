@@ -679,10 +679,11 @@ Every other path starts and ends at registers with a full cycle, but for
 the SRAM capture registers, which take half a cycle from the macro's read
 data (about 0.6 ns of access time including the 10% derate on the macro's
 typical-only view). The SRAM Liberty's 0.04 ns slew limit on address and
-mask pins is met by no cell at ss. The flow and the sign-off configuration
-therefore read a run-time copy of the views that sets 0.10 ns on those pins
-instead, since OpenSTA takes no pin in set_max_transition, and each pin is
-driven by its wrapper's request register beside the macro.
+mask pins is met by no cell at ss. The flow therefore reads a run-time copy
+of the views that sets 0.10 ns on those pins instead, since OpenSTA takes no
+pin in set_max_transition; sign-off reads the kit's view and lists those
+pins as macro pins, held to the SDC's limit. Each pin is driven by its
+wrapper's request register beside the macro.
 
 9. Unit interfaces
 ==================

@@ -28,21 +28,28 @@ workload = "test=workload"
 # ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
-# Run-time copies made by 'make views': the LEF with antenna gate
-# area on every input pin, which the kit's LEF lacks, and the
-# Liberty with 0.10 ns in place of the 0.04 ns slew limit on the
-# address and mask pins, which no cell meets at ss (review DR-8).
+# The LEF is the run-time copy made by 'make views', with antenna
+# gate area on every input pin, which the kit's LEF lacks. Sign-off
+# reads the kit's own Liberty view, the only one it ships (typical);
+# the SDC derates it by 10%. Its 0.04 ns slew limit on the address
+# and mask pins, which no cell meets at ss, is listed below under
+# [[timing.macro_pin]] (review DR-8); the flow's run-time copy
+# holds those pins to 0.10 ns.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib   = { typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", slow = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+lib   = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", slow = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-lib   = { typical = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", slow = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+lib   = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", slow = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the kit's Liberty gives 0.04 ns on the address and mask pins, and at ss even buf_16 gives 0.046 ns (review DR-8); each pin is driven by its wrapper's request register beside the macro"
 
 # ------------------------------------------------------------
 # Scan

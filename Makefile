@@ -27,7 +27,7 @@ FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl f
 PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
 
-.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift views regport-sweep coverage clock-tree clean FORCE
+.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift views regport-sweep coverage clock-tree signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -232,10 +232,18 @@ picture: $(PICTURE_ODB)
 	$(PYTHON_EXE) scripts/layout_picture.py
 
 # ------------------------------------------------------------
-# Hand-off views
+# Whole sign-off run
 # ------------------------------------------------------------
-# GDS, LEF, Liberty, netlist, SPEF and SDC are written from the
-# final database into build/handoff.
+# Every check, both modes, all three corners, on the final database,
+# netlist and GDS that [files] names; --record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 14
+
+signoff: views
+	rm -rf build/signoff/full
+	signoff run signoff/cdec.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full; \
+	status=$$?; \
+	python3 scripts/signoff_misses build/signoff/full/report.json > build/signoff/full/misses.txt; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(VIEWS)

@@ -238,12 +238,17 @@ the ratio. Without repair, the flow's report on the global routes reads::
    clk period_min = 20.37 fmax = 49.10
    reg_clk period_min = 13.88 fmax = 72.07
 
-The worst path is a recovery check at ss from the core reset synchronizer
-(``u_core_reset_sync/stage2``) through its buffer tree to
-``u_viterbi/u_traceback/read_pointer[3]``: the synchronizer's scan flop
-drives 1.25 ns of slew into a ``nand2_1``, and the tree's buffers reach
-0.94 ns of slew on the global routes' loads. The placement's repair met
-these paths on its own wire estimate (P08, C05). Its detailed route D04 (seven threads) followed D03 pass for
+The worst path is a setup path at ss inside the depuncture unit, from
+``u_depuncture/rlc_index`` to ``u_depuncture/desc[0]`` (-7.55 ns): its
+nets carry 0.24 to 0.65 pF on the global routes, and the placement's
+buffers on them switch with 1.8 to 2.7 ns of slew. The report counts 374
+setup and 28 hold violations, 764 pins over the 1.5 ns slew limit (worst
+5.94 ns, ``u_dec0/place5851/A``) and 220 over their capacitance limit,
+mostly on the SRAM wrappers' request registers (``u_dec0`` to ``u_dec3``)
+and in the ACS array. The recovery path from the core reset synchronizer
+(``u_core_reset_sync/stage2`` to ``u_viterbi/u_traceback/read_pointer[3]``),
+which the report lists first, has +4.56 ns. The placement's repair met all
+of these on its own wire estimate (P08, C05). Its detailed route D04 (seven threads) followed D03 pass for
 pass, from 41,513 violations after the first pass to none after the
 thirteenth, in 97 minutes (5,835 s) beside two other runs::
 

@@ -9,16 +9,15 @@ Runs table
 Every run of the flow that decided something is listed, failed ones too,
 with the stage it reached. Slack is setup slack at ss, 1.60 V, 100 C, 0.4 ns
 uncertainty and 5% derate, as the placement stage reports it after its
-repair. Area is the placed standard-cell and tap area. Hold is the
-flow's own repair target after the tree (0.15 ns margin at both corners),
-and overflow the global router's count where it stopped. From G05 on,
-slack is that of the global routes' parasitics after the run's repair
-(before any repair for G09, G11 and G14; G11's figure is the setup slack
-that repair reads, G14's the flow's report, which includes recovery
-checks), and hold the worst hold slack read there; DRC is the detailed
-router's count at its last pass. The records are synthesis.rst (R runs),
-bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs) and
-route.rst (the routed runs).
+repair. Area is the placed standard-cell and tap area. Hold is the flow's
+own repair target after the tree (0.15 ns margin at both corners), and
+overflow the global router's count where it stopped. From G05 on, slack is
+that of the global routes' parasitics after the run's repair (before any
+repair for G09, G11 and G14; G11's figure is the setup slack that repair
+reads, G14's the flow's report), and hold the worst hold slack read there;
+DRC is the detailed router's count at its last pass. The records are
+synthesis.rst (R runs), bench.rst (B runs), placement.rst (P runs), cts.rst
+(C and G runs) and route.rst (the routed runs).
 
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2

@@ -24,8 +24,8 @@ has taken the frozen RTL through placement, the clock tree, a global route
 without overflow (G14) and a detailed route with no violation before its
 antenna round (D04, runs/route.rst). No repair runs after global routing,
 since no incremental reroute after one had ended after 12 to 90 minutes;
-the global routes' estimate then read -7.55 ns of worst slack (a recovery
-check on the core reset's tree). The antenna
+the global routes' estimate then read -7.55 ns of worst slack (a setup
+path in the depuncture unit, on nets with 1.8 to 2.7 ns of slew). The antenna
 round's second detailed route was stopped with four shorts left after 2 h
 40 min, so the final database, the GDS and the whole sign-off run are not
 made, and no sign-off figure exists yet. The ECO

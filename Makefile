@@ -64,7 +64,7 @@ INPUTS_synth     := $(RTL) flow/config.mk
 INPUTS_floorplan := $(STAMPS)/synth.sha $(SDC) $(FLOORPLAN)
 INPUTS_place     := $(STAMPS)/floorplan.sha $(PLACE)
 INPUTS_cts       := $(STAMPS)/place.sha $(CTS)
-INPUTS_route     := $(STAMPS)/cts.sha flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
+INPUTS_route     := $(STAMPS)/cts.sha flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 INPUTS_final     := $(STAMPS)/route.sha
 
 $(STAMPS)/%.sha: FORCE

@@ -107,26 +107,7 @@ export HOLD_SLACK_MARGIN       = 0.15
 # ------------------------------------------------------------
 export MIN_ROUTING_LAYER       = met1
 export MAX_ROUTING_LAYER       = met4
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_global_route.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
-# Global routing ends with its overflow reported rather than
-# stopping, so that detailed routing and sign-off list every miss.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_ANTENNA_REPAIR     = 1
-# No repair after global routing: the flow's incremental reroute of
-# the nets that its legalization moved had not ended after 40 to 90
-# minutes (G07, G10 in runs/route.rst), nor had that of a repair in
-# the hook once the antenna round's diodes stood (G13, G16). Setup
-# is judged on the routed database, and the ECO revision repairs it.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
-# One antenna round after detailed routing: each round reroutes the
-# design from its first pass (D04: 18,219 violations after it, 6,314
-# after the third), about as long as the first route. Sign-off lists
-# any antenna left.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# That round is skipped for now: in D04 it ran 2 h 40 min and still
-# left four shorts in the IR combiner at pass 29 (runs/route.rst).
-# The antennas that global routing's round leaves are listed at
-# sign-off and repaired by the ECO revision, with the other misses.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Settings that only the routing stages read stand in route.mk, so
+# that the build redoes only routing when they change.
+include $(FLOW_DIR)/route.mk

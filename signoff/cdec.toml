@@ -67,8 +67,25 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [[allow]]
 what   = "unread_input"
-names  = ["reg_wdata[31:4]"]
-reason = "no register field is wider than four bits, so the upper write data is ignored (interface specification, section 4.2)"
+names  = [
+  "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
+  "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+  "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+  "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no writable register field lies above bit 3, so bits 31 to 4 of the write data are ignored (interface specification, section 4.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[21]", "reg_rdata[23]",
+  "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]",
+  "reg_rdata[31]",
+]
+reason = "no register has a one in these bits: above bit 15 only ID (0x43444543) and CONFIG's W field (24) set any (interface specification, section 4.2)"
 
 # ------------------------------------------------------------
 # Clock-domain crossings

@@ -185,12 +185,15 @@ coverage:
 # ------------------------------------------------------------
 # Clock tree: skew and insertion delay, one corner a session
 # ------------------------------------------------------------
+# CLOCK_SPEF may name the parasitics folder of a sign-off run, whose
+# files carry the corners' names; without it wires are estimated.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 
 clock-tree: $(if $(filter $(RESULTS)/%,$(CLOCK_ODB)),$(CLOCK_ODB))
 	mkdir -p $(BUILD)/clock
-	for corner in slow typical fast; do \
-	  CHECK_ODB=$(CLOCK_ODB) CHECK_CORNER=$$corner $(if $(CLOCK_SPEF),CHECK_SPEF=$(CLOCK_SPEF)/$$corner.spef) \
+	for pair in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+	  corner=$${pair%%:*}; \
+	  CHECK_ODB=$(CLOCK_ODB) CHECK_CORNER=$$corner $(if $(CLOCK_SPEF),CHECK_SPEF=$(CLOCK_SPEF)/$${pair#*:}.spef) \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(BUILD)/clock/$$corner.log 2>&1; \
 	  grep -v '^\[' $(BUILD)/clock/$$corner.log | grep -v STA-; \
 	done

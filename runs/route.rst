@@ -301,3 +301,104 @@ as the first route, and repairs 240 nets that global routing's round,
 with its 30% margin, left or made. Fewer such nets (more margin or a
 second global round made before anything else is rerouted), or the
 remaining antennas left to the ECO revision, each save about two hours.
+
+14. G17, D05 and the final database
+===================================
+
+G17 repeats G14 on the same tree (C05), on eight threads with nothing
+beside it, and with the antenna round after detailed routing skipped
+(``SKIP_ANTENNA_REPAIR_POST_DRT = 1``). Global routing matched G14 to the
+figure: zero overflow after 462 s, the same report (``wns max -7.55``,
+``tns max -407.50``), 5,134 diodes, and 214 nets and 253 pins over the
+ratio left; the stage took 26 minutes. Its detailed route D05 took
+5,823 s (97 minutes):
+
+=====  ==========  =======
+Pass   Violations  Minutes
+=====  ==========  =======
+0      41,513      15.0
+1      22,676      16.0
+2      20,933      16.4
+3      7,045       18.6
+4      2,053       8.5
+5      846         3.5
+6      424         3.4
+7      260         2.5
+8      120         2.5
+9      70          2.2
+10     10          0.1
+11     10          0.1
+12     0           2.1
+=====  ==========  =======
+
+The counts are D03's and D04's, pass for pass. The router's own antenna
+check then found::
+
+   [INFO ANT-0002] Found 240 net violations.
+   [INFO ANT-0001] Found 293 pin violations.
+
+Fill (437,836 filler cells), the final report with OpenRCX extraction and
+the GDS merge took 9 minutes, and wrote ``6_final.odb``, ``.def``, ``.v``,
+``.spef``, ``.sdc`` and ``.gds``. The flow's final report, both corners
+loaded, reads::
+
+   tns max -729.12
+   wns max -7.13
+   max slew violation count 2627
+   max fanout violation count 2
+   max cap violation count 360
+   setup violation count 634
+   hold violation count 73
+
+The worst setup path is G14's, ``u_depuncture/rlc_index`` to
+``u_depuncture/desc[2]``. The worst hold path, -1.76 ns at ss, ends at
+``u_viterbi/u_acs/decisions[49]``, whose clock arrives 2.9 ns after the
+launch's: the decision clock's root buffer drives 0.84 pF and its far end
+sees 2.75 ns of slew. Its three buffers stand in one line, about 660 um
+apart, at y = 873 to 879 um: on the upper edge of the ACS region
+(552 to 873 um) in the 62 um channel below the decision banks (from
+935 um). The worst slew, 7.66 ns, is on
+``u_dec1/write_data_q[14]``, which carries eleven antenna diodes from the
+global round. ``report_clock_min_period`` gives 19.95 ns for clk and
+13.79 ns for reg_clk.
+
+The picture of the routed database before fill (``runs/route.png``,
+``make picture``) shows where the cells stand: in the ACS region, along
+the faces of the macro rows and in two clusters beside the middle row, with
+a full band of cells in the channel between the decision banks and the
+ACS region, where the depuncture unit's worst path also runs (its cells
+at y = 911 to 930 um, from x = 742 to 2,294 um). The flow's congestion map
+(``final_congestion`` of the final report) is densest in that channel and
+in the region. The wires there carry more capacitance than the distance
+between their pins gives (0.84 pF over about 660 um, where a straight
+wire would carry a fifth of it), which points to long detours; the
+router's wire lengths of these nets were not read.
+
+Scan shift through all eight chains of the final netlist passes
+(``make scan-shift`` with ``CHECK_ODB`` on ``6_final.odb``)::
+
+   chain lengths from the list: 727 727 727 727 727 727 727 727
+   chains failed: 0
+   SCAN SHIFT PASS
+
+The clock tree on the final database, with the sign-off run S01's
+extracted parasitics of each corner (``make clock-tree`` with
+``CLOCK_ODB`` on ``6_final.odb`` and ``CLOCK_SPEF`` on S01's parasitics,
+``scripts/clock_tree.tcl``, one corner a session), against C05's estimate
+in runs/cts.rst:
+
+==========  =================  ========  =========  ===================  ======
+Corner      clk arrival ns     Mean ns   Spread ns  SRAM clock pins ns   Result
+==========  =================  ========  =========  ===================  ======
+slow        3.927 to 7.137     4.729     3.210      4.594 to 5.333       fail
+typical     2.193 to 4.085     2.643     1.892      2.591 to 3.007       fail
+fast        1.438 to 2.552     1.734     1.114      1.724 to 1.987       pass
+==========  =================  ========  =========  ===================  ======
+
+The spread fails at ss (2.408 ns above the mean, against 1.0) and at
+typical (1.442 ns): the latest sinks are the ACS array's decision
+registers (``u_viterbi/u_acs/decisions[10]``), behind the decision
+clock's 0.84 pF root net, and the earliest are in the depuncture unit.
+``reg_clk`` (41 sinks) spreads by 0.050 ns at ss, 0.040 ns at typical and
+0.036 ns at ff. The latest insertion, 7.137 ns at ss, is within the 8 ns
+limit.

@@ -15,9 +15,13 @@ overflow the global router's count where it stopped. From G05 on, slack is
 that of the global routes' parasitics after the run's repair (before any
 repair for G09, G11 and G14; G11's figure is the setup slack that repair
 reads, G14's the flow's report), and hold the worst hold slack read there;
-DRC is the detailed router's count at its last pass. The records are
-synthesis.rst (R runs), bench.rst (B runs), placement.rst (P runs), cts.rst
-(C and G runs) and route.rst (the routed runs).
+DRC is the detailed router's count at its last pass. D05's figures are the
+flow's final report on the extracted wires (OpenRCX, slow and fast corners
+loaded together); S01's are sign-off's worst over both modes and three
+corners, its DRC the KLayout deck's markers, and for both the area is
+sign-off's cell area without taps or fill. The records are synthesis.rst (R
+runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
+route.rst (the routed runs) and signoff.rst (S runs).
 
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2
@@ -66,4 +70,7 @@ G14    G11 on the rebuilt tree        global route    -7.55    -407.50   --     
 G15    antennas, then repair          global route    failed   --        --      0         --      --
 G16    G15, estimate taken again      global route    --       --        --      0         --      --
 D04    G14, seven threads             detailed route  --       --        --      --        4       --
+G17    G14, eight threads             global route    -7.55    -407.50   --      0         --      --
+D05    G17, no antenna round after    final, GDS      -7.13    -729.12   -1.76   --        0       0.463
+S01    sign-off of D05                sign-off        -7.95    -1,202    -2.72   --        0       0.463
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -1,0 +1,151 @@
+.. ============================================================
+.. signoff.rst  Records of the whole sign-off runs
+.. ============================================================
+
+===============================
+Run record: whole sign-off runs
+===============================
+
+1. S01: the first full pass
+===========================
+
+S01 is ``make signoff`` (signoff 1.6d, ``-j 11``, ``--record``) on the final
+database, netlist and GDS of G17 and D05 (runs/route.rst, section 14): both
+modes, all three corners, every check. It took 58.5 minutes, of which the
+KLayout deck took 3,510 s. Its figures are in runs/signoff.csv. The tool's
+own lines, without the notes (the failing items follow in section 2)::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  bench        14 of 14 items passed, 56 s
+   FAIL  structure    4 of 7 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  crossings    8 of 8 items passed, 219 s
+   PASS  gatesim      20 of 20 items passed, 341 s
+   FAIL  antenna      0 of 1 items passed, 449 s
+   PASS  grid         7 of 7 items passed, 482 s
+   PASS  mutants      2 of 2 items passed, 531 s
+   PASS  parasitics   3 of 3 items passed, 604 s
+   FAIL  electrical   7 of 19 items passed, 606 s
+   FAIL  slack        38 of 45 items passed, 610 s
+   PASS  macros       11 of 11 items passed, 612 s
+   PASS  corners      12 of 12 items passed, 613 s
+   PASS  placement    4 of 4 items passed, 620 s
+   PASS  power        4 of 4 items passed, 621 s
+   PASS  constrained  19 of 19 items passed, 796 s
+   FAIL  clocks       12 of 16 items passed, 796 s
+   PASS  sdc          23 of 23 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 978 s
+   PASS  routing      6 of 6 items passed, 1040 s
+   FAIL  rtl          4 of 6 items passed, 1294 s
+   PASS  lvs          11 of 11 items passed, 2145 s
+   PASS  drc          3 of 3 items passed, 3510 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cdec (not signed off): 22 passed; failed: rtl, structure,
+   antenna, slack, clocks, electrical; open: goals; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+The layout passes: placement (every cell within 13.8 um of a tap,
+45.2% utilization of cells, taps and macros over the core), macros, grid,
+routing (no open, short or rule violation on 54,206 signal nets, 3.29 m of
+wire), drc (236 KLayout rules, no marker; the SRAMs are the kit's black
+boxes and density was not checked) and lvs (549,279 instances, 58,196 nets
+and 231 ports compared). Power on the workload is 141.7 mW at typical, of
+which 120.0 mW is the macros' stated figure; the static drop is 0.81% on
+VSS and 0.79% on VDD, against 3%.
+
+2. S01's misses
+===============
+
+Each failing item stands in signoff/pending with its figure, but for
+structure, whose configuration was mended after S01.
+
+structure
+   ``[[allow]]`` named ``reg_wdata[31:4]``, and the tool reads a bus range
+   as no name, so the 28 unread write-data bits and the 9 read-data bits
+   that no register sets (constant outputs) were not listed. The
+   configuration now names each bit, with the reason from the interface
+   specification, section 4.2, and ``signoff run --only structure`` on the
+   same netlist passes::
+
+      PASS  structure    7 of 7 items passed, 43 s
+              note: latches that are listed: 2
+              note: constant outputs that are listed: 9
+              note: unread inputs that are listed: 28
+
+antenna
+   240 nets over the ratio (worst ``core_reset_n`` on met1, 1,412.6 against
+   400), the same count as the router's own check after D05: global
+   routing's round left 214, and the round after detailed routing is
+   skipped.
+
+electrical
+   Slew over 1.5 ns on 2,822 pins at ss, 645 at typical and 241 at ff;
+   capacitance over the limit on 388, 67 and 24 pins; the same in both
+   modes. The worst slew, 8.39 ns at ss, is on
+   ``u_dec1/write_data_q[14]``, a net with eleven antenna diodes; the
+   worst load, 879 fF against 198.7, on ``u_dec2/place5263``. 752 of the
+   pins over the slew limit at ss are in the ACS array. The 212 SRAM
+   address and mask pins, listed as macro pins and held to the SDC's
+   1.5 ns, are within it (worst 0.44 ns); six SRAM data-in pins are not
+   (worst ``u_dec0/u_macro/din0[16]``, 2.50 ns).
+
+slack
+   Setup at ss in func mode: -7.95 ns, 778 of 14,399 endpoints, -1,202 ns
+   in all, worst ``u_depuncture/rlc_index`` to ``u_depuncture/desc[2]``
+   (G14's path). Inside the ACS array the worst is -3.82 ns
+   (``level2_metric[113]`` to ``level4_metric[31]``). Hold in func mode:
+   -2.33 ns at ss, -1.46 at typical, -0.83 at ff, 24 to 36 endpoints,
+   worst into ``u_viterbi/u_acs/decisions[49]``, whose clock comes late
+   behind the decision clock's root net. Hold in shift mode: -2.72, -1.61
+   and -1.09 ns, 112 to 124 endpoints, worst ``u_regport/request`` to
+   ``u_regport/u_request_sync/stage1``: shift mode times the two clocks
+   as one, and at ff the capturing register's clock arrives at 1.94 ns,
+   the launching one's at 0.57 ns. No hold or setup repair ran after the
+   tree had its routed wires.
+
+clocks
+   Registers on port paths up to 0.93 ns from the clk mean at ss (12 of
+   273, limit 0.5) and 0.51 ns at typical (1 of 273); clock-pin slew of
+   949.6 ps at typical on 21 of 5,818 pins (limit 150), both modes. The
+   tool's figure clock_skew_ns is 3.06 ns; ``make clock-tree`` on the same
+   parasitics reads a spread of 3.210 ns at ss (runs/route.rst,
+   section 14).
+
+rtl
+   5 of 70 outputs and 686 of 5,800 registers differ from the RTL or have
+   no partner. The outputs are ``reg_rdata[18]``, ``[19]``, ``[22]``,
+   ``[24]`` and ``[30]``: synthesis merged the read-data registers of bits
+   18, 22, 24, 25 and 30, which only ID sets and which are equal from
+   reset, into one flop named ``reg_rdata[25]$_DFF_PN0_`` that drives the
+   net ``reg_rdata[18]``, and bits 19 and 20 into one named
+   ``reg_rdata[20]$_DFF_PN0_`` (netlist ``1_2_yosys.v``). The check starts
+   both designs from matched states, in which the RTL's merged registers
+   may differ. 144 registers of the RTL and 109 of the netlist have no
+   partner (the latter carry generated names such as
+   ``u_depuncture._2050_``), and 62 registers in ``u_depuncture.u_walk``
+   and ``u_scheduler.g_record`` differ from matched states. equiv (the final
+   netlist against synthesis) and gatesim (the bench on both netlists, from
+   three random starts and from all ones) pass. Whether a real difference
+   hides among these points has not been settled; the points are in the
+   check's points.txt, which was read only as far as the names above.
+
+goals
+   Block and timeslot latency, 761 and 2,032 cycles against the locked 600
+   and 1,800, stand in the pending list since the bench runs B03
+   (runs/bench.rst).
+
+3. Own checks on the final database
+===================================
+
+``make scan-shift`` on ``6_final.odb``: all eight chains of 727 flops shift,
+SCAN SHIFT PASS. ``make clock-tree`` with S01's parasitics: fails at ss and
+typical on the clk spread, passes at ff (runs/route.rst, section 14).

@@ -106,8 +106,10 @@ The findings are listed with their failing case, severity, fix and cover.
        P08). Global route G05 of the frozen RTL has no overflow, after the
        fence kept a channel at the pin faces (G01) and the channels between
        macros were kept free of cells (G03, G04; runs/cts.rst). The first
-       full pass routes globally without overflow (G14) and in detail with
-       no violation before its antenna round (D04, runs/route.rst).
+       full pass routes globally without overflow (G14, G17) and in detail
+       with no violation (D04 before its antenna round, D05); the whole
+       sign-off run S01 on D05's final database finds no open, short or
+       rule violation in routing, and passes drc and lvs (runs/signoff.rst).
    * - DR-8
      - The SRAM Liberty sets 0.04 ns on address and mask pins. At ss even
        buf_16 gives 0.046 ns, so repair stops (RSZ-0090) and the electrical
@@ -120,8 +122,13 @@ The findings are listed with their failing case, severity, fix and cover.
        Each pin is driven by its wrapper's request register beside the
        macro.
      - No repair stopped on an SRAM pin (RSZ-0090) in placement, tree or
-       global route of P08 to G05 with the 0.10 ns view. The final
-       electrical check waits for a routed database (runs/route.rst).
+       global route of P08 to G05 with the 0.10 ns view. In the whole
+       sign-off run S01 the electrical check held the 212 listed pins to
+       the SDC's 1.5 ns; the worst, 0.44 ns at ss (``u_dec2/u_macro/addr1[6]``),
+       is over the flow's 0.10 ns, since no repair ran after global
+       routing. Six SRAM data-in pins, which keep the kit's 1.5 ns, are
+       over it at ss (worst ``u_dec0/u_macro/din0[16]``, 2.50 ns), among the
+       electrical misses listed for the ECO revision (runs/signoff.rst).
    * - DR-9
      - The scan flop's clock-to-output and setup are 1.20 ns at ss, and the
        array fits the band only as a region about 800 um wide, so the
@@ -146,9 +153,10 @@ The findings are listed with their failing case, severity, fix and cover.
      - Every row's top edge lies about 0.8 um above a multiple of 6.9 um,
        with a placement blockage over any sliver row beneath.
      - The floorplan check (macro_top_edges, run P08) and global routes
-       G05 and G14, which have no overflow beside any macro; detailed route
-       D04 of the first full pass, with no violation before its antenna
-       round (runs/route.rst).
+       G05, G14 and G17, which have no overflow beside any macro; detailed
+       routes D04 (before its antenna round) and D05 with no violation
+       (runs/route.rst); S01's placement check, every cell within 13.8 um
+       of a tap, and its routing check, clean (runs/signoff.rst).
    * - DR-12
      - TS 45.003 spreads each RLC block of MCS-8 and MCS-9 over two bursts.
      - minor

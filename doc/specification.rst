@@ -675,6 +675,15 @@ Compare (six in parallel) and select                   3.80
 Margin                                                 1.92
 =====================================================  =====
 
+The region that holds the array is 1,400 um by 321 um (section 7.2), wider
+than the 800 um that the fan-out row assumes. The placed database met the
+period on all paths (run P08, +0.08 ns). On the first routed database, with
+no repair after global routing, the whole sign-off run S01 gives -3.82 ns
+at ss on the worst path inside the array (``level2_metric[113]`` to
+``level4_metric[31]`` of ``u_viterbi/u_acs``), and 752 pins of the array
+over the 1.5 ns slew limit; the ECO revision repairs these before the
+budget is judged again.
+
 Every other path starts and ends at registers with a full cycle, but for
 the SRAM capture registers, which take half a cycle from the macro's read
 data (about 0.6 ns of access time including the 10% derate on the macro's

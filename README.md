@@ -10,26 +10,30 @@ sky130 (sky130_fd_sc_hd and ten of the kit's SRAM macros) at 78 MHz, with
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 hooks.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The picture shows the block after its clock tree (run C05, frozen RTL):
-SRAM macros in green, the ACS array and branch metrics fenced in orange
-under the decision banks, other cells in blue, the fuse-bank keep-out and
-the blocked channels between macros in purple, and the pins in yellow.
+The picture shows the routed block before fill (run D05, frozen RTL): SRAM
+macros in green, the ACS array and branch metrics fenced in orange under
+the decision banks, other cells in blue, the fuse-bank keep-out and the
+blocked channels between macros in purple, and the pins in yellow. The
+placed block after its clock tree (run C05) is in runs/place.png.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen, and the first full pass
-has taken the frozen RTL through placement, the clock tree, a global route
-without overflow (G14) and a detailed route with no violation before its
-antenna round (D04, runs/route.rst). No repair runs after global routing,
-since no incremental reroute after one had ended after 12 to 90 minutes;
-the global routes' estimate then read -7.55 ns of worst slack (a setup
-path in the depuncture unit, on nets with 1.8 to 2.7 ns of slew). The antenna
-round's second detailed route was stopped with four shorts left after 2 h
-40 min, so the final database, the GDS and the whole sign-off run are not
-made, and no sign-off figure exists yet. The ECO
-revision follows the base.
+The block is **not signed off**. The first full pass has taken the frozen
+RTL to a routed database and GDS: global route G17 without overflow,
+detailed route D05 without violation, fill and the final views
+(runs/route.rst, section 14). No repair runs after global routing, and the
+antenna round after detailed routing is skipped, since each reroute after
+either had run on for 40 minutes to hours (runs/route.rst). The whole
+sign-off run S01 on that database ends SIGNOFF FAIL (runs/signoff.rst):
+routing, drc, lvs, placement, grid, power, IR drop, gate-level simulation,
+equivalence with synthesis, crossings and the constraint checks pass;
+setup (-7.95 ns at ss), hold in both modes, slew and capacitance, clock
+skew and slew at the ports, 240 antenna nets and the comparison with the
+RTL fail. Each miss stands in signoff/pending with its figure. The
+structure check's allowances were mended after S01 and pass on their own
+run. The ECO revision follows the base to repair the misses.
 
 ## RTL freeze
 
@@ -45,14 +49,18 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup and hold after routing, sign-off | 0 | not reached | |
+| Setup after routing, sign-off, worst mode and corner | 0 | -7.95 ns at ss, 778 endpoints, TNS -1,202 ns | S01 (runs/signoff.rst) |
+| Hold after routing, sign-off, func and shift | 0 | func -2.33 ns at ss, -0.83 ns at ff; shift -2.72 ns at ss | S01 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 2,822 and 388 pins over at ss | S01 |
+| Antenna ratio, routed | 0 nets over | 240 nets | D05, S01 |
+| DRC (KLayout deck), LVS, routing check | clean | clean | S01 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns | G14 (runs/route.rst) |
-| Global route overflow, met1 to met4 | 0 | 0 | G05, G14 |
-| Detailed route violations, before the antenna round | 0 | 0 after 13 passes | D04 |
-| Detailed route violations, antenna round | 0 | 4 shorts from pass 19 to 28, stopped | D04 |
-| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns) | C05 |
-| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% | P05, P08 |
-| Static IR drop per rail | 3% | not run | |
+| Global route overflow, met1 to met4 | 0 | 0 | G05, G14, G17 |
+| Detailed route violations | 0 | 0 after 13 passes | D04 (before its antenna round), D05 |
+| Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
+| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 2.41 ns above at ss, 1.44 at typical, 0.82 at ff | C05; D05 with S01's parasitics (runs/route.rst) |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% (sign-off's figure over the whole core: 45.2%) | P05, P08; S01 |
+| Static IR drop per rail | 3% | 0.81% VSS, 0.79% VDD at 141.7 mW | S01 |
 | Block latency without contention, 32 states per cycle | 800 cycles | 761 | B03 (runs/bench.rst) |
 | Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B03 |
 | Line and branch coverage of the bench | 90% each | 95.5%, 94.8% | `make coverage` at freeze |
@@ -92,14 +100,15 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make cts`, `make route`, `make gds` | clock tree, routing (global, antennas, detailed, fill), final database and GDS |
 | `make coverage` | line and branch coverage of the bench runs, at least 90% each |
 | `make regport-sweep` | register-port handshake over short core resets, phases and crossing delays |
-| `make clock-tree` | skew and insertion delay of the clock trees, one corner a session |
+| `make clock-tree` | skew and insertion delay of the clock trees, one corner a session (CLOCK_SPEF: a sign-off run's parasitics folder) |
 | `make cells` | standard cells of each unit after synthesis |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 | `make check-flow MODE=func` | constraint, macro and supply gate (also MODE=shift) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | scan shift simulation through every chain |
 | `make xcheck` | four-state simulation (Icarus): no control output unknown after reset |
-| `make picture` | the layout picture of the placed database |
+| `make picture` | the layout picture of a database (PICTURE_ODB, default the placed one) |
+| `make signoff` | the whole sign-off run with `--record`, and its failing items in build/signoff/full/misses.txt |
 
 Every flow stage keeps its database and a stamp of its inputs' content, so
 a stage runs again only when the content of its inputs changes.

@@ -63,7 +63,7 @@ The first pass laid 1,072,831 um of met1, more than on any other layer,
 since the global router had been given 30% more met1 than before (G04 to
 G05). The second pass took 16 minutes and left 34,569, and the third had
 reached 34,200 when the run was stopped. At that rate the run could not
-converge within the session, and it reached no database.
+converge in hours, and it reached no database.
 
 After global routing the flow's own report still shows 96 slew violations
 (up to 3.08 ns against 1.5) and four capacitance violations, all on nets
@@ -81,7 +81,7 @@ congestion report has none.
 
 Repair on G06's routes took setup to +0.019 ns and inserted 7 hold buffers.
 Its detailed route (D02, first pass only, to compare met1 shorts with D01)
-had not finished its first pass when the session's runs ended, so it has
+had not finished its first pass when it was stopped, so it has
 no figure yet.
 
 
@@ -176,7 +176,7 @@ The first pass took 7.5 minutes and left 18,046 met1 shorts, a third of
 D01's, and the thirteen passes about 45 minutes in all. The antenna check
 after it found 240 violations; the repair inserted diodes, and the detailed
 route that followed went from 13,359 to 6,314 violations in three passes
-when the session's runs ended. D03 reached no database.
+when it was stopped. D03 reached no database.
 
 10. G12: slew and setup repair in the hook
 ==========================================
@@ -223,7 +223,7 @@ buffers, 241 cells resized, 257 s), but the incremental reroute after its
 legalization had not ended after 12 minutes, again in
 ``GlobalRouter::endIncremental``, ``updateDirtyRoutes`` and
 ``FastRouteCore::mazeRouteMSMD``. With the diodes in place, no repair on
-the global routes ended in this session's time, so the base goes on from
+the global routes ended before it was stopped, so the base goes on from
 G14, which has none.
 
 13. G14 and D04: the base

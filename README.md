@@ -29,9 +29,9 @@ either had run on for 40 minutes to hours (runs/route.rst). The whole
 sign-off run S01 on that database ends SIGNOFF FAIL (runs/signoff.rst):
 routing, drc, lvs, placement, grid, power, IR drop, gate-level simulation,
 equivalence with synthesis, crossings and the constraint checks pass;
-setup (-7.95 ns at ss), hold in both modes, slew and capacitance, clock
-skew and slew at the ports, 240 antenna nets and the comparison with the
-RTL fail. Each miss stands in signoff/pending with its figure. The
+setup (-7.95 ns at ss), hold in both modes, slew and capacitance, the
+clock's skew at port registers and its slew at clock pins, 240 antenna
+nets and the comparison with the RTL fail. Each miss stands in signoff/pending with its figure. The
 structure check's allowances were mended after S01 and pass on their own
 run. The ECO revision follows the base to repair the misses.
 

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000                      # ceiling: twice the planned 36,000 cells
+cells = 72000                      # ceiling: the plan's 36,000 doubled; 32 states per cycle give about 50,200
 
 # Corners: ss 1.60 V 100 C for setup and hold, ff 1.95 V -40 C for hold
 [[corner]]
@@ -84,11 +84,17 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
-# Throughput on the sustained workload
+# Throughput on the sustained workload, at the accepted 32 states per cycle
 [[goal]]
 figure = "bench_block_latency_cycles"
-max = 600
+max = 800
 
 [[goal]]
 figure = "bench_timeslot_latency_cycles"
-max = 1800
+max = 3000
+
+# Outline fixed at RTL freeze for 46% utilization: 2,962.00 x 2,278.46 um
+[[goal]]
+figure = "die_area_um2"
+min = 6748000
+max = 6749000

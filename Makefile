@@ -60,7 +60,7 @@ views: $(SRAM_VIEWS)
 # build folder redoes no stage whose inputs are unchanged. The SDC
 # enters at the floorplan, since synthesis takes only the period.
 STAMPS           := $(BUILD)/stamps
-INPUTS_synth     := $(RTL) flow/config.mk
+INPUTS_synth     := $(RTL) flow/config.mk flow/synth.tcl
 INPUTS_floorplan := $(STAMPS)/synth.sha $(SDC) $(FLOORPLAN)
 INPUTS_place     := $(STAMPS)/floorplan.sha $(PLACE)
 INPUTS_cts       := $(STAMPS)/place.sha $(CTS)

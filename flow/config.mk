@@ -57,6 +57,9 @@ export SYNTH_HIERARCHICAL    = 1
 export ABC_AREA              = 1
 export ADDER_MAP_FILE       :=
 export ABC_CLOCK_PERIOD_IN_PS = 12820
+# Registers keep their names and stay apart, so that the netlist
+# compares with the RTL register by register.
+export SYNTH_SCRIPT          = $(FLOW_DIR)/synth.tcl
 
 # ------------------------------------------------------------
 # Floorplan

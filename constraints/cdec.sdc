@@ -18,6 +18,8 @@ if {$mode ni {func shift flow}} {
 set core_period     12.82
 set register_period 25.0
 set shift_period    40.0
+# In shift mode one tester clock drives both clock pins with its
+# edges together, so both clocks take its period and rise at 0.
 if {$mode eq "shift"} {
   set core_period     $shift_period
   set register_period $shift_period
@@ -63,6 +65,22 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode: the reset synchronizers are bypassed.
   set_case_analysis 1 [get_ports scan_mode]
+
+  # Held scan inputs
+  set scan_flops  [get_cells -hierarchical * -filter "ref_name =~ sky130_fd_sc_hd__s*df*"]
+  set clock_gates [get_cells -hierarchical * -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+  set held_inputs [concat \
+    [get_pins -of_objects $scan_flops  -filter "lib_pin_name == D"] \
+    [get_pins -of_objects $scan_flops  -filter "lib_pin_name == DE"] \
+    [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]]
+  # scan_en holds SCE at 1 on every scan flop and clock gate, so D, DE
+  # and GATE are not captured while shifting, and hold from registers
+  # into them is not checked. The kit's Liberty puts no condition on
+  # these checks, so case analysis leaves them in. Setup and the port
+  # paths stay timed. scripts/check_shift_exceptions.tcl proves that
+  # each pin sits on a cell whose SCE comes from scan_en through
+  # buffers only.
+  set_false_path -hold -from [all_registers] -to $held_inputs
 }
 
 # ------------------------------------------------------------
@@ -71,6 +89,13 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
+
+# Sign-off holds clock pins to 150 ps at typical. The flow works at
+# ss and ff only, so it holds clock paths to 0.25 ns at ss, about
+# 150 ps at typical, to give the tree and its repair that target.
+if {$mode eq "flow"} {
+  set_max_transition 0.25 -clock_path [all_clocks]
+}
 
 # The SRAM address and mask pins are held to 0.10 ns by the
 # run-time Liberty copy, because set_max_transition takes no pins.
@@ -140,8 +165,10 @@ set_false_path -hold -from $raw_resets
 # ------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------
-# In shift mode both clocks come from the tester at one period and
-# the functional crossings are cut by scan_en, so no exception applies.
+# In shift mode clk and reg_clk are one tester clock, so paths
+# between them are timed as paths within one clock. A chain passes
+# between the domains through a lockup latch, and a functional
+# crossing ends on a held scan input (Modes above).
 if {$mode ne "shift"} {
   # clk and reg_clk are asynchronous and every crossing is a
   # synchronized handshake or data held stable under it, so each

@@ -491,7 +491,7 @@ Clock       Period    Mode        Logic
 ==========  ========  ==========  ==========================================
 clk         12.82 ns  func        every unit but the register port's own side
 reg_clk     25.0 ns   func        register-port handshake and holding registers
-both        40 ns     shift       scan shift at 25 MHz
+both        40 ns     shift       one tester clock on both pins
 ==========  ========  ==========  ==========================================
 
 ``reg_clk`` is asynchronous to ``clk``. Each register request crosses to clk
@@ -573,6 +573,21 @@ reset synchronizers, so the internal resets follow the raw reset pins. There
 are eight chains, balanced within 10%, each in one clock domain or crossing
 it through a lockup latch. No chain ends on a synchronizer's first stage.
 Until scan insertion the RTL drives ``scan_out`` low.
+
+The tester drives ``clk`` and ``reg_clk`` from one clock with a period of
+40 ns, high for the first 20 ns, whose edges reach both pins together. Each
+lockup latch (sky130_fd_sc_hd__dlxtn_1) is clocked by the launching flop's
+clock and is open while that clock is low. It holds each bit past the
+capturing domain's rising edge for any skew between the two trees of less
+than half the period. Shift-mode timing treats the two clocks as one.
+
+While ``scan_en`` is 1, every scan flop loads SCD and every clock gate
+passes the clock, so the D and DE pins of the flops and the GATE pins of
+the clock gates are not captured. Their hold is not checked in shift mode,
+because the kit's Liberty puts no condition on these checks and case
+analysis alone leaves them in. Every other shift-mode path is checked with
+the two clocks as one, including each hop into SCD, the lockup latches and
+the scan ports.
 
 7. Floorplan
 ============

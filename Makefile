@@ -250,3 +250,8 @@ signoff: views
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(VIEWS)
+
+# ------------------------------------------------------------
+# Hand-off views of a revision
+# ------------------------------------------------------------
+include flow/handoff.mk

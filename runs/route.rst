@@ -231,7 +231,9 @@ G14, which has none.
 
 G14 repeats G11 on the rebuilt tree (seven threads): zero overflow in
 340 s, 5,134 diodes from the antenna round, 214 nets and 253 pins left over
-the ratio. Without repair, the flow's report on the global routes reads::
+the ratio. Without repair, the flow's report on the global routes reads as
+below. The stage writes it before its post-route hook, so it precedes the
+antenna round (G18, runs/diagnosis.rst, reads -7.93 ns after the round)::
 
    tns max -407.50
    wns max -7.55

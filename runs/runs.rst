@@ -21,7 +21,8 @@ loaded together); S01's are sign-off's worst over both modes and three
 corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
-route.rst (the routed runs) and signoff.rst (S runs).
+route.rst (the routed runs), diagnosis.rst (G18) and signoff.rst (S
+runs).
 
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2
@@ -73,4 +74,5 @@ D04    G14, seven threads             detailed route  --       --        --     
 G17    G14, eight threads             global route    -7.55    -407.50   --      0         --      --
 D05    G17, no antenna round after    final, GDS      -7.13    -729.12   -1.76   --        0       0.463
 S01    sign-off of D05                sign-off        -7.95    -1,202    -2.72   --        0       0.463
+G18    G17 rebuilt, wires measured    global route    -7.55    -407.51   --      0         --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

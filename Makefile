@@ -27,7 +27,7 @@ FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl f
 PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
 
-.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift views regport-sweep coverage clock-tree signoff clean FORCE
+.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -137,6 +137,23 @@ scan-shift: $(if $(filter $(RESULTS)/%,$(CHECK_ODB)),$(CHECK_ODB))
 	  | tee $(BUILD)/scan_shift.log
 	@grep -q '^SCAN SHIFT PASS' $(BUILD)/scan_shift.log
 
+# Shift-mode exceptions proved on a netlist: every held pin sits on
+# a cell whose SCE comes from scan_en through buffers
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+
+shift-exceptions: $(if $(filter $(RESULTS)/%,$(CHECK_NETLIST)),$(CHECK_NETLIST))
+	mkdir -p $(BUILD)/shift
+	CHECK_NETLIST=$(CHECK_NETLIST) CHECK_WORK=$(BUILD)/shift \
+	sta -no_init -no_splash -exit scripts/check_shift_exceptions.tcl 2>&1 | tee $(BUILD)/shift_exceptions.log
+	@grep -q '^SHIFT EXCEPTIONS PASS' $(BUILD)/shift_exceptions.log
+
+# Registers that synthesis removes: constant after their first
+# load, or never read, proved on the RTL
+removed-registers:
+	mkdir -p $(BUILD)
+	scripts/removed_registers 2>&1 | tee $(BUILD)/removed_registers.log
+	@grep -q '^REMOVED REGISTERS PASS' $(BUILD)/removed_registers.log
+
 # ------------------------------------------------------------
 # Model, cases and bench
 # ------------------------------------------------------------
@@ -150,10 +167,13 @@ cases:
 cases-check:
 	python3 model/make_cases.py --check
 
-# Lock, design.json, bench and mutants, in a folder of their own
+# Lock, design.json, bench and mutants, in a folder of their own.
+# Without BENCH_JOBS, signoff takes every core.
+BENCH_JOBS ?=
+
 bench-signoff: views
 	rm -rf build/signoff/bench
-	signoff run signoff/cdec.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/cdec.toml --only lock,design,bench,mutants $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) --out build/signoff/bench
 
 # Four-state simulation: no control output unknown after reset
 xcheck:

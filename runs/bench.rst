@@ -11,9 +11,12 @@ Run record: bench and figures
 
 ``signoff run signoff/cdec.toml --only lock,design,bench`` builds the bench
 with Verilator and runs its runs on the RTL (nine until B02, ten from B03).
-The figures are those
-that the workload run prints as ``FIGURE block_latency_cycles`` and
-``FIGURE timeslot_latency_cycles``.
+The workload run prints ``FIGURE block_latency_cycles`` and
+``FIGURE timeslot_latency_cycles``, which sign-off reads as the figures
+``bench_block_latency_cycles`` and ``bench_timeslot_latency_cycles`` that
+its goals bound. Each is the largest figure of the run, over the blocks
+without contention and over the timeslots whose RLC blocks all left with a
+status word.
 
 =====  ======  =====================  =========  ============  ==============
 Run    States  Result                 Block      Timeslot      Bench time
@@ -21,20 +24,50 @@ Run    States  Result                 Block      Timeslot      Bench time
 B01    64      13 of 13 items passed  509        1,570         74 s
 B02    32      13 of 13 items passed  761        2,600         49 s
 B03    32      14 of 14 items passed  761        2,032         71 s
+B04    32      workload run passed    761        2,032         76 s
 =====  ======  =====================  =========  ============  ==============
 
 B03 is the frozen RTL, with MCS-8 and MCS-9 in the placement of TS 45.003
 and the latency of each RLC block counted from its own last burst
-(specification, section 5.1). The worst timeslot now completes four MCS-7
-blocks, since the first MCS-8 or MCS-9 block leaves after burst 1; the
-budget of section 5.2 expects about 2,025 cycles.
+(specification, section 5.1). The worst block without contention is a
+612-step block (MCS-6 or MCS-9) at 761 cycles, against 765 in the budget of
+section 5.2.
 
 The bounds are 600 and 1,800 cycles at 64 states per cycle, and 800 and
 3,000 at 32 (requirements, item 2), which the design uses. The locked
-limits hold the 64 bounds, so the two goals stand in signoff/pending with
-their figures. The worst block without contention is an MCS-9 block, and
-the worst timeslot completes four MCS-9 blocks, two on each carrier, as the
-budget of the specification (section 5.2) expects: 765 and 2,601 cycles.
+limits hold the bounds at 32 states per cycle, which B03's figures meet.
+
+1.1 Timeslot latency
+--------------------
+
+The requirements (item 2) bound the timeslot in which both carriers'
+MCS-9 blocks end. The first RLC block of MCS-9 ends with burst 1 and the
+second with burst 3, so such a timeslot completes one 612-step block on
+each carrier. The workload has six of these timeslots, and each measures
+1,374 cycles. The worst timeslot that the workload contains ends MCS-7 on
+both carriers and completes four 468-step blocks, at 2,032 cycles. The goal
+``bench_timeslot_latency_cycles`` takes the largest figure over all
+timeslots, so it measures this MCS-7 case, not the requirements' MCS-9
+case. Both are within 3,000 cycles.
+
+The bench prints only the largest timeslot figure. B04 is the workload run
+on the frozen RTL, built from a copy of the bench with one display line
+added to print the figure of every measured timeslot, and its block and
+timeslot figures equal B03's. The following table gives the cases of
+interest. The budget is that of section 5.2, 153 cycles plus the recursion
+of each block (612 cycles for MCS-9, 468 for MCS-7).
+
+=================================  ======================  ========  ======  ====
+Timeslot completes                 Workload timeslots      Measured  Budget  Run
+=================================  ======================  ========  ======  ====
+one MCS-9 block on each carrier    8, 24, 41, 47, 57, 63   1,374     1,377   B04
+two MCS-7 blocks on each carrier   59                      2,032     2,025   B04
+two MCS-9 blocks on each carrier   none since B03          2,600     2,601   B02
+=================================  ======================  ========  ======  ====
+
+Until B02 every RLC block of MCS-8 and MCS-9 was spread over all four
+bursts, so a timeslot with MCS-9 on both carriers completed four 612-step
+blocks. That case no longer occurs on the frozen RTL.
 
 Before B01 the model showed that a traceback warm-up started in state 0
 fails the CRC of noiseless MCS-3, MCS-4, MCS-8 and MCS-9 blocks (20 of 48

@@ -237,3 +237,115 @@ three passed unchanged, and their tests stay in the bench.
        second failing, then its retransmission combining into a holding
        slot. A copy of the RTL without the wait reads IR_FLAGS as 0.
 
+
+4. Floorplan review
+===================
+
+The floorplan, the loop budget and the size sections were reviewed again
+after the first routed database, from the requirements and the kit's views
+alone, while a taller ACS region was under trial. Each finding was worked as
+a concrete case with the kit's pitches, LEF views and Liberty. The table
+gives each finding with its fix and the run that covers it, where one has
+been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-18
+     - A squarer region of the same area (856.5 x 522.2 um) moves the
+       shortage from the horizontal tracks to the vertical ones. A 4 x 8
+       grid of units sends 320 path-metric bits and the 480 branch-metric
+       bits across each midline, up to 96% of the vertical midline's
+       tracks at the router's observed 1.35 tracks a wire.
+     - serious
+     - The floorplan stays as in the first layout (specification, section
+       7.3). The next candidates enlarge the region and group the units
+       by quadrant (200 to 240 path-metric bits a midline).
+     - Runs G19 to G22: both taller regions overflowed 5 to 6 times as
+       much as the first layout at the fifth congestion iteration.
+   * - DR-19
+     - The best-state search holds S01's worst path inside the array
+       (-3.82 ns at ss) and has no row in the loop budget. Two tree levels
+       of compare and select take 9.20 ns of the 12.82 ns period before
+       any wire.
+     - serious
+     - Open. The search lies outside the path-metric loop, so it may be
+       registered at every second level without changing the loop. The
+       repair after global routing is judged first (section 8).
+     - Open until a routed run of the base flow with repair.
+   * - DR-20
+     - Every unit receives the full 480-bit branch-metric broadcast, which
+       takes 38 to 78% of the region's 2.38 m of track, depending on the
+       arrangement of the units.
+     - moderate
+     - Open. To be weighed with DR-18: a larger region, or branch metrics
+       computed in each quadrant from the soft values.
+     - Open.
+   * - DR-21
+     - The loop budget's 1.30 ns for 800 um of wire is not derived. At ss
+       a buf_4 chain over 800 um takes 0.76 ns and over 1,379 um 1.07 ns,
+       and the added 0.94 ns of the section also takes the 5% derate.
+     - moderate
+     - The section now applies the derate and states that the figure is
+       conservative for buf_4 and larger.
+     - Specification, section 8.
+   * - DR-22
+     - Eight of the 42 port-1 pins of each decision bank are not on its
+       north face: addr1[7:4] lie on the south face, in the ACS channel,
+       and addr1[3:1] and csb1 on the east face.
+     - moderate
+     - Open. The request registers of those pins stand beside them and
+       are fed from the traceback through the gaps.
+     - Open.
+   * - DR-23
+     - The depuncture unit has no stated place. Its sources lie 557 to
+       1,950 um from the best site (west of the region), and the north
+       row's traffic to it crosses the middle row's 60 um gaps (143
+       tracks each) at up to 90% of a gap.
+     - moderate
+     - The next candidates place it west of the region (section 7.3).
+     - Runs G19 to G22 overflowed at the middle row's gaps.
+   * - DR-24
+     - The plan column of the size table summed to 37,500, not 35,500.
+     - minor
+     - Corrected (section 10).
+     - Specification, section 10.
+   * - DR-25
+     - The core less the keep-out is 6.410 mm2, since only 483.7 um of
+       the keep-out's side lies in the core, and utilization is 46.0%.
+     - minor
+     - Corrected (section 7.1).
+     - Specification, section 7.1.
+   * - DR-26
+     - The SRAMs' 10% derate on their typical view is below the ss/tt
+       ratio of the standard cells (1.52 to 1.86), which would give 0.74
+       to 0.98 ns of access time instead of about 0.6 ns. It still fits
+       the half cycle of 6.41 ns.
+     - minor
+     - Open. Figures that rest on the SRAM views are marked as estimates.
+     - Open.
+   * - DR-27
+     - The met5 straps cut by the keep-out are fed from one end and drop
+       2.79 times as much as a strap fed at both ends.
+     - minor
+     - None needed while the static drop stays within its limit.
+     - Run S01: 0.81% on VSS and 0.79% on VDD against 3%.
+   * - DR-28
+     - The 6.9 um grid of the macro top edges is not the 2.72 um row
+       grid, so each row leaves a sliver under its macros.
+     - minor
+     - None needed: the grid is the one at which the SRAM rows routed
+       without overflow (section 7.2), and each sliver is blocked.
+     - Runs G05 to G18.
+   * - DR-29
+     - The east end of the middle row stands 60 um from the die edge,
+       which leaves 50 um of core for its channel.
+     - minor
+     - Open.
+     - Open.

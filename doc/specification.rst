@@ -608,11 +608,11 @@ Item                            Value
 Die                             2,962.00 x 2,278.46 um
 Core, 10 um inside the die      2,942.00 x 2,258.46 um
 Keep-out                        493.7 um square
-Core less the keep-out          6.401 mm2
+Core less the keep-out          6.410 mm2
 Standard cells after scan       0.412 mm2
 Taps                            0.065 mm2
 Macros                          2.470 mm2
-Utilization                     46.1%
+Utilization                     46.0%
 ==============================  ======================
 
 The die's width sets the rest. It follows from the placed cell area of the
@@ -638,15 +638,68 @@ including the die edge beside the westmost macros and the east end of the
 middle row. Each row's top edge lies about 0.8 um above a multiple of 6.9 um,
 with a placement blockage over any sliver row left beneath. The burst writers
 and the scheduler's arbiter lie in the west region, free of macros over the
-full height between the north and south rows. The depuncture unit, branch
-metrics and the ACS array lie in the lower band under the decision banks,
-both in one placement region of 1,400 um by the band's height less a
-channel at each pin face (321 um), at about 41% density. The traceback
-and check unit lie in the upper band, the check unit at the east edge beside
-its pins. The register port lies in the southeast beside the south pins,
-which stand east of the south row.
+full height between the north and south rows. The traceback and check unit
+lie in the upper band, the check unit at the east edge beside its pins. The
+register port lies in the southeast beside the south pins, which stand east
+of the south row.
 
-7.3 Pins
+7.3 Lower band and ACS region
+-----------------------------
+
+The depuncture unit, the branch metrics and the ACS array lie in the lower
+band, between the south row and the decision banks. The branch metrics and
+the array share one exclusive placement region of 1,400 x 321 um
+(0.449 mm2), centred under the middle row, with a 60 um channel to the pin
+faces above and below it. The region holds the 30,877 cells of the two units
+(run P11) at about 41% density.
+
+Each path metric feeds the units of four successors spread over the state
+range, and the branch metrics feed every unit. The first layout's global
+routes (run G18) show 641 wires across the region's vertical midline, 507
+of them of the array and branch metrics, against 944 horizontal tracks on
+met1 and met3 after the layer adjustments, and the router left 8 to 9% of
+them free. The horizontal midline, 1,400 um long, had 3,348 vertical tracks
+for 1,927 wires. The region held 447 of the 718 overflow entries at the
+fifth congestion iteration, and zero overflow was reached by detours out of
+it, down to the die's south edge, which cost the worst slew and setup paths
+(runs G18, S01).
+
+Two taller regions of the same area were placed and routed globally, with
+the middle row moved north to give the lower band the height:
+
+===============================  ============  ============  ============
+Item                             First layout  Candidate F1  Candidate F2
+===============================  ============  ============  ============
+Lower band (south row to u_dec)  444.3 um      644.4 um      554.7 um
+Upper band (u_dec to north row)  452.9 um      252.8 um      342.5 um
+ACS region                       1,400 x 321   856.5 x 522   1,034 x 433
+Horizontal tracks across it      944           1,535         1,272
+Vertical tracks across it        3,348         2,047         2,471
+Overflow, iteration 5            831           5,033         4,472
+Overflow, iteration 10           166           2,482         2,655
+===============================  ============  ============  ============
+
+Track counts are those of met1 to met4 after the layer adjustments. The
+overflow figures are the global router's, with the trunk rules taken off in
+all three (runs G18, G21 and G22). Both candidates overflowed in the region
+in both directions, in the channel above it, and at the gaps of the middle
+row, which the north row's traffic to the lower band then crosses. A
+squarer region of the same area thus trades horizontal for vertical
+shortage, and the region's wiring needs more area, not another shape. The
+floorplan stays as in the first layout until a candidate passes global
+routing. The next candidates enlarge the region, group the units by
+quadrant so that fewer path metrics cross each midline, and place the
+depuncture unit west of the region.
+
+Two other arrangements were weighed. The decision banks as a 2 x 2 group,
+one pair over and one pair under a region that their port-0 faces share,
+stack to 1,437 um (two bank heights, a 522 um region and two channels)
+where 1,175 um lie between the channels of the north and south rows, so the
+group does not fit without moving those rows. The IR banks beside the ring
+banks would shorten the depuncture unit's reach to the IR banks but not to
+the ring banks, since every step reads all four ring banks.
+
+7.4 Pins
 --------
 
 ==========================  =======================================  =====
@@ -657,7 +710,7 @@ East, below the keep-out    dec_*                                    36
 South                       reg_*, clk, rst_n, scan_*                97
 ==========================  =======================================  =====
 
-7.4 Power grid
+7.5 Power grid
 --------------
 
 The grid has met1 rails, met4 straps over the standard-cell areas and met5
@@ -690,14 +743,17 @@ Compare (six in parallel) and select                   3.80
 Margin                                                 1.92
 =====================================================  =====
 
-The region that holds the array is 1,400 um by 321 um (section 7.2), wider
-than the 800 um that the fan-out row assumes. The placed database met the
-period on all paths (run P08, +0.08 ns). On the first routed database, with
-no repair after global routing, the whole sign-off run S01 gives -3.82 ns
-at ss on the worst path inside the array (``level2_metric[113]`` to
-``level4_metric[31]`` of ``u_viterbi/u_acs``), and 752 pins of the array
-over the 1.5 ns slew limit; the ECO revision repairs these before the
-budget is judged again.
+The region that holds the array is 1,400 x 321 um (section 7.3), and a path
+metric crosses at most its half-perimeter, 1,721 um, to reach a successor,
+against the 800 um of the table. At the table's 1.30 ns for 800 um of
+buffered wire, that costs 1.50 ns more, derated 1.57 ns, and 0.35 ns of the
+margin is left. The figure is conservative for drivers of buf_4 and larger
+(design review, DR-21). The placed database met the period on all paths (run
+P08, +0.08 ns). The first routed database, without repair after global
+routing, gave -3.82 ns at ss inside the array in the whole sign-off run S01,
+on the best-state search (``level2_metric[113]`` to ``level4_metric[31]`` of
+``u_viterbi/u_acs``), with 752 pins of the array over the 1.5 ns slew limit.
+The base flow now repairs slew, setup and hold on the global routes.
 
 Every other path starts and ends at registers with a full cycle, but for
 the SRAM capture registers, which take half a cycle from the macro's read
@@ -802,7 +858,7 @@ Viterbi unit                24,000   34,914   34,674
 Check unit                  1,500    2,447    2,387
 Register port               2,500    996      996
 Wrappers and synchronizers  1,000    1,023    1,023
-Total                       35,500   50,180   50,214
+Total                       37,500   50,180   50,214
 ==========================  =======  =======  =======
 
 Run R12 is the frozen RTL, with the MCS-8 and MCS-9 placement of section

@@ -140,8 +140,13 @@ set narrow_width  [macro_width [dict get $macros u_dec0]]
 set narrow_height [macro_height [dict get $macros u_dec0]]
 set middle_width  [expr {4 * $narrow_width + 3 * $channel}]
 set middle_left   [expr {round(($die_width - $channel - $middle_width) / 0.46 - 0.5) * 0.46}]
-set band          [expr {($north_bottom - $south_top - $narrow_height) / 2.0}]
-set middle_top    [top_edge_at_most [expr {$south_top + $band + $narrow_height}]]
+# The bands above and below the middle row are equal unless a
+# candidate floorplan sets the lower band's height.
+set lower_band    [expr {($north_bottom - $south_top - $narrow_height) / 2.0}]
+if {[info exists ::env(LOWER_BAND)]} {
+  set lower_band $::env(LOWER_BAND)
+}
+set middle_top    [top_edge_at_most [expr {$south_top + $lower_band + $narrow_height}]]
 set middle_bottom [expr {$middle_top - $narrow_height}]
 place_row $middle_row $middle_left $middle_bottom R0
 
@@ -175,9 +180,13 @@ foreach row [list $north_row $south_row $middle_row] {
 # The branch metrics feed every ACS unit and share the fence: left
 # outside, they filled the channel between two decision banks.
 # The fence leaves a channel at the pin faces above and below it: a
-# fence that filled the band overflowed global routing there.
-set acs_width    [expr {[info exists ::env(ACS_WIDTH)] ? $::env(ACS_WIDTH) : 1400}]
+# fence that filled the band overflowed global routing there. A
+# candidate floorplan may give the area instead of the width.
 set acs_height   [expr {$middle_bottom - $south_top - 2 * $channel}]
+set acs_width    [expr {[info exists ::env(ACS_WIDTH)] ? $::env(ACS_WIDTH) : 1400}]
+if {[info exists ::env(ACS_AREA)]} {
+  set acs_width [expr {$::env(ACS_AREA) / $acs_height}]
+}
 set acs_centre_x [expr {$middle_left + $middle_width / 2.0}]
 set acs_centre_y [expr {($south_top + $middle_bottom) / 2.0}]
 

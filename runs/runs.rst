@@ -21,8 +21,10 @@ loaded together); S01's are sign-off's worst over both modes and three
 corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
-route.rst (the routed runs), diagnosis.rst (G18) and signoff.rst (S
-runs).
+route.rst (the routed runs), diagnosis.rst (G18), floorplan.rst (P09 to
+P11, C06 to C09, G19 to G22) and signoff.rst (S runs). Overflow of G19 to
+G22 is the count where the run was stopped, after the fifth congestion
+iteration for G19 and G20 and after the tenth for G21 and G22.
 
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2
@@ -75,4 +77,16 @@ G17    G14, eight threads             global route    -7.55    -407.50   --     
 D05    G17, no antenna round after    final, GDS      -7.13    -729.12   -1.76   --        0       0.463
 S01    sign-off of D05                sign-off        -7.95    -1,202    -2.72   --        0       0.463
 G18    G17 rebuilt, wires measured    global route    -7.55    -407.51   --      0         --      --
+P09    F1: lower band 644, 857x522    placement       +0.885   0.00      --      --        --      --
+P10    F2: lower band 555, 1034x433   placement       -0.482   -2.66     --      --        --      --
+C06    P09, buffers every 100 um      clock tree      --       --        +0.15   --        --      --
+C07    P10, buffers every 100 um      clock tree      --       --        +0.15   --        --      --
+C08    P09, stock tree options        clock tree      --       --        --      --        --      --
+C09    C08 without clock-path slew    clock tree      --       --        --      --        --      --
+G19    C06, trunk rules kept          global route    --       --        --      8,085     --      --
+G20    C07, trunk rules kept          global route    --       --        --      6,168     --      --
+G21    C06, trunk rules off           global route    --       --        --      2,482     --      --
+G22    C07, trunk rules off           global route    --       --        --      2,655     --      --
+R13    registers kept by name         synthesis       --       --        --      --        --      --
+P11    R13, first layout's floorplan  placement       +0.850   0.00      --      --        --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -2,7 +2,10 @@
 # Makefile  Build flow of the cdec decoder block
 # ============================================================
 
-NUM_CORES   ?= 8
+# Threads of synthesis to the tree, and of routing and the final
+# stage. A stage repeats exactly only at the same count.
+NUM_CORES   ?= 4
+ROUTE_CORES ?= 8
 DIE_WIDTH   ?= 2962
 BUILD       := build/flow
 VIEWS       := $(BUILD)/views
@@ -66,10 +69,16 @@ INPUTS_place     := $(STAMPS)/floorplan.sha $(PLACE)
 INPUTS_cts       := $(STAMPS)/place.sha $(CTS)
 INPUTS_route     := $(STAMPS)/cts.sha flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 INPUTS_final     := $(STAMPS)/route.sha
+CORES_synth      := $(NUM_CORES)
+CORES_floorplan  := $(NUM_CORES)
+CORES_place      := $(NUM_CORES)
+CORES_cts        := $(NUM_CORES)
+CORES_route      := $(ROUTE_CORES)
+CORES_final      := $(ROUTE_CORES)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@(sha1sum $(INPUTS_$*) | sed 's|  .*/|  |'; echo $(DIE_WIDTH) $(NUM_CORES)) | sha1sum > $@.new
+	@(sha1sum $(INPUTS_$*) | sed 's|  .*/|  |'; echo $(DIE_WIDTH) $(CORES_$*)) | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -103,12 +112,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

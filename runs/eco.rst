@@ -1,0 +1,283 @@
+.. ============================================================
+.. eco.rst  Records of the hold and transition ECO
+.. ============================================================
+
+=====================================
+Run record: hold and transition ECO
+=====================================
+
+The ECO revision is ``eco/cdec_eco.tcl`` run by ``make eco`` on a copy of the
+routed base database, with the base sign-off run's extracted parasitics and
+the ECO constraints (``eco/cdec_eco.sdc``: 60 ps of hold uncertainty and a
+1.0 ns transition limit over the base constraints). The trials below were
+made on ``6_final.odb`` of the current base (G17 and D05 in the routing run
+record, section 14) with S01's parasitics, on three threads. That database is the
+first routed one and is not signed off, and it will be rebuilt on a new
+floorplan, so the figures below describe the script on this base only.
+
+1. The base against the ECO targets
+===================================
+
+``signoff run signoff/cdec_eco.toml --only electrical,slack`` on the
+unchanged base (``-D eco=`` a folder holding the base as both start and
+result) fails wherever the base lies between its own and the ECO's values.
+Against S01 (1.5 ns and 40 ps), 6,603 more pins at ss miss the 1.0 ns
+limit, and one endpoint at ss, one at typical and three at ff fall under
+the wider hold margin::
+
+   fail slew/func/ss_100C_1v60: 9425 pins over; worst u_dec1/write_data_q[14]$_DFF_P_/D 8.391 ns (at most 1)
+   fail slew/func/tt_025C_1v80: 1845 pins over; worst u_dec1/write_data_q[14]$_DFF_P_/D 5.4 ns (at most 1)
+   fail slew/func/ff_n40C_1v95: 643 pins over; worst u_dec1/write_data_q[14]$_DFF_P_/D 3.669 ns (at most 1)
+   fail hold/func/ss_100C_1v60: -2.3487 ns (at least 0), u_depuncture/delay[89]$_DFF_P_/Q to u_viterbi/u_acs/decisions[49]$_DFF_P_/SCD; 25 of 14371 endpoints miss, by 30.69 ns in all
+   fail hold/func/tt_025C_1v80: -1.4755 ns (at least 0), ...; 37 of 14371 endpoints miss, by 23.79 ns in all
+   fail hold/func/ff_n40C_1v95: -0.85081 ns (at least 0), ...; 35 of 14371 endpoints miss, by 13.16 ns in all
+   fail hold/shift/ss_100C_1v60: -2.3487 ns (at least 0), ...; 23 of 6640 endpoints miss, by 30.65 ns in all
+   fail setup/func/ss_100C_1v60: -7.9513 ns (at least 0), u_depuncture/rlc_index$_DFFE_PN0P_/Q to u_depuncture/desc[2]$_SDFFE_PP0P_/D; 778 of 14399 endpoints miss, by 1202 ns in all
+
+S01 read 2,822, 645 and 241 pins over 1.5 ns, and 24, 36 and 32 hold
+endpoints at ss, typical and ff. The worst hold slack moves by exactly the
+20 ps of added uncertainty (-2.3287 to -2.3487 ns at ss).
+
+2. Set-up of the round
+======================
+
+The round reads the slow and fast Liberty (the flow's ``SLOW_LIB_FILES`` and
+``FAST_LIB_FILES``) as two corners, the base database, S01's
+``ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef`` by ``read_spef -corner``, and
+the ECO constraints in functional mode. Its figures before repair equal
+S01's: setup -7.951 ns and 1,202.12 ns in all at ss, hold -2.349 ns at ss
+and -0.851 ns at ff (S01 plus 20 ps).
+
+Two traps were met on the way:
+
+- Sign-off extracts from a copy of the database whose names carry plain
+  slashes, while the flow writes ``u_depuncture\/place3737``. Read onto the
+  base as it stands, the parasitics missed over a thousand nets
+  (``STA-1648 instance clkbuf_0_u_check/datapath_clk:A not found``, capped
+  at 1,000 messages). The script makes the names plain for the round and
+  escapes them again before it writes the database.
+- Both modes in one session, with ``set_mode``, ``read_sdc -mode`` and
+  ``define_scene``, read wrongly: the functional scenes gave no slack at all
+  (``INF``) and the shift scenes gave the functional figures, and with the
+  scenes defined after the constraints every delay was zero. The sign-off
+  procedure that places the port budgets measures the clock arrival while the
+  constraints are read, and found none. The round therefore runs in
+  functional mode only. With the current constraints, shift mode's hold
+  misses on the base are the same scan paths (23 endpoints at ss, worst
+  ``decisions[49]/SCD``), and shift mode is judged at sign-off.
+
+3. Trials
+=========
+
+The table lists each trial; sections 3.1 to 3.4 give the causes.
+
+======  ==========================================  ==========================================
+Trial   Change                                      Outcome
+======  ==========================================  ==========================================
+E01     prototype, nothing locked                   156,741.5 um total displacement; 49,873
+                                                    violations at 60% of the router's first
+                                                    pass; stopped
+E02     unchanged cells locked, incremental reroute stalled in global maze routing; stopped
+E03     resized cells kept in place                 setup -5.587 ns before routing; dropped
+E04     layer adjustments 0, 10 congestion passes   stalled as E02; stopped
+E05     ``-infinite_cap`` on the incremental reroute stalled as E02; stopped
+E06     own guides from the pins' box, no reroute   router stopped at ``DRT-0222``
+E07     full global route after legalization        routed 8,335 nets in 22 minutes, 3,130
+                                                    overflow; setup -6.677 ns on its wires
+E08     repair on placement estimates               estimate reads -0.207 ns where the
+                                                    extracted wires read -7.951 ns; stopped
+                                                    at ``EST-0104``
+E09     E07, new cells kept in fenced regions       see section 4
+======  ==========================================  ==========================================
+
+3.1 E01: nothing locked
+-----------------------
+
+An earlier prototype legalized the whole design after repair. The placer's
+movement summary counted 28,990 cells, 156,741.5 um in all and up to 183.2 um, and 2,815 nets
+were touched. The detailed router's first pass reached 49,873 violations at
+60% after 27 minutes and was stopped. Every later trial locks each cell that
+repair left unchanged, and sets it back to ``PLACED`` after legalization.
+
+3.2 E02: repair and the incremental reroute
+-------------------------------------------
+
+``repair_design`` (10% margin on slew and load) took setup from -7.951 to
+-2.417 ns by buffering the long nets, ``repair_timing -setup`` (50 ps margin,
+no buffer removal) to +0.048 ns, and ``repair_timing -hold`` (50 ps margin)
+put in 144 hold buffers::
+
+   [INFO RSZ-0039] Resized 1684 instances.
+   [INFO RSZ-0038] Inserted 311 buffers in 1449 nets.
+   [INFO RSZ-0051] Resized 63 instances: 63 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0049] Cloned 5 instances.
+   [INFO RSZ-0032] Inserted 144 hold buffers.
+   ECO hold     slow       setup    0.048  tns       0.00  hold    0.292  tns     0.00
+   ECO hold     fast       setup    4.109  tns       0.00  hold    0.051  tns     0.00
+
+Legalization moved 1,257 cells, 27,554.7 um in all and up to 188.5 um::
+
+   ECO cells added 460 resized 1706 moved 945 of 111443
+   ECO nets rerouted 8471
+
+The moved cells are resized cells that no longer fit where they stood. The
+incremental reroute (``rerouting 2110 nets``) then ran for 16 minutes in
+``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``,
+the place where the flow's own reroutes stalled (G07, G10, G16), and was
+stopped.
+
+3.3 E03: resized cells kept in place
+------------------------------------
+
+To move no base cell, a resized cell that overlapped its neighbours took the
+largest size of its kind that fitted, or its base size. Of the 1,684 cells
+that ``repair_design`` resized, 850 did not fit (48 took a smaller size, 802
+their base size), and setup before routing stood at -6.813 ns after slew
+repair and -5.587 ns after setup repair. The trial was dropped: the
+requirements allow 3% of the cells to move, and 945 moves are 1.74%.
+
+3.4 E04 to E06: the reroute
+---------------------------
+
+With the layer adjustments at zero and ten congestion passes (E04), the
+reroute was in ``mazeRouteMSMD`` again when it was stopped after about three
+minutes. With no capacity limit at all (E05) it stayed there for 23 minutes. E06 skipped the
+global router and gave each changed net a guide over its pins' box on li1
+to met4. Pin access took 14 minutes, and the router then stopped::
+
+   [ERROR DRT-0222] Pin u_dec3/u_macro/dout0[1] is not visited by any guide
+
+on 137 SRAM output pins (all of ``dout0`` on the four ``u_dec`` macros).
+
+3.5 E07: a full global route
+----------------------------
+
+A full ``global_route`` with the flow's 30 congestion passes routed only the
+nets without wires, and ended with overflow::
+
+   met1            552084         83539           15.13%             3 /  1 / 946
+   met2            569369         95749           16.82%             1 /  4 / 1360
+   Total          2188693        303378           13.86%            11 /  9 / 3130
+   [INFO GRT-0014] Routed nets: 8335
+   [INFO GRT-0303] Global routing runtime = 00:22:12
+
+On the global routes of the changed nets the timer then read what repair
+had not seen, since repair estimates no net that it creates on extracted
+parasitics (``EST-0027``)::
+
+   ECO groute   slow       setup   -6.677  tns    -222.09  hold    0.019  tns     0.00
+   ECO groute   fast       setup    3.948  tns       0.00  hold   -0.095  tns    -1.06
+
+The worst slews were on repair buffers of the ACS array
+(``eco_buf_450/X``, 11.69 ns), which the placer had moved out of the
+array's exclusive region: new cells belong to no group.
+
+3.6 E08: placement estimates
+----------------------------
+
+With every net estimated from the placement, the base read far better than
+its extracted wires, so repair on that estimate would leave the base's
+misses in place::
+
+   ECO base     slow       setup   -7.951  tns   -1202.12  hold   -2.349  tns   -30.69
+   ECO estimate slow       setup   -0.207  tns      -0.21  hold    0.445  tns     0.00
+   ECO estimate fast       setup    3.930  tns       0.00  hold    0.119  tns     0.00
+
+Repair then stopped at ``[ERROR EST-0104] inconsistent parasitics state``,
+as in G15, so the extracted parasitics and an estimate can't be combined in
+one round. The round stays on the extracted parasitics.
+
+3.7 E09: new cells in their fenced region
+-----------------------------------------
+
+Each new cell that repair puts inside a fenced region now joins the
+region's group before legalization (259 cells, all in the ACS region).
+Repair read as in E02, and legalization moved less::
+
+   ECO new cells in fenced regions 259
+   total displacement       9933.2 u
+   max displacement          173.0 u
+   ECO cells added 460 resized 1706 moved 916 of 111443
+   ECO nets rerouted 8471
+
+The full global route took 18 minutes and left less overflow, but setup
+on the routes of the changed nets is still far from the +0.048 ns that
+repair saw::
+
+   Total          2188690        294280           13.45%             9 /  8 / 2142
+   [INFO GRT-0303] Global routing runtime = 00:18:23
+   ECO groute   slow       setup   -6.685  tns    -177.76  hold    0.043  tns     0.00
+   ECO groute   fast       setup    4.490  tns       0.00  hold   -0.091  tns    -0.71
+
+4. Where the ECO stands
+=======================
+
+E09 is the round that ``make eco`` runs. Its detailed route had started
+when this record was written, so no routed ECO database and no sign-off
+figure exists yet. The table gives the targets on the unchanged base
+(section 1) and in E09's session, before routing and on the global routes.
+The slew column of E09 counts lines of ``report_check_types -violators``
+over both corners, antenna diode pins included, and reads the base's
+extracted wire on a net that repair split.
+
+===========================  =============  =====================  =================  =================
+Target                       Limit          Base                   E09, repaired      E09, global route
+===========================  =============  =====================  =================  =================
+Setup at ss, func            WNS >= 0       -7.951 ns, -1,202 ns   +0.048 ns, 0       -6.685 ns,
+                                                                                      -177.76 ns
+Hold at ss, func             >= 0           -2.349 ns              +0.292 ns          +0.043 ns
+Hold at ff, func             >= 0           -0.851 ns              +0.051 ns          -0.091 ns
+Hold, shift                  >= 0           -2.349 ns (ss),        not timed          not timed
+                                            -0.851 ns (ff)
+Transition                   1.0 ns         9,425 pins (ss),       952 lines          1,345 lines
+                                            1,845 (tt), 643 (ff)
+Moved cells                  <= 1,625       0                      916 (1.69%)        916 (1.69%)
+Hold buffers                 <= 8% of area  939 cells, 2.12%       939 + 144 cells    not measured
+Static IR drop               <= 3% a rail   0.81% (VSS), 0.79%     not measured       not measured
+                                            (VDD)
+===========================  =============  =====================  =================  =================
+
+The base's hold buffers are the flow's (``holdN``, 9,536.6 um2 of
+449,862.7 um2 of standard cells, ``scripts/eco_share`` on the base
+against itself). Cells are counted over the base's 54,180 placed standard
+cells, without fill, decap, tap and diode cells. E09 added 460 cells (311
+buffers from slew repair, 5 cloned gates, 144 hold buffers), resized 1,706
+and moved 916, all of them resized cells that no longer fitted where they
+stood.
+
+The miss that remains is the round's own: repair sees no wire on a net
+that it creates, because the extracted parasitics and an estimate can't be
+combined (E08), so the long nets that it buffers read as if they were
+short. The next steps are a round on the global routes' parasitics of the
+changed nets, after the full global route and before detailed routing, or a
+second round on E09's routed database with its sign-off parasitics.
+
+5. Own check of the shares
+==========================
+
+``scripts/eco_share`` reads both databases and fails beyond 8% of
+standard-cell area in hold buffers or 3% of the base's placed standard
+cells moved or removed. On a copy of the base with every 25th standard cell
+moved by one site (made for the purpose in the work folder) it fails::
+
+   cells moved                      2167
+   moved share                     4.000 %  (limit 3.0)
+   hold-buffer share               2.120 %  (limit 8.0)
+   2167 of 54180 base cells moved or removed
+   ECO SHARE FAIL
+
+and on the base against itself it passes with no cell moved.
+
+6. Not run or not checked
+=========================
+
+- No ECO round reached a routed database, so sign-off (timing, electrical,
+  frozen, equiv, antenna, routing, ir, drc, lvs), the finish stage and the
+  GDS were not run on an ECO result.
+- Shift mode is not repaired by the round and was timed only on the base.
+  The script takes ``ECO_MODE=shift`` for a round of its own.
+- The antenna round after detailed routing (diodes only, every placed
+  cell locked) and the fill have not yet run on this base.
+- ``signoff/cdec_eco.toml`` was validated, and on the unchanged base only
+  electrical and slack were run. Its frozen figures (``cells_moved``,
+  ``cells_removed``) and equivalence have not been judged.

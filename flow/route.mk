@@ -6,15 +6,15 @@
 # in config.mk, since the floorplan and placement read them too.
 
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_global_route.tcl
-# Global routing ends with its overflow reported rather than
-# stopping, so that detailed routing and sign-off list every miss.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing reports its overflow rather than stopping. R13's
+# netlist needed 40 congestion iterations to reach none (G23).
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_ANTENNA_REPAIR     = 1
-# No repair after global routing: the flow's incremental reroute of
-# the nets that its legalization moved had not ended after 40 to 90
-# minutes (G07, G10 in runs/route.rst), nor had that of a repair in
-# the hook once the antenna round's diodes stood (G13, G16). Setup
-# is judged on the routed database, and the ECO revision repairs it.
+# The flow's own repair after global routing is replaced by the
+# hook's, which repairs slew, setup and hold one after the other,
+# each with its own legalization and reroute. The flow's single
+# repair left a reroute that had not ended after 40 to 90 minutes
+# (G07, G10 in runs/route.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
 # One antenna round after detailed routing: each round reroutes the
@@ -24,6 +24,5 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # That round is skipped for now: in D04 it ran 2 h 40 min and still
 # left four shorts in the IR combiner at pass 29 (runs/route.rst).
-# The antennas that global routing's round leaves are listed at
-# sign-off and repaired by the ECO revision, with the other misses.
+# The antennas left after detailed routing are listed at sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -67,3 +67,15 @@ R13 is the synthesis that keeps every register by name and apart
 the first layout's floorplan, which ``flow/floorplan.tcl`` now gives when
 no candidate setting is made, with +0.850 ns of setup after detailed
 placement against P08's +0.08 ns.
+
+3. Candidate F3: a wider region
+===============================
+
+F3 keeps the first layout's bands and widens the ACS region to 1,800 um
+(``ACS_WIDTH``), 0.584 mm2 at about a third less density, on R13's
+netlist. It placed with +0.718 ns of setup (P12), and its global route
+(G25, on C11) overflowed 1,814, 1,296, 1,414, 1,304 and 3,536 after 5 to
+25 iterations, against 731 to 5 for the first layout on the same netlist
+(G24, runs/route.rst). It was stopped. Where its overflow stood was not
+examined, so whether the smaller room left to the depuncture unit in the
+lower band caused it remains open.

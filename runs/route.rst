@@ -404,3 +404,48 @@ clock's 0.84 pF root net, and the earliest are in the depuncture unit.
 ``reg_clk`` (41 sinks) spreads by 0.050 ns at ss, 0.040 ns at typical and
 0.036 ns at ff. The latest insertion, 7.137 ns at ss, is within the 8 ns
 limit.
+
+15. C10 and G23 to G27: R13 on the first layout, with repair
+============================================================
+
+P11 (runs/floorplan.rst) places R13 on the first layout. Its tree C10
+(four threads, the tree builder's options as in C05) passes the clock tree
+script at ss on placement wires: 4.135 to 5.213 ns of insertion, 0.506 ns
+below and 0.572 ns above the mean, with 47 hold buffers from the tree's
+repair against C05's 939.
+
+G23 routed it globally with 30 congestion iterations, as G17 had, and
+ended with 115 overflow. The flow's stage then stopped at its own
+incremental reroute after power recovery, which has no
+``-allow_congestion``::
+
+   Total          2452325        450113           18.35%             3 /  3 / 115
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+G24 gave the router 50 iterations (``GLOBAL_ROUTE_ARGS`` in
+``flow/route.mk``). Its overflow fell from 731 after five iterations to
+190, 49, 57, 5, 3, 2 and 1 after 10 to 45, and to none at the end, in
+824 s. Before any repair, its global routes read::
+
+   worst slack max -4.547
+   worst slack min -0.177
+   tns max -1273.42
+
+against G18's -7.548 ns and -407.5 ns on R12.
+
+G26 ran the new ``flow/post_global_route.tcl`` on G24's routes: slew and
+capacitance, setup, then hold, each followed by legalization and an
+incremental reroute of the nets that it touched (eight threads)::
+
+   repair_design   255 slew, 29 capacitance; 186 buffers, 167 resized  124 s
+   after reroute   worst slack max -1.271   tns max -120.01
+   repair setup    267 endpoints; 2 buffers, 22 resized, 2 cloned        31 s
+   after reroute   worst slack max -0.032   tns max -0.03
+   repair hold     158 endpoints, 2 hold buffers (RSZ-0064)              273 s
+   after reroute   worst slack max -0.032   worst slack min 0.094
+   slew, capacitance and fanout lines of report_check_types: 842 before, 99 after
+
+Each legalization and reroute took about two minutes. The stage then stopped
+at its last check, where one cell cloned by the setup repair failed the
+padding check after the incremental legalization (``DPL-0033``), so G26
+wrote no database. G27 repeats it with a full legalization in each step.

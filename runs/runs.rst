@@ -22,9 +22,10 @@ corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
 route.rst (the routed runs), diagnosis.rst (G18), floorplan.rst (P09 to
-P11, C06 to C09, G19 to G22) and signoff.rst (S runs). Overflow of G19 to
+P12, C06 to C09, C11, G19 to G22, G25) and signoff.rst (S runs). Overflow of G19 to
 G22 is the count where the run was stopped, after the fifth congestion
-iteration for G19 and G20 and after the tenth for G21 and G22.
+iteration for G19 and G20, after the tenth for G21 and G22, and after
+the twentieth for G25.
 
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
 Run    Content                        Stage reached   WNS ns   TNS ns    Hold    Overflow  DRC     Area mm2
@@ -89,4 +90,11 @@ G21    C06, trunk rules off           global route    --       --        --     
 G22    C07, trunk rules off           global route    --       --        --      2,655     --      --
 R13    registers kept by name         synthesis       --       --        --      --        --      --
 P11    R13, first layout's floorplan  placement       +0.850   0.00      --      --        --      --
+C10    P11                            clock tree      --       --        +0.15   --        --      --
+G23    C10, 30 iterations             global route    --       --        --      115       --      --
+G24    C10, 50 iterations, no repair  global route    -4.547   -1,273    -0.177  0         --      --
+P12    F3: region 1,800 x 321         placement       +0.718   0.00      --      --        --      --
+C11    P12                            clock tree      --       --        --      --        --      --
+G25    C11                            global route    --       --        --      1,304     --      --
+G26    G24 with the repair hook       global route    -0.032   -0.03     +0.094  0         --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

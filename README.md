@@ -20,20 +20,41 @@ placed block after its clock tree (run C05) is in runs/place.png.
 
 ## Status
 
-The block is **not signed off**. The first full pass has taken the frozen
-RTL to a routed database and GDS: global route G17 without overflow,
-detailed route D05 without violation, fill and the final views
-(runs/route.rst, section 14). No repair runs after global routing, and the
-antenna round after detailed routing is skipped, since each reroute after
-either had run on for 40 minutes to hours (runs/route.rst). The whole
-sign-off run S01 on that database ends SIGNOFF FAIL (runs/signoff.rst):
-routing, drc, lvs, placement, grid, power, IR drop, gate-level simulation,
-equivalence with synthesis, crossings and the constraint checks pass;
-setup (-7.95 ns at ss), hold in both modes, slew and capacitance, the
+The block is **not signed off**, and neither is its ECO revision. The
+last whole sign-off run, S01, was made on the first routed database (run
+D05, first layout, netlist R12) and ends SIGNOFF FAIL (runs/signoff.rst).
+Routing, drc, lvs, placement, grid, power, IR drop, gate-level simulation,
+equivalence with synthesis, crossings and the constraint checks pass.
+Setup (-7.95 ns at ss), hold in both modes, slew and capacitance, the
 clock's skew at port registers and its slew at clock pins, 240 antenna
-nets and the comparison with the RTL fail. Each miss stands in signoff/pending with its figure. The
-structure check's allowances were mended after S01 and pass on their own
-run. The ECO revision follows the base to repair the misses.
+nets and the comparison with the RTL fail. Each miss stands in
+signoff/pending with its figure and cause.
+
+Since S01, and not yet on a routed database:
+
+- Synthesis keeps every register by name and apart (R13). The rtl check on
+  R13's netlist fails only on registers that synthesis removes, which
+  `make removed-registers` proves constant or unread on the RTL (a tool
+  row in signoff/pending).
+- Shift mode is stated and constrained as one tester clock on both clock
+  pins, with hold into held scan inputs not checked
+  (`make shift-exceptions` proves the exception on the netlist). On S01's
+  database shift hold falls from 124 failing endpoints to 23 real chain
+  hops.
+- The base flow repairs slew, setup and hold after global routing, each
+  step with its own legalization and reroute (flow/post_global_route.tcl).
+  On the first layout with R13 this took the global routes from -4.55 ns
+  to -0.03 ns of setup and hold to +0.09 ns (G26, runs/route.rst). The
+  antenna round is left out of it, since its diodes and reroutes cost that
+  setup again, so antennas are open.
+- G18 (runs/diagnosis.rst) measured why the first routed database missed:
+  the ACS region's horizontal tracks, detours to the die's south edge and
+  the antenna round. Two taller ACS regions and one wider region overflowed
+  global routing (runs/floorplan.rst), so the floorplan stays as it was,
+  with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
+- The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
+  and was tried on the first routed database (runs/eco.rst). Its reroute
+  of the repaired nets still overflows, so it has no routed result yet.
 
 ## RTL freeze
 

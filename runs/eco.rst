@@ -212,9 +212,14 @@ repair saw::
 4. Where the ECO stands
 =======================
 
-E09 is the round that ``make eco`` runs. Its detailed route had started
-when this record was written, so no routed ECO database and no sign-off
-figure exists yet. The table gives the targets on the unchanged base
+E09 is the round that ``make eco`` runs. Its detailed route stopped after
+25 minutes of pin access and before its first pass, on a pin whose net the
+round had not touched::
+
+   [ERROR DRT-1231] Pin u_viterbi/u_reversal/bits_valid$_DFFE_PN0P_/RESET_B does not have access point
+
+So no routed ECO database and no sign-off figure exists yet. The next
+round destroys the wires of such nets too and routes again. The table gives the targets on the unchanged base
 (section 1) and in E09's session, before routing and on the global routes.
 The slew column of E09 counts lines of ``report_check_types -violators``
 over both corners, antenna diode pins included, and reads the base's

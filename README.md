@@ -75,8 +75,9 @@ CI runs line and branch coverage from the freeze on.
 | Slew and capacitance, sign-off | 1.5 ns, Liberty's | 2,822 and 388 pins over at ss | S01 |
 | Antenna ratio, routed | 0 nets over | 240 nets | D05, S01 |
 | DRC (KLayout deck), LVS, routing check | clean | clean | S01 |
-| Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns | G14 (runs/route.rst) |
-| Global route overflow, met1 to met4 | 0 | 0 | G05, G14, G17 |
+| Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
+| Worst slack at global route after the repair hook | 0 | -0.032 ns, TNS -0.03 ns, hold +0.094 ns | G26 (runs/route.rst) |
+| Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes | D04 (before its antenna round), D05 |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
 | Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 2.41 ns above at ss, 1.44 at typical, 0.82 at ff | C05; D05 with S01's parasitics (runs/route.rst) |
@@ -86,7 +87,7 @@ CI runs line and branch coverage from the freeze on.
 | Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B03 |
 | Line and branch coverage of the bench | 90% each | 95.5%, 94.8% | `make coverage` at freeze |
 | Mutants caught, all modules and control | 85%, 70% | 28 of 30, 18 of 20 | M03 (runs/bench.rst) |
-| Standard cells | about 36,000 | 50,214 | R12 (runs/synthesis.rst) |
+| Standard cells | about 36,000 | 50,214 (R12), 50,250 with registers kept (R13) | R12 (runs/synthesis.rst), R13 (runs/floorplan.rst) |
 
 ## Contents
 
@@ -100,7 +101,8 @@ CI runs line and branch coverage from the freeze on.
 | flow/ | OpenROAD-flow-scripts settings and hooks: floorplan, pins, grid, taps, scan, fence, clock tree |
 | scripts/ | the project's own checks: floorplan, scan rules, constraint gate, scan shift, clock tree, coverage, cell count, layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, verification plan and design review |
+| doc/ | specification, interface, verification plan, design review and integration notes |
+| eco/ | the ECO revision: script, constraints and make rules |
 | runs/ | runs table and the records of the runs that decided something |
 
 ## Tools
@@ -114,10 +116,10 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, cases, bench and mutants, coverage, register-port sweep, flow through placement, constraint and floorplan gates, early sign-off |
+| `bash .ci/run` | the test command: model tests, cases, bench and mutants, coverage, register-port sweep, flow through placement, constraint and floorplan gates, early sign-off, side by side (CI_CORES, all cores by default) |
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
-| `make place` | synthesis, floorplan and placement (NUM_CORES = 8) |
+| `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing and the final stage take ROUTE_CORES, 8) |
 | `make cts`, `make route`, `make gds` | clock tree, routing (global, antennas, detailed, fill), final database and GDS |
 | `make coverage` | line and branch coverage of the bench runs, at least 90% each |
 | `make regport-sweep` | register-port handshake over short core resets, phases and crossing delays |
@@ -128,6 +130,10 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | scan shift simulation through every chain |
 | `make xcheck` | four-state simulation (Icarus): no control output unknown after reset |
+| `make shift-exceptions` | proves on the final netlist that shift mode's held scan inputs sit on cells whose SCE comes from scan_en |
+| `make removed-registers` | proves on the RTL that the registers synthesis removes are constant after their first load or never read |
+| `make handoff` | hand-off views of a revision: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC of both modes, with their checks |
+| `make eco`, `make eco-share` | the ECO revision on a copy of the routed base, and its hold-buffer and moved-cell shares against the base |
 | `make picture` | the layout picture of a database (PICTURE_ODB, default the placed one) |
 | `make signoff` | the whole sign-off run with `--record`, and its failing items in build/signoff/full/misses.txt |
 

@@ -449,3 +449,25 @@ Each legalization and reroute took about two minutes. The stage then stopped
 at its last check, where one cell cloned by the setup repair failed the
 padding check after the incremental legalization (``DPL-0033``), so G26
 wrote no database. G27 repeats it with a full legalization in each step.
+
+G27 repeats G26 with a full legalization after each repair (the committed
+hook), on eight threads. Global routing again reached zero overflow in
+854 s, and the hook read::
+
+   before repair   worst slack max -4.547   worst slack min -0.177   tns max -1273.42
+   repair_design   255 slew, 29 capacitance; 186 buffers, 167 resized  123 s
+   after reroute   worst slack max -1.332   tns max -125.62
+   repair setup    269 endpoints; 1 buffer, 23 resized, 2 cloned         20 s
+   after reroute   worst slack max +0.019   tns max 0.00
+   repair hold     167 endpoints, margin 0.15 ns not reached (RSZ-0064)  245 s
+   after reroute   worst slack max -0.677   worst slack min +0.002   tns max -0.99
+   slew, capacitance and fanout lines of report_check_types: 842 before, 196 after
+   [INFO ANT-0002] Found 954 net violations.
+   [INFO ANT-0001] Found 1210 pin violations.
+
+Each legalization and reroute took two to four minutes, and the stage
+wrote its database. Hold repair met hold at both corners on the global
+routes but cost 0.70 ns of setup, and the last reroute ended with
+congestion (``GRT-0115``). With no antenna round, 954 nets stand over the
+ratio before detailed routing, against 214 after G17's round. The detailed
+route of G27 (D06) was still running when this record was written.

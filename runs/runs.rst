@@ -97,4 +97,5 @@ P12    F3: region 1,800 x 321         placement       +0.718   0.00      --     
 C11    P12                            clock tree      --       --        --      --        --      --
 G25    C11                            global route    --       --        --      1,304     --      --
 G26    G24 with the repair hook       global route    -0.032   -0.03     +0.094  0         --      --
+G27    G26, full legalization         global route    -0.677   -0.99     +0.002  0         --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -43,10 +43,11 @@ Since S01, and not yet on a routed database:
   hops.
 - The base flow repairs slew, setup and hold after global routing, each
   step with its own legalization and reroute (flow/post_global_route.tcl).
-  On the first layout with R13 this took the global routes from -4.55 ns
-  to -0.03 ns of setup and hold to +0.09 ns (G26, runs/route.rst). The
-  antenna round is left out of it, since its diodes and reroutes cost that
-  setup again, so antennas are open.
+  On the first layout with R13 it took the global routes from -4.55 ns to
+  +0.02 ns of setup, and hold repair then met hold (+0.002 ns) at a cost of
+  0.68 ns of setup (G27, runs/route.rst). The antenna round is left out of
+  it, since its diodes and reroutes cost that setup again, so 954 nets
+  stand over the antenna ratio before detailed routing.
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed
@@ -76,7 +77,7 @@ CI runs line and branch coverage from the freeze on.
 | Antenna ratio, routed | 0 nets over | 240 nets | D05, S01 |
 | DRC (KLayout deck), LVS, routing check | clean | clean | S01 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
-| Worst slack at global route after the repair hook | 0 | -0.032 ns, TNS -0.03 ns, hold +0.094 ns | G26 (runs/route.rst) |
+| Worst slack at global route after the repair hook | 0 | +0.019 ns after setup repair; -0.677 ns, TNS -0.99 ns, hold +0.002 ns after hold repair | G27 (runs/route.rst) |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes | D04 (before its antenna round), D05 |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |

@@ -266,16 +266,36 @@ picture: $(PICTURE_ODB)
 # ------------------------------------------------------------
 # Whole sign-off run
 # ------------------------------------------------------------
-# Every check, both modes, all three corners, on the final database,
-# netlist and GDS that [files] names; --record renews runs/signoff.csv.
+# The base to GDS and its sign-off with --record, then the ECO
+# revision from the base's extraction and its own sign-off, then the
+# project's own checks on the base. Every step runs, and the target
+# fails if any of them failed. Failing items are listed in each run's
+# misses.txt, and each step's log in build/signoff/status. A sign-off
+# run whose misses all stand in its pending list ends OPEN with exit 0.
 SIGNOFF_JOBS ?= 14
+OWN_CHECKS   := scan-shift xcheck clock-tree check-floorplan shift-exceptions removed-registers eco-share
 
-signoff: views
-	rm -rf build/signoff/full
-	signoff run signoff/cdec.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full; \
-	status=$$?; \
-	python3 scripts/signoff_misses build/signoff/full/report.json > build/signoff/full/misses.txt; \
-	exit $$status
+signoff: views gds
+	rm -rf build/signoff/full build/signoff/eco build/signoff/status
+	mkdir -p build/signoff/status
+	signoff run signoff/cdec.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full \
+	  > build/signoff/status/base.log 2>&1; echo $$? > build/signoff/status/base
+	-python3 scripts/signoff_misses build/signoff/full/report.json > build/signoff/full/misses.txt
+	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=build/signoff/full/parasitics \
+	  > build/signoff/status/eco.log 2>&1; echo $$? > build/signoff/status/eco
+	signoff run signoff/cdec_eco.toml -D eco=$(ECO_RESULTS) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco \
+	  > build/signoff/status/eco_signoff.log 2>&1; echo $$? > build/signoff/status/eco_signoff
+	-python3 scripts/signoff_misses build/signoff/eco/report.json > build/signoff/eco/misses.txt
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(abspath $(RESULTS)/6_final.odb) \
+	    CLOCK_ODB=$(abspath $(RESULTS)/6_final.odb) CLOCK_SPEF=$(abspath build/signoff/full/parasitics) \
+	    > build/signoff/status/$$check.log 2>&1; \
+	  echo $$? > build/signoff/status/$$check; \
+	done
+	@failed=0; for step in base eco eco_signoff $(OWN_CHECKS); do \
+	  if [ "$$(cat build/signoff/status/$$step)" = 0 ]; then result=pass; else result=fail; failed=1; fi; \
+	  printf '%-20s %-5s %s\n' $$step $$result "$$(tail -n 1 build/signoff/status/$$step.log)"; \
+	done; exit $$failed
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(VIEWS)

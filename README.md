@@ -136,7 +136,7 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make handoff` | hand-off views of a revision: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC of both modes, with their checks |
 | `make eco`, `make eco-share` | the ECO revision on a copy of the routed base, and its hold-buffer and moved-cell shares against the base |
 | `make picture` | the layout picture of a database (PICTURE_ODB, default the placed one) |
-| `make signoff` | the whole sign-off run with `--record`, and its failing items in build/signoff/full/misses.txt |
+| `make signoff` | rebuilds the base to GDS, runs `signoff` on it with `--record`, makes the ECO revision from its extraction and signs it off, then runs the project's own checks (scan shift, four-state reset, clock tree, floorplan, shift exceptions, removed registers, ECO shares); a summary line for each step, logs in build/signoff/status |
 
 Every flow stage keeps its database and a stamp of its inputs' content, so
 a stage runs again only when the content of its inputs changes.

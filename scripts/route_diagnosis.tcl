@@ -273,6 +273,17 @@ foreach net [$block getNets] {
   lappend signal_nets $net
 }
 
+# GCell columns and rows that a guide spans
+proc guide_cells {guide} {
+  global step columns gridrows
+  set box [$guide getBox]
+  return [list \
+    [expr {[$box xMin] / $step}] \
+    [expr {min(($columns - 1), ([$box xMax] - 1) / $step)}] \
+    [expr {[$box yMin] / $step}] \
+    [expr {min(($gridrows - 1), ([$box yMax] - 1) / $step)}]]
+}
+
 foreach name $layers {
   set total_wire($name) 0.0
 }
@@ -280,11 +291,7 @@ foreach net $signal_nets {
   foreach guide [$net getGuides] {
     set name [[$guide getLayer] getName]
     if {$name ni $layers} continue
-    set box [$guide getBox]
-    set i0 [expr {[$box xMin] / $step}]
-    set i1 [expr {min(($columns - 1), ([$box xMax] - 1) / $step)}]
-    set j0 [expr {[$box yMin] / $step}]
-    set j1 [expr {min(($gridrows - 1), ([$box yMax] - 1) / $step)}]
+    lassign [guide_cells $guide] i0 i1 j0 j1
     if {$horizontal($name)} {
       for {set j $j0} {$j <= $j1} {incr j} {
         for {set i $i0} {$i < $i1} {incr i} {
@@ -506,11 +513,7 @@ proc net_record {net} {
   foreach guide [$net getGuides] {
     set name [[$guide getLayer] getName]
     if {$name ni $layers} continue
-    set box [$guide getBox]
-    set i0 [expr {[$box xMin] / $step}]
-    set i1 [expr {min(($columns - 1), ([$box xMax] - 1) / $step)}]
-    set j0 [expr {[$box yMin] / $step}]
-    set j1 [expr {min(($gridrows - 1), ([$box yMax] - 1) / $step)}]
+    lassign [guide_cells $guide] i0 i1 j0 j1
     if {$horizontal($name)} {
       set span [expr {($i1 - $i0) * $step_um}]
       for {set i $i0} {$i < $i1} {incr i} {

@@ -471,3 +471,35 @@ routes but cost 0.70 ns of setup, and the last reroute ended with
 congestion (``GRT-0115``). With no antenna round, 954 nets stand over the
 ratio before detailed routing, against 214 after G17's round. The detailed
 route of G27 (D06) was still running when this record was written.
+
+16. G28: the antenna round after the repair
+===========================================
+
+G28 took G18's global routes (R12 on the first layout, before the antenna
+round) through the same steps in one OpenROAD session on four threads, and
+then through the antenna round, to see whether the round and the repair can
+share the stage. Two versions were run:
+
+- In the first, every placed cell was locked while
+  ``repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion``
+  inserted diodes, since a free legalization had moved about 2,400
+  neighbours and dirtied 3,400 nets. The repair reached +0.005 ns of setup
+  before hold repair and -0.886 ns after it. The antenna round (486
+  jumpers on 448 nets, 4,772 and then 1,326 diodes) took 17 minutes and left
+  50 nets over the ratio, and setup then read -8.109 ns.
+- The second also added each repair cell that stands inside the ACS region
+  to the region's group, so that legalization no longer threw repair
+  buffers up to 184 um out of the fence, repaired setup once more after
+  hold, and opened the region while the diodes were placed. Setup read
+  -2.732 ns after slew repair, +0.044 ns after setup repair, -1.678 ns
+  after hold repair and +0.044 ns after setup repair again. The antenna
+  round (475 jumpers, 4,768 and 1,643 diodes) then left 33 nets over the
+  ratio, and setup read -4.919 ns (TNS -141.1 ns), hold -0.100 ns.
+
+Every reroute ended, where those of G13 and G16 had stalled. These
+reroutes carried ``-allow_congestion``, which the stalled ones had not;
+whether that alone made the difference was not isolated. But the round's
+diodes and jumpers cost 5 to 8 ns of setup on the routes that the repair
+had just met, which is why the committed hook leaves the round out. The
+join of repair cells to the fence is not in the committed hook yet (G27
+ran without it).

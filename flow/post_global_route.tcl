@@ -1,41 +1,154 @@
 # ============================================================
-# post_global_route.tcl  Repair on the global routes
+# post_global_route.tcl  Antenna, slew and timing repair on global routes
 # ============================================================
 
-# Each repair is legalized and only the nets it touched are routed
-# again before the next one starts. The flow's single repair of
-# slew, setup and hold together left a reroute that had not ended
-# after 40 to 90 minutes (runs/route.rst, G07 and G10).
-proc reroute_repaired {step} {
+# ------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------
+# Each global_route call sets the congestion options of every later
+# reroute, those inside repair_design, repair_timing and
+# repair_antennas included. Without -allow_congestion a reroute that
+# leaves overflow reroutes each net crossing it again, round after
+# round, and had not ended after 12 to 90 minutes.
+set ::reroute_args {-allow_congestion -congestion_iterations 3}
+global_route -start_incremental {*}$::reroute_args
+global_route -end_incremental {*}$::reroute_args
+
+# Repair cells join no placement group, so legalization drove those
+# placed inside the ACS region out of it, up to 184 um away. A cell
+# that no group holds stands inside an exclusive region only if
+# repair put it there, so each such cell joins the region's group.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence group x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "post_global_route: $joined cells joined a region"
+}
+
+# The legalization is a full one. The incremental legalizer moves
+# fewer neighbours, but on R13 it left a cloned cell that failed the
+# padding check (G26 in the routing run record).
+proc legalize_and_reroute { step } {
+  join_fences
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$step.rpt
+  global_route -end_incremental {*}$::reroute_args -verbose
   estimate_parasitics -global_routing
   puts "post_global_route: after $step"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  report_tns -digits 2
 }
 
-puts "post_global_route: before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 2
+# Every placed cell is locked while diodes are inserted, so that
+# legalization moves only the diodes. Left free, it moved about
+# 2,400 neighbours and dirtied 3,400 nets. The exclusive regions
+# are opened meanwhile, so that a gate inside one gets its diode
+# beside it.
+proc insert_diodes {} {
+  set block [ord::get_db_block]
+  set locked_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked_insts $inst
+    }
+  }
+  set opened_regions {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      $region setRegionType INCLUSIVE
+      lappend opened_regions $region
+    }
+  }
 
-# Slew and capacitance, setup, then hold at both corners
+  repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
+
+  foreach region $opened_regions {
+    $region setRegionType EXCLUSIVE
+  }
+  foreach inst $locked_insts {
+    $inst setPlacementStatus PLACED
+  }
+  join_fences
+
+  # After repair_antennas, repair_design stops with EST-0104
+  # (inconsistent parasitics state) unless the estimate is first
+  # taken from placement again.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  puts "post_global_route: after antenna repair"
+  report_worst_slack -max -digits 3
+}
+
+# ------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------
+# The antenna round comes first, since the reroutes of its diode
+# nets undid the slew and setup repair when it came after (setup
+# from +0.04 to -4.92 ns in three rounds). Rounds in a row did not
+# converge (1,490, 259 and 261 violations found), so one round
+# stands here and a second one follows the repair.
+insert_diodes
+
+# ------------------------------------------------------------
+# Slew, capacitance, setup and hold
+# ------------------------------------------------------------
 repair_design_helper
-reroute_repaired repair_design
+legalize_and_reroute "slew and capacitance"
 
 repair_timing_helper -setup
-reroute_repaired repair_setup
+legalize_and_reroute "setup"
 
 repair_timing_helper -hold
-reroute_repaired repair_hold
+legalize_and_reroute "hold"
 
-# The antenna round is left out: after this repair its diodes and
-# reroutes took setup from 0 to -8.1 ns (runs/route.rst, G28).
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(REPORTS_DIR)/grt_violators.rpt
+# The legalization and reroute of a repair can undo part of the
+# setup repair (-1.13 ns after it in G29), so setup is repaired again.
+repair_timing_helper -setup
+legalize_and_reroute "setup after hold"
+
+# ------------------------------------------------------------
+# Antennas on the repaired nets
+# ------------------------------------------------------------
+insert_diodes
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+write_guides $::env(RESULTS_DIR)/route.guide
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -format end -group_path_count 1
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3

@@ -10,11 +10,11 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_global_route.tcl
 # netlist needed 40 congestion iterations to reach none (G23).
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_ANTENNA_REPAIR     = 1
-# The flow's own repair after global routing is replaced by the
-# hook's, which repairs slew, setup and hold one after the other,
-# each with its own legalization and reroute. The flow's single
-# repair left a reroute that had not ended after 40 to 90 minutes
-# (G07, G10 in runs/route.rst).
+# The hook replaces the flow's own repair and antenna round after
+# global routing: an antenna round, then slew, setup and hold repair,
+# each with its own legalization and reroute, then a second antenna
+# round (G29 in runs/route.rst). The flow's single repair left a
+# reroute that had not ended after 40 to 90 minutes (G07, G10).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
 # One antenna round after detailed routing: each round reroutes the

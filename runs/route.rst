@@ -478,7 +478,7 @@ route of G27 (D06) was still running when this record was written.
 G28 took G18's global routes (R12 on the first layout, before the antenna
 round) through the same steps in one OpenROAD session on four threads, and
 then through the antenna round, to see whether the round and the repair can
-share the stage. Two versions were run:
+share the stage. Two versions were run (trials 3 and 6 of G29 below):
 
 - In the first, every placed cell was locked while
   ``repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion``
@@ -503,3 +503,154 @@ diodes and jumpers cost 5 to 8 ns of setup on the routes that the repair
 had just met, which is why the committed hook leaves the round out. The
 join of repair cells to the fence is not in the committed hook yet (G27
 ran without it).
+
+17. G29: repair and antennas inside the global-route stage
+===========================================================
+
+G29 runs the global-route stage on C05 (R12, the tree of G17) with the
+route settings of G24 (50 congestion iterations) and a new
+``flow/post_global_route.tcl``, on four threads. The hook makes one
+antenna round, then repairs slew and capacitance, setup, hold and setup
+again, each followed by legalization and an incremental reroute, and ends
+with a second antenna round. Eight trials led to it. They loaded the
+database as the stage leaves it after global routing, and all but
+trials 1 and 7 routed it again in their own session, since the router
+state behind an incremental reroute lives only in the session that made
+the routes.
+
+Cause
+-----
+
+Every ``global_route`` call sets the router's congestion options for all
+later reroutes, those inside ``repair_design``, ``repair_timing`` and
+``repair_antennas`` included, and a call without ``-allow_congestion`` or
+``-congestion_iterations`` switches congestion off and sets 50
+iterations. The stage's own reroute after power recovery is such a call,
+so every hook so far started with congestion off, and
+``repair_antennas`` sets it from its own flag. Once a reroute leaves
+overflow, the router then takes the nets that cross the overflow into the
+set and routes the whole set again, pass after pass. Breakpoints on the
+router in trial 2 (G13's order: repair, then the antenna round) showed the
+first pass over the diode nets run 30 maze iterations (window 25 to 175
+gcells, about 11 s each) without clearing the overflow, followed by
+``getCongestionNets`` and a second pass from iteration 1. The trial was
+stopped after 8 minutes in that reroute. In trial 4 the reroute after hold
+repair, only 285 nets, went through eight such passes in 17 minutes and
+was stopped.
+
+Overflow is left because the ACS region and the channel above it are
+full: the first route reaches zero overflow only in its 25th extra
+iteration, and a reroute of a few hundred nets there left 9 to 148
+overflow. Three things enlarged the rerouted set or pushed it into the
+region:
+
+- Antenna repair legalizes its diodes with every other cell free. It moved
+  2,379 neighbours in trial 3, and 3,424 nets were rerouted. With every
+  placed cell locked, 1,121 nets were rerouted (trial 6).
+- A full ``detailed_placement`` after ``repair_design`` moved 700 cells
+  and the router rerouted 700 nets. ``detailed_placement -incremental``
+  moved 296, and 281 nets were rerouted (trials 3 and 4).
+- Repair cells join no placement group, so legalization drove those that
+  repair had placed inside the exclusive ACS region out of it, up to
+  184 um away. After the setup repair that follows hold repair, one such
+  move took setup from 0.000 to -2.074 ns (trial 5). Cells that belong to
+  no group and stand inside the region are now added to its group before
+  each legalization, and the largest moves in G29 were 13 to 60 um.
+
+A session that reads the database cannot show any of this: its reroute
+saw 40,677 of the 458,371 units of demand (1.66% usage against 18.69%),
+ended in seconds and reported no overflow (trial 1).
+
+Antenna rounds in a row did not converge. Three rounds after the repair
+found 1,490, 259 and 261 violations with the 30% margin and inserted
+4,768, 1,643 and 1,101 diodes. They left 33 nets over the ratio but took
+setup from +0.044 to -4.919 ns, with 6.5 ns of slew on nets that carried
+up to 21 diodes (trial 6). The hook therefore makes one round before the
+repair and one after it. ``repair_design`` stops after an antenna round
+with ``EST-0104`` (inconsistent parasitics state), as in G15, unless the
+estimate is taken from placement and then from the global routes again
+(trial 7). Trial 8 ran the hook in this order and read -0.470 ns of setup
+and 24 antenna nets at its end.
+
+Margin
+------
+
+Of D05's 240 antenna nets, 173 had been left over the ratio by G17's
+global round and 67 were new. G17's database gives 66 of these a figure at
+global routing, median 0.37 of the limit, and detailed routing raised
+their ratio a median 5.6 times. A margin catches a net only
+when its ratio at global routing is above 1 less the margin:
+
+======  ===============
+Margin  Nets caught
+======  ===============
+30%     5 of 66
+40%     11 of 66
+50%     22 of 66
+60%     31 of 66
+70%     39 of 66
+======  ===============
+
+At 50%, 1,081 nets of G17 lie between the margin and the limit, against
+185 at 30%. The margin stays at 30%, and the nets that the global round
+leaves are what matters.
+
+Result
+------
+
+G17 and G29 were measured by the same script in a session of their own,
+on the stage's database with parasitics from the global routes. G29's
+figures equal those that the hook reported in the stage.
+
+==============================  ====================  ====================
+Figure                          G17                   G29
+==============================  ====================  ====================
+Setup WNS at ss                 -7.934 ns             -1.280 ns
+Setup TNS                       -656.35 ns            -3.08 ns
+Hold WNS at ss                  -1.290 ns             +0.49 ns
+Hold WNS at ff                  -0.88 ns              +0.11 ns
+Pins over the slew limit        1,989                 389
+Pins over capacitance limit     274                   24
+Antenna nets, pins (no margin)  214, 253              23, 23
+Diodes                          5,134                 6,669
+Overflow                        0                     38 before the last
+                                                      antenna round
+Stage time                      1,600 s, 8 threads    3,730 s, 4 threads
+==============================  ====================  ====================
+
+G17's -7.55 ns in the flow's report was read before its antenna round.
+The hook's steps in G29 read::
+
+   antenna round    1,493 found, 482 jumpers, 5,134 diodes  worst slack max -6.537
+   repair_design    332 slew, 55 capacitance; 268 buffers   252 s
+   after reroute    464 nets   overflow 18   worst slack max -2.143
+   repair setup     202 endpoints, reaches +0.008           76 s
+   after reroute    25 nets    overflow 18   worst slack max -1.129
+   repair hold      RSZ-0064, 109 cells kept in the region  341 s
+   after reroute    174 nets   overflow 37   worst slack max -1.129   min +0.108
+   repair setup     41 s
+   after reroute    9 nets     overflow 38   worst slack max +0.008
+   antenna round    325 found, 47 jumpers, 1,535 diodes    worst slack max -1.280
+   [INFO ANT-0002] Found 23 net violations.
+   [INFO ANT-0001] Found 23 pin violations.
+
+Pin access took 646 s, global routing 518 s and the hook 2,364 s. The
+legalizations took 75 to 90 s each in the trials and were not timed in
+G29, nor were the antenna rounds on their own.
+
+Not reached or not checked
+--------------------------
+
+The second antenna round undoes 1.29 ns of the setup repair and
+brings back 389 slew misses: the worst path ends at
+``u_viterbi/u_acs/g_half_array.hold_metric[237]`` with 3.39 ns of slew on
+its diode net. Setup and slew repair after that round, with its own
+legalization and reroute, was not tried in the stage. The stage took
+62 minutes against the 40 aimed at. The router reports no overflow after
+an antenna round, so G29's final overflow is unknown. G29 ran on R12's
+tree C05, not on R13's C10, and has no detailed route yet.
+
+The committed hook differs from G29's in one step: each legalization is a
+full ``detailed_placement`` instead of the incremental one, because the
+incremental legalizer left a padding fault on R13 (G26). That combination
+has not yet run in the stage.

@@ -41,13 +41,15 @@ Since S01, and not yet on a routed database:
   (`make shift-exceptions` proves the exception on the netlist). On S01's
   database shift hold falls from 124 failing endpoints to 23 real chain
   hops.
-- The base flow repairs slew, setup and hold after global routing, each
-  step with its own legalization and reroute (flow/post_global_route.tcl).
-  On the first layout with R13 it took the global routes from -4.55 ns to
-  +0.02 ns of setup, and hold repair then met hold (+0.002 ns) at a cost of
-  0.68 ns of setup (G27, runs/route.rst). The antenna round is left out of
-  it, since its diodes and reroutes cost that setup again, so 954 nets
-  stand over the antenna ratio before detailed routing.
+- The base flow repairs after global routing (flow/post_global_route.tcl):
+  an antenna round with every placed cell locked, slew, setup, hold and
+  setup again, each with its own legalization and reroute, and a second
+  antenna round. On R12's tree this reads -1.28 ns of setup, +0.11 ns of
+  hold, 389 slew pins and 23 antenna nets on the global routes, against
+  G17's -7.93 ns and 214 nets (G29, runs/route.rst). Without the antenna
+  rounds, R13 on the first layout read +0.02 ns after setup repair and
+  -0.68 ns once hold was met, with 954 antenna nets (G27), and that
+  database's detailed route was still running at this commit.
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed
@@ -77,7 +79,8 @@ CI runs line and branch coverage from the freeze on.
 | Antenna ratio, routed | 0 nets over | 240 nets | D05, S01 |
 | DRC (KLayout deck), LVS, routing check | clean | clean | S01 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
-| Worst slack at global route after the repair hook | 0 | +0.019 ns after setup repair; -0.677 ns, TNS -0.99 ns, hold +0.002 ns after hold repair | G27 (runs/route.rst) |
+| Worst slack at global route after the repair hook | 0 | R13 without antenna rounds: +0.019 ns after setup repair, -0.677 ns and hold +0.002 ns after hold repair; R12 with both antenna rounds: -1.280 ns, TNS -3.08 ns, hold +0.11 ns | G27, G29 (runs/route.rst) |
+| Antenna nets over the ratio after global routing | 0 | 23 (R12, G29); 954 without a round (R13, G27) | G29, G27 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes | D04 (before its antenna round), D05 |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |

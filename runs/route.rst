@@ -654,3 +654,43 @@ The committed hook differs from G29's in one step: each legalization is a
 full ``detailed_placement`` instead of the incremental one, because the
 incremental legalizer left a padding fault on R13 (G26). That combination
 has not yet run in the stage.
+
+18. D06: detailed route of G27
+==============================
+
+D06 routed G27's database (R13, the first layout, repair without antenna
+rounds) on eight threads in 5,510 s and followed D05 pass for pass: 40,011,
+22,136, 20,532, 6,233, 2,071, 836, 399, 218, 126, 83, 18, 18 and 1
+violations, and none after the seventeenth pass::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 5510 seconds: detailed_route ... -droute_end_iter 64
+
+The antenna check after it found 837 nets and 1,046 pins over the ratio,
+since G27 had no antenna round (the round after detailed routing stays
+skipped). Fill and the final report (OpenRCX, slow and fast corners
+loaded together) read, against D05's on R12 without repair::
+
+   tns max -5.21
+   wns max -0.95
+   max slew violation count 635
+   max fanout violation count 0
+   max cap violation count 128
+   setup violation count 27
+   hold violation count 0
+   clk period_min = 13.77 fmax = 72.63
+
+==========================  ==========  ==========
+Final report                D05         D06
+==========================  ==========  ==========
+Setup WNS ns                -7.13       -0.95
+Setup TNS ns                -729.12     -5.21
+Setup violations            634         27
+Hold violations             73          0
+Slew violations             2,627       635
+Capacitance violations      360         128
+Antenna nets after routing  240         837
+==========================  ==========  ==========
+
+No sign-off run was made on D06, and its GDS was not written. The
+database stands in the work folder of the run, not in the build folder.

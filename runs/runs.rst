@@ -100,4 +100,5 @@ G26    G24 with the repair hook       global route    -0.032   -0.03     +0.094 
 G27    G26, full legalization         global route    -0.677   -0.99     +0.002  0         --      --
 G28    G18 repaired, antenna round    global route    -4.919   -141.1    -0.100  --        --      --
 G29    C05, antennas around repair    global route    -1.280   -3.08     +0.11   38        --      --
+D06    G27, eight threads             final, no GDS   -0.95    -5.21     --      --        0       --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -48,8 +48,12 @@ Since S01, and not yet on a routed database:
   hold, 389 slew pins and 23 antenna nets on the global routes, against
   G17's -7.93 ns and 214 nets (G29, runs/route.rst). Without the antenna
   rounds, R13 on the first layout read +0.02 ns after setup repair and
-  -0.68 ns once hold was met, with 954 antenna nets (G27), and that
-  database's detailed route was still running at this commit.
+  -0.68 ns once hold was met, with 954 antenna nets (G27). Its detailed
+  route D06 ended with no violation, and the flow's final report on
+  extracted wires reads -0.95 ns of setup (TNS -5.21 ns, 27 endpoints),
+  no hold violation, 635 slew and 128 capacitance violations, against
+  D05's -7.13 ns, 2,627 and 360, with 837 antenna nets (runs/route.rst,
+  section 18). No sign-off run was made on it.
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed

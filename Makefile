@@ -30,7 +30,7 @@ FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl f
 PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/post_cts.tcl
 
-.PHONY: all synth cells floorplan place cts route final gds check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE
+.PHONY: all synth cells floorplan place cts route closure final gds check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -67,13 +67,17 @@ INPUTS_synth     := $(RTL) flow/config.mk flow/synth.tcl
 INPUTS_floorplan := $(STAMPS)/synth.sha $(SDC) $(FLOORPLAN)
 INPUTS_place     := $(STAMPS)/floorplan.sha $(PLACE)
 INPUTS_cts       := $(STAMPS)/place.sha $(CTS)
-INPUTS_route     := $(STAMPS)/cts.sha flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
-INPUTS_final     := $(STAMPS)/route.sha
+INPUTS_route     := $(STAMPS)/cts.sha flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl \
+                    flow/reroute.tcl flow/padding.tcl
+INPUTS_closure   := $(STAMPS)/route.sha flow/closure.mk flow/closure.tcl flow/extract.tcl flow/reroute.tcl \
+                    flow/padding.tcl flow/fastroute.tcl
+INPUTS_final     := $(STAMPS)/closure.sha
 CORES_synth      := $(NUM_CORES)
 CORES_floorplan  := $(NUM_CORES)
 CORES_place      := $(NUM_CORES)
 CORES_cts        := $(NUM_CORES)
 CORES_route      := $(ROUTE_CORES)
+CORES_closure    := $(ROUTE_CORES)
 CORES_final      := $(ROUTE_CORES)
 
 $(STAMPS)/%.sha: FORCE
@@ -109,10 +113,19 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+# Global and detailed routing end with 5_2_route.odb. The closure
+# stage repairs on its wires before fill (flow/closure.tcl) and ends
+# with 5_route.odb.
+route: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route
+
+closure: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/closure.sha
+	rm -f $(RESULTS)/5_2_closure.odb $(RESULTS)/5_3_fillcell.odb $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -q '^CLOSURE closed antenna nets' $(LOGS)/5_3_fillcell.log
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha

@@ -2,54 +2,16 @@
 # post_global_route.tcl  Antenna, slew and timing repair on global routes
 # ============================================================
 
+source [file join [file dirname [info script]] reroute.tcl]
+
 # ------------------------------------------------------------
 # Incremental routing
 # ------------------------------------------------------------
 # Each global_route call sets the congestion options of every later
 # reroute, those inside repair_design, repair_timing and
-# repair_antennas included. Without -allow_congestion a reroute that
-# leaves overflow reroutes each net crossing it again, round after
-# round, and had not ended after 12 to 90 minutes.
-set ::reroute_args {-allow_congestion -congestion_iterations 3}
+# repair_antennas included (reroute_args in reroute.tcl).
 global_route -start_incremental {*}$::reroute_args
 global_route -end_incremental {*}$::reroute_args
-
-# Repair cells join no placement group, so legalization drove those
-# placed inside the ACS region out of it, up to 184 um away. A cell
-# that no group holds stands inside an exclusive region only if
-# repair put it there, so each such cell joins the region's group.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    foreach fence $fences {
-      lassign $fence group x_min y_min x_max y_max
-      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "post_global_route: $joined cells joined a region"
-}
 
 # The legalization is a full one. The incremental legalizer moves
 # fewer neighbours, but on R13 it left a cloned cell that failed the
@@ -70,7 +32,7 @@ proc legalize_and_reroute { step } {
 # 2,400 neighbours and dirtied 3,400 nets. The exclusive regions
 # are opened meanwhile, so that a gate inside one gets its diode
 # beside it.
-proc insert_diodes {} {
+proc insert_diodes { iterations } {
   set block [ord::get_db_block]
   set locked_insts {}
   foreach inst [$block getInsts] {
@@ -87,7 +49,7 @@ proc insert_diodes {} {
     }
   }
 
-  repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion
+  repair_antennas -iterations $iterations -ratio_margin 30 -allow_congestion
 
   foreach region $opened_regions {
     $region setRegionType EXCLUSIVE
@@ -114,7 +76,7 @@ proc insert_diodes {} {
 # from +0.04 to -4.92 ns in three rounds). Rounds in a row did not
 # converge (1,490, 259 and 261 violations found), so one round
 # stands here and a second one follows the repair.
-insert_diodes
+insert_diodes 1
 
 # ------------------------------------------------------------
 # Slew, capacitance, setup and hold
@@ -136,7 +98,24 @@ legalize_and_reroute "setup after hold"
 # ------------------------------------------------------------
 # Antennas on the repaired nets
 # ------------------------------------------------------------
-insert_diodes
+# G29's second round left 23 nets over the ratio in one iteration,
+# so this round has three.
+insert_diodes 3
+
+# The second round cost 1.29 ns of setup and brought back 389 slew
+# pins, the worst on a diode net in the ACS array (G29), so slew and
+# setup are repaired once more on the diode nets' routes.
+repair_design_helper
+legalize_and_reroute "slew and capacitance after antennas"
+
+repair_timing_helper -setup
+legalize_and_reroute "setup after antennas"
+
+# Buffers split nets and mostly shorten their antennas; a net that
+# the last reroutes left over the ratio gets a round of its own.
+if {[check_antennas] > 0} {
+  insert_diodes 3
+}
 
 # ------------------------------------------------------------
 # Checks

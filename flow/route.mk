@@ -26,3 +26,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # left four shorts in the IR combiner at pass 29 (runs/route.rst).
 # The antennas left after detailed routing are listed at sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# The closure stage's settings stand in a file of their own, so that
+# a change to them redoes only that stage.
+include $(FLOW_DIR)/closure.mk

@@ -694,3 +694,85 @@ Antenna nets after routing  240         837
 
 No sign-off run was made on D06, and its GDS was not written. The
 database stands in the work folder of the run, not in the build folder.
+
+19. K01 to K03: closure stage trials on D06
+===========================================
+
+The closure stage (``flow/closure.tcl``, run before fill) repairs on the
+extracted detailed routes: slew and load, then setup, then hold, with the
+clock tree held, every cell whose master is unchanged locked around
+legalization, and only the touched nets' wires destroyed and rerouted.
+Three trials ran on D06's routed database on three threads, in a work
+folder of their own.
+
+K01 extracted in the stage's own session (``extract_parasitics``) and
+repaired setup to a 0.05 ns margin. Setup repair stopped at -0.133 ns on
+the clock gate's enable, ``u_viterbi/u_acs/u_metric_gate/u_cell/GATE``.
+K01 and K02 then stopped in the detailed router with an assertion in its
+guide processing (``GuideProcessor::genGuides``).
+
+A test on the same database, with no repair, settled the cause: after
+``extract_parasitics`` in the session, ``detailed_route`` stopped with::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire
+
+and without the extraction the same database routed. The stage therefore
+extracts in an OpenROAD session of its own on a database on disk
+(``flow/extract.tcl``) and reads the parasitics it writes.
+
+K03 extracted so and repaired setup to a 0.30 ns margin, slew and load to
+20% inside their limits and hold to 0.05 ns. Its figures, from the stage's
+own lines (slow corner setup, fast corner hold)::
+
+   Stage            Setup ns   Setup TNS ns   Hold ns (ff)   Slew and cap violators
+   routed           -0.948     -5.21          --             763
+   after design     -0.630     --             --             82
+   after setup      +0.329     0.00           --             --
+   after hold       +0.390     0.00           +0.052         --
+
+The repair added 162 cells, resized 490 and moved 216 (those resized cells
+that no longer fitted); 2,498 nets were touched and their wires destroyed,
+and the incremental global route rerouted 606 of them. The detailed route
+was still in its first pass when the run was cut off, so K03
+has no routed result. Its port check was too broad: it buffered 68
+outputs, most of them already driven by an output buffer whose net carries
+a diode. The stage's check now passes over an output whose driving pin is
+a buffer's or a tie cell's, and buffers the rest (section 21).
+
+Not reached: the detailed route after the repair, the antenna rounds of
+the stage and its final extraction.
+
+20. G30: a second antenna round of three iterations, then repair again
+======================================================================
+
+G29's second antenna round left 23 nets over the ratio and cost 1.29 ns of
+setup (section 17). G30 ran the committed hook on R13's tree C10 on eight
+threads: one antenna round, slew, setup, hold and setup repair, a second
+round of three iterations, then slew and setup repair once more, and a
+third round only if a net is left over the ratio. Global routing ended
+with no overflow. The hook's own lines read:
+
+=====================================  ===================================
+Step                                   Result
+=====================================  ===================================
+First antenna round                    1,467 violations found, 1,068 after
+Setup after the first round            -4.636 ns
+After slew, setup, hold, setup         +0.048 ns setup, +0.150 ns hold
+Second round, three iterations         31, 8 and 5 violations
+Setup after the second round           +0.042 ns
+=====================================  ===================================
+
+So the three iterations took the nets over the ratio from 31 to 5, and
+the second round cost 6 ps of setup where G29's cost 1.29 ns. The slew
+and setup repair after the round and the third round were running when
+the run was cut off; G30 has no detailed route.
+
+21. Port buffers
+================
+
+Sign-off's electrical check on D06 (S02) found ``scan_out[7]`` without a
+port buffer. Scan chain 7 ends on ``u_regport`` ``read_data[25]``, whose
+output also feeds ``reg_rdata[25]``; placement's port buffering passed
+the shared net over. The closure stage gives each output port that is
+driven by anything but a buffer or a tie cell a ``buf_4`` of its own,
+placed at its driver and then legalized.

@@ -21,7 +21,7 @@ loaded together); S01's are sign-off's worst over both modes and three
 corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
-route.rst (the routed runs), diagnosis.rst (G18), floorplan.rst (P09 to
+route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route), diagnosis.rst (G18), floorplan.rst (P09 to
 P12, C06 to C09, C11, G19 to G22, G25) and signoff.rst (S runs). Overflow of G19 to
 G22 is the count where the run was stopped, after the fifth congestion
 iteration for G19 and G20, after the tenth for G21 and G22, and after
@@ -101,4 +101,9 @@ G27    G26, full legalization         global route    -0.677   -0.99     +0.002 
 G28    G18 repaired, antenna round    global route    -4.919   -141.1    -0.100  --        --      --
 G29    C05, antennas around repair    global route    -1.280   -3.08     +0.11   38        --      --
 D06    G27, eight threads             final, no GDS   -0.95    -5.21     --      --        0       --
+K01    closure on D06, RCX inside     detailed route  failed   --        --      --        --      --
+K02    K01 again                      detailed route  failed   --        --      --        --      --
+K03    closure, extraction apart      detailed route  +0.390   0.00      +0.052  --        --      --
+G30    C10, second round of three     global route    +0.042   --        +0.150  0         --      --
+S02    groups of sign-off on D06      sign-off        -1.252   -37       +0.031  --        0       --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -1,0 +1,121 @@
+# ============================================================
+# closure.tcl  Closure stage on the routed base
+# ============================================================
+# PRE_FILLCELL_TCL: runs on the detailed routes, before fill. Slew,
+# capacitance, setup and hold are repaired on extracted wires, with
+# every unchanged cell locked around legalization and only the
+# touched nets rerouted; then nets over the antenna ratio get diodes
+# and are rerouted alone. The database before fill is written as
+# 5_2_closure.odb.
+
+set ::closure_dir [file dirname [info script]]
+source [file join $::closure_dir reroute.tcl]
+source [file join $::closure_dir padding.tcl]
+source [file join $::closure_dir fastroute.tcl]
+
+set block [ord::get_db_block]
+set drc_report $::env(REPORTS_DIR)/5_3_closure_drc.rpt
+
+# ------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------
+# The final stage's extraction, made in a session of its own
+# (extract.tcl) on a database on disk. A net that a repair creates
+# has no parasitics until the next extraction.
+proc extract_routes {odb stage} {
+  set spef $::env(RESULTS_DIR)/5_3_closure_$stage.spef
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set log [exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $openroad -no_init -no_splash -exit \
+    -threads $::env(NUM_CORES) [file join $::closure_dir extract.tcl] 2>@1]
+  if {![string match "*EXTRACT DONE*" $log]} {
+    error "closure: extraction of $odb failed:\n$log"
+  }
+  read_spef $spef
+  file delete $spef
+}
+
+set_propagated_clock [all_clocks]
+extract_routes $::env(RESULTS_DIR)/5_2_route.odb routed
+repair_figures CLOSURE routed
+puts "CLOSURE routed antenna nets [check_antennas]"
+
+# ------------------------------------------------------------
+# Slew, capacitance, setup and hold
+# ------------------------------------------------------------
+set record [record_cells]
+set clock_tree [clock_tree_objects]
+hold_clock_tree $clock_tree 1
+
+global_route -start_incremental {*}$::reroute_args
+
+# An output driven by anything but a buffer or a tie cell gets a
+# buffer of its own beside its driver, which legalization then
+# places. Scan stitching can leave such a port: a chain that ends on
+# a flop whose Q is also read keeps that net for the port, which
+# placement's port buffering then passes over (R13's chain 7,
+# scan_out[7] on u_regport/read_data[25]).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [regexp {__((clk)?buf|conb)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] \
+    closure_port_buffer_[incr port_buffers]]
+  set port_net [odb::dbNet_create $block closure_port_net_$port_buffers]
+  $port_net setSigType SIGNAL
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "CLOSURE port [$bterm getName] buffered from [[$driver getInst] getName]"
+}
+global_connect
+
+# The flow's extraction reads less than sign-off's at the slow
+# corner: on D06's database -0.948 ns of setup against -1.252 ns,
+# and 635 slew pins against 740. Setup is repaired to 0.30 ns and
+# slew and load to 20% inside their limits; hold to 50 ps, where
+# the two agreed (no miss in either).
+repair_design -slew_margin 20 -cap_margin 20
+repair_figures CLOSURE design
+repair_timing -setup -setup_margin 0.30 -skip_buffer_removal
+repair_figures CLOSURE setup
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+repair_figures CLOSURE hold
+
+hold_clock_tree $clock_tree 0
+legalize_changed $record
+destroy_wires [touched_nets $record]
+global_route -end_incremental {*}$::reroute_args -verbose
+route_detailed $drc_report
+
+# ------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------
+# Each round gives diodes to the nets over the ratio and reroutes
+# those nets alone (reroute_antennas in reroute.tcl).
+reroute_antennas CLOSURE 3 $drc_report $::env(REPORTS_DIR)/closure_antennas.log
+
+# ------------------------------------------------------------
+# Result
+# ------------------------------------------------------------
+# The stage's own extraction reads the written database, so that
+# the figures below are those of the wires that fill then joins.
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/closure_antennas.log]
+orfs_write_db $::env(RESULTS_DIR)/5_2_closure.odb
+extract_routes $::env(RESULTS_DIR)/5_2_closure.odb closed
+repair_figures CLOSURE closed
+puts "CLOSURE closed antenna nets $antenna_nets"

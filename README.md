@@ -128,7 +128,7 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
 | `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing and the final stage take ROUTE_CORES, 8) |
-| `make cts`, `make route`, `make gds` | clock tree, routing (global, antennas, detailed, fill), final database and GDS |
+| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on extracted wires with unchanged cells locked, then diodes on the nets left over the antenna ratio, each rerouted alone) and fill; final database and GDS |
 | `make coverage` | line and branch coverage of the bench runs, at least 90% each |
 | `make regport-sweep` | register-port handshake over short core resets, phases and crossing delays |
 | `make clock-tree` | skew and insertion delay of the clock trees, one corner a session (CLOCK_SPEF: a sign-off run's parasitics folder) |

@@ -71,24 +71,24 @@ Two traps were met on the way:
 
 The table lists each trial; sections 3.1 to 3.4 give the causes.
 
-======  ==========================================  ==========================================
-Trial   Change                                      Outcome
-======  ==========================================  ==========================================
-E01     prototype, nothing locked                   156,741.5 um total displacement; 49,873
-                                                    violations at 60% of the router's first
-                                                    pass; stopped
-E02     unchanged cells locked, incremental reroute stalled in global maze routing; stopped
-E03     resized cells kept in place                 setup -5.587 ns before routing; dropped
-E04     layer adjustments 0, 10 congestion passes   stalled as E02; stopped
-E05     ``-infinite_cap`` on the incremental reroute stalled as E02; stopped
-E06     own guides from the pins' box, no reroute   router stopped at ``DRT-0222``
-E07     full global route after legalization        routed 8,335 nets in 22 minutes, 3,130
-                                                    overflow; setup -6.677 ns on its wires
-E08     repair on placement estimates               estimate reads -0.207 ns where the
-                                                    extracted wires read -7.951 ns; stopped
-                                                    at ``EST-0104``
-E09     E07, new cells kept in fenced regions       see section 4
-======  ==========================================  ==========================================
+======  ============================================  ==========================================
+Trial   Change                                        Outcome
+======  ============================================  ==========================================
+E01     prototype, nothing locked                     156,741.5 um total displacement; 49,873
+                                                      violations at 60% of the router's first
+                                                      pass; stopped
+E02     unchanged cells locked, incremental reroute   stalled in global maze routing; stopped
+E03     resized cells kept in place                   setup -5.587 ns before routing; dropped
+E04     layer adjustments 0, 10 congestion passes     stalled as E02; stopped
+E05     ``-infinite_cap`` on the incremental reroute  stalled as E02; stopped
+E06     own guides from the pins' box, no reroute     router stopped at ``DRT-0222``
+E07     full global route after legalization          routed 8,335 nets in 22 minutes, 3,130
+                                                      overflow; setup -6.677 ns on its wires
+E08     repair on placement estimates                 estimate reads -0.207 ns where the
+                                                      extracted wires read -7.951 ns; stopped
+                                                      at ``EST-0104``
+E09     E07, new cells kept in fenced regions         see section 4
+======  ============================================  ==========================================
 
 3.1 E01: nothing locked
 -----------------------
@@ -273,7 +273,37 @@ moved by one site (made for the purpose in the work folder) it fails::
 
 and on the base against itself it passes with no cell moved.
 
-6. Not run or not checked
+6. E10: the script on D06, with the routing procedures of the base
+===================================================================
+
+The script now takes its repair figures, its clock-tree hold, its record
+of the base's cells, its locked legalization, the choice of touched nets,
+the detailed route and the antenna rounds from ``flow/reroute.tcl``, the
+procedures that the base's closure stage uses too. It opens the
+incremental global route before the repair, so that the router follows
+each change, and destroys the touched nets' wires before it closes it.
+
+E10 ran ``make eco`` on three threads on D06's ``6_final.odb`` with S02's
+parasitics (runs/signoff.rst, section 4). The script's own lines read:
+
+==============================  =========================================
+Step                            Result
+==============================  =========================================
+Base, slew and load at 1.0 ns   6,334 violators
+After the repair                setup +0.042 ns, hold +0.311 ns (ss) and
+                                +0.051 ns (ff), 278 violators
+Cells                           261 added, 1,558 resized, 768 moved
+Reroute                         6,842 nets' wires destroyed; the
+                                incremental global route rerouted 1,494
+Detailed route                  no violation in the first pass's first
+                                tenths, then cut off
+==============================  =========================================
+
+The 768 moved cells are resized cells that no longer fitted where they
+stood. E10 reached no routed result, so the antenna rounds, the fill and
+its sign-off were not run.
+
+7. Not run or not checked
 =========================
 
 - No ECO round reached a routed database, so sign-off (timing, electrical,

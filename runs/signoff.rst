@@ -149,3 +149,61 @@ goals
 ``make scan-shift`` on ``6_final.odb``: all eight chains of 727 flops shift,
 SCAN SHIFT PASS. ``make clock-tree`` with S01's parasitics: fails at ss and
 typical on the clk spread, passes at ff (runs/route.rst, section 14).
+
+4. S02: groups of sign-off on D06
+=================================
+
+S02 ran ``signoff run signoff/cdec.toml --only logic,layout,decks,timing,goals``
+(signoff 1.6d) on D06's final database, netlist, extraction and GDS
+(runs/route.rst, section 18), with ``-D base=`` pointing at the work folder
+of that run. Function and project groups were left out, so goals could not
+be judged (no bench figure) and the verdict is partial. Per check:
+
+============  ======  ===========================================================
+Check         Result  What failed, or what was read
+============  ======  ===========================================================
+slack         FAIL    setup -1.2519 ns at ss in func mode, 103 endpoints, TNS
+                      -37 ns, worst ``branch_metric_mcs[114]`` to ``u_viterbi``
+                      ``u_acs`` ``g_unit[12].predecessor_metric[29]``; the flow's
+                      own final report read -0.948 ns. Hold passes in both modes
+                      at every corner (worst +0.031 ns).
+electrical    FAIL    slew over 1.5 ns on 740 pins at ss, 30 at typical, 1 at ff
+                      (worst ``u_depuncture`` ``entry[114]/D``, 3.70 ns);
+                      capacitance on 158 and 4 pins; no port buffer on
+                      ``scan_out[7]``
+antenna       FAIL    837 nets over the ratio, the worst the input nets of output
+                      buffers on met1 (ratio about 1,000 against 400)
+clocks        FAIL    registers on port paths up to 0.541 ns from the clk mean
+                      (3 of 274, limit 0.5); clock-pin slew 390.85 ps at typical
+                      on 30 pins (limit 150), worst ``u_viterbi``
+                      ``held_values[13]/CLK``
+rtl           PASS    outputs and registers (with the ``[[retimed]]`` list below)
+drc, lvs      PASS
+routing, ir   PASS
+power, grid   PASS
+macros        PASS
+placement     PASS
+crossings     PASS
+equiv         PASS
+structure     PASS
+sdc           PASS
+constrained   PASS
+exceptions    PASS
+corners       PASS
+parasitics    PASS
+============  ======  ===========================================================
+
+The rtl row is that of a run of the rtl check alone on the same netlist
+after ``[[retimed]]`` in ``signoff/cdec.toml`` listed the 20 registers that
+synthesis removes (six constant from their first load, ``carry[7:0]`` and
+six bits of ``residue`` that nothing reads; ``make removed-registers``
+proves both on the RTL). Its notes: 296 of 18,202 compare points rest on
+20,000 random cycles rather than a proof, and 43 registers behind the
+listed ones never changed in those cycles (among them ``best_entry[4]``,
+``[5]``, ``[10]``, ``[11]`` and ``tail_soft[10]``), so for those the
+random part of the check compared nothing.
+
+The flow's static timing at ss on the same extraction reads twelve clock
+nets with more than 0.25 ns of slew, the worst the trunk nets
+``clknet_4_{2,3,6,7,10,11,13}_0_clk_regs`` (up to 0.566 ns), each already
+driven by a ``clkbuf_16`` with 10 to 16 sinks.

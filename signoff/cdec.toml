@@ -6,10 +6,14 @@ include  = "signoff/cdec.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The flow's results; -D base=FOLDER judges another build of them.
+[vars]
+base = "build/flow/results/sky130hd/cdec/base"
+
 [files]
-synth = "build/flow/results/sky130hd/cdec/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/cdec/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/cdec/base/6_final.gds"
+synth = "$base/1_2_yosys.v"
+odb   = "$base/6_final.odb"
+gds   = "$base/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes
@@ -59,6 +63,25 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains, their lockup latches and the scan enable tree are stitched after global placement"
+
+# Synthesis removes twenty RTL registers (R13 in the synthesis run
+# record): six hold 1 from their first load, since every load is a
+# constant 1 and they have no reset, and fourteen have no reader.
+# scripts/removed_registers proves both on the RTL. What they feed
+# rests on the check's random runs.
+[[retimed]]
+registers = ["u_writer0.burst_beats[2]", "u_writer1.burst_beats[2]",
+             "u_viterbi.u_acs.level4_state[10]", "u_viterbi.u_acs.level4_state[17]",
+             "u_viterbi.u_acs.level4_state[22]", "u_viterbi.u_acs.level4_state[23]",
+             "u_depuncture.u_combine.carry[0]", "u_depuncture.u_combine.carry[1]",
+             "u_depuncture.u_combine.carry[2]", "u_depuncture.u_combine.carry[3]",
+             "u_depuncture.u_combine.carry[4]", "u_depuncture.u_combine.carry[5]",
+             "u_depuncture.u_combine.carry[6]", "u_depuncture.u_combine.carry[7]",
+             "u_depuncture.u_walk.residue[1]",
+             "u_depuncture.u_walk.residue[12]", "u_depuncture.u_walk.residue[23]",
+             "u_depuncture.u_walk.residue[34]", "u_depuncture.u_walk.residue[45]",
+             "u_depuncture.u_walk.residue[56]"]
+reason = "synthesis removes registers that are constant after their first load or never read"
 
 [[allow]]
 what   = "latch"

@@ -30,38 +30,43 @@ clock's skew at port registers and its slew at clock pins, 240 antenna
 nets and the comparison with the RTL fail. Each miss stands in
 signoff/pending with its figure and cause.
 
-Since S01, and not yet on a routed database:
+Since S01:
 
-- Synthesis keeps every register by name and apart (R13). The rtl check on
-  R13's netlist fails only on registers that synthesis removes, which
-  `make removed-registers` proves constant or unread on the RTL (a tool
-  row in signoff/pending).
+- S02 (runs/signoff.rst, section 4) ran sign-off's logic, layout, decks,
+  timing and goals groups on D06 (netlist R13, repair on global routes
+  without antenna rounds, G27). Hold passes in both modes at every corner,
+  the rtl check passes once `[[retimed]]` lists the twenty registers that
+  synthesis removes (`make removed-registers` proves them constant or
+  unread on the RTL), and drc, lvs, routing, IR drop, power, grid,
+  placement, crossings, equivalence and the constraint checks pass. Setup
+  (-1.252 ns at ss, 103 endpoints), 740 slew and 158 capacitance pins at
+  ss, 837 antenna nets, port skew (0.541 ns against 0.5), clock-pin slew
+  (390.85 ps at typical against 150) and the port buffer of `scan_out[7]`
+  fail. The bench and the other function checks were not run in S02.
 - Shift mode is stated and constrained as one tester clock on both clock
   pins, with hold into held scan inputs not checked
-  (`make shift-exceptions` proves the exception on the netlist). On S01's
-  database shift hold falls from 124 failing endpoints to 23 real chain
-  hops.
+  (`make shift-exceptions` proves the exception on the netlist).
 - The base flow repairs after global routing (flow/post_global_route.tcl):
   an antenna round with every placed cell locked, slew, setup, hold and
-  setup again, each with its own legalization and reroute, and a second
-  antenna round. On R12's tree this reads -1.28 ns of setup, +0.11 ns of
-  hold, 389 slew pins and 23 antenna nets on the global routes, against
-  G17's -7.93 ns and 214 nets (G29, runs/route.rst). Without the antenna
-  rounds, R13 on the first layout read +0.02 ns after setup repair and
-  -0.68 ns once hold was met, with 954 antenna nets (G27). Its detailed
-  route D06 ended with no violation, and the flow's final report on
-  extracted wires reads -0.95 ns of setup (TNS -5.21 ns, 27 endpoints),
-  no hold violation, 635 slew and 128 capacitance violations, against
-  D05's -7.13 ns, 2,627 and 360, with 837 antenna nets (runs/route.rst,
-  section 18). No sign-off run was made on it.
+  setup again, a second antenna round of three iterations, and slew and
+  setup once more. G30 on R13's tree kept +0.042 ns of setup with 5 nets
+  left over the ratio before the run was cut off (runs/route.rst,
+  section 20); it has no detailed route.
+- The closure stage (flow/closure.tcl, `make closure`) repairs on the
+  extracted detailed routes with unchanged cells locked and only touched
+  nets rerouted, then gives diodes to the nets left over the antenna ratio
+  and reroutes them alone. On D06 its repair read +0.390 ns of setup and
+  +0.052 ns of hold at ff (K03, runs/route.rst, section 19); its detailed
+  route has not yet finished on any database.
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed
   global routing (runs/floorplan.rst), so the floorplan stays as it was,
   with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
 - The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
-  and was tried on the first routed database (runs/eco.rst). Its reroute
-  of the repaired nets still overflows, so it has no routed result yet.
+  on the same reroute procedures as the closure stage. On D06 its repair
+  met setup and hold with 278 slew and load violators left at 1.0 ns (E10,
+  runs/eco.rst); it has no routed result yet.
 
 ## RTL freeze
 
@@ -77,11 +82,11 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup after routing, sign-off, worst mode and corner | 0 | -7.95 ns at ss, 778 endpoints, TNS -1,202 ns | S01 (runs/signoff.rst) |
-| Hold after routing, sign-off, func and shift | 0 | func -2.33 ns at ss, -0.83 ns at ff; shift -2.72 ns at ss | S01 |
-| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 2,822 and 388 pins over at ss | S01 |
-| Antenna ratio, routed | 0 nets over | 240 nets | D05, S01 |
-| DRC (KLayout deck), LVS, routing check | clean | clean | S01 |
+| Setup after routing, sign-off, worst mode and corner | 0 | -1.252 ns at ss, 103 endpoints, TNS -37 ns (D06) | S02 (runs/signoff.rst) |
+| Hold after routing, sign-off, func and shift | 0 | met, worst +0.031 ns (D06) | S02 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 740 and 158 pins over at ss (D06) | S02 |
+| Antenna ratio, routed | 0 nets over | 837 nets (D06, no antenna round) | D06, S02 |
+| DRC (KLayout deck), LVS, routing check | clean | clean | S01, S02 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
 | Worst slack at global route after the repair hook | 0 | R13 without antenna rounds: +0.019 ns after setup repair, -0.677 ns and hold +0.002 ns after hold repair; R12 with both antenna rounds: -1.280 ns, TNS -3.08 ns, hold +0.11 ns | G27, G29 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 23 (R12, G29); 954 without a round (R13, G27) | G29, G27 |

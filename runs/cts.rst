@@ -210,3 +210,55 @@ fast        1.494 to 2.123     1.816     0.629      1.887 to 2.123       pass
 list written at stitching) shifted 160 bits through each of the eight
 chains of 727 flops, and every bit left its chain after exactly 727 shifts
 (SCAN SHIFT PASS).
+
+10. C12: clock-pin slew at the tree stage
+=========================================
+
+S02 read 390.85 ps of clock-pin slew at typical on the extracted wires,
+worst ``u_viterbi/held_values[13]/CLK``, against sign-off's 150 ps. The
+same pin is the worst on the tree stage's database of the current flow
+(R13's placement rebuilt, the tree C10's settings), read with placement
+estimates, one corner a session, by a probe script in the work folder:
+
+====================================  ==================  ==================
+Figure (placement estimates)          typical             ss
+====================================  ==================  ==================
+Register clock pins over 0.15 ns      40 of 5,849         568 of 5,849
+Worst register clock pin              0.405 ns            0.554 ns
+Clock nets with an input over 0.15    63 of 773           156 of 773
+Worst clock net                       0.478 ns            0.715 ns
+                                      ``clknet_4_12_0``   ``clknet_4_12_0``
+                                      ``_clk_regs``       ``_clk_regs``
+====================================  ==================  ==================
+
+So the miss is made by the tree, not by routing. The worst nets are the
+last level of the register tree's H-tree and the depuncture unit's gated
+tree, each driven by a ``clkbuf_16`` that drives 10 to 28 leaf
+``clkbuf_16`` (7.4 fF each at typical) and sometimes a register directly.
+``held_values[13]`` hangs on ``clknet_4_3_0_clk_regs``, whose driver
+stands at (1,054, 624) um while its 13 leaf buffers, a dummy load and the
+register lie 250 to 300 um north of it over 700 um of width.
+
+Three changes of the tree builder's options were tried on the same
+placement, each on two threads in a work folder of its own, against the
+flow's ``CTS_ARGS``:
+
+=================================================  ==========================
+Option added                                       Result at the tree stage
+=================================================  ==========================
+``-distance_between_buffers 100`` (and 200)        945 (797) clock nets;
+                                                   worst net 0.467 (0.472) ns
+                                                   and 49 (55) nets over
+                                                   0.15 ns at typical;
+                                                   register pins not read
+``-sink_clustering_levels 2`` (and 3)              the same tree as C10
+``-sink_buffer_max_cap_derate 0.03``               the same tree as C10
+``-buf_list`` with ``clkbuf_4``, ``_8``, ``_16``   773 buffers, 559 register
+                                                   pins over 0.15 ns at ss
+=================================================  ==========================
+
+None of them moves the last level's branch buffers towards their sinks or
+splits those nets, so the tree stays as C10's and the miss stays open. A
+fix must split each last-level net whose estimated slew is over 0.25 ns at
+ss into groups of nearby sinks, each behind a buffer at its group's centre,
+and rebalance the tree; that has not been tried.

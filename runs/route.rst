@@ -742,30 +742,51 @@ a buffer's or a tie cell's, and buffers the rest (section 21).
 Not reached: the detailed route after the repair, the antenna rounds of
 the stage and its final extraction.
 
-20. G30: a second antenna round of three iterations, then repair again
-======================================================================
+20. G30 and G31: a second antenna round of three iterations, then repair again
+==============================================================================
 
 G29's second antenna round left 23 nets over the ratio and cost 1.29 ns of
-setup (section 17). G30 ran the committed hook on R13's tree C10 on eight
-threads: one antenna round, slew, setup, hold and setup repair, a second
-round of three iterations, then slew and setup repair once more, and a
-third round only if a net is left over the ratio. Global routing ended
-with no overflow. The hook's own lines read:
+setup (section 17). The committed hook runs one antenna round, slew,
+setup, hold and setup repair, a second round of three iterations, slew
+and setup repair once more, and a third round of three iterations only if
+``check_antennas`` still finds a net over the ratio. G30 ran it on R13's
+tree C10 and was cut off in its last steps. G31 ran it again on eight
+threads from a clean build of the same commit (R13's synthesis, P11's
+placement at +0.85 ns, C10's tree): its first steps read as G30's, and it
+ended after 4,395 s. The hook's own lines (``worst slack max`` at ss,
+``min`` at ff, on the global routes' parasitics; overflow as the reroute
+after the step reports it):
 
-=====================================  ===================================
-Step                                   Result
-=====================================  ===================================
-First antenna round                    1,467 violations found, 1,068 after
-Setup after the first round            -4.636 ns
-After slew, setup, hold, setup         +0.048 ns setup, +0.150 ns hold
-Second round, three iterations         31, 8 and 5 violations
-Setup after the second round           +0.042 ns
-=====================================  ===================================
+=============================================  =========  ========  ========
+Step                                           Setup ns   Hold ns   Overflow
+=============================================  =========  ========  ========
+Global route                                   --         --        0
+First round, one iteration: 1,467 violations,  -4.636     --        --
+1,068 after, 4,915 diodes
+Slew and capacitance                           -2.434     -0.198    46
+Setup                                          -0.062     -0.198    56
+Hold                                           -0.144     +0.150    53
+Setup                                          +0.048     +0.150    53
+Second round: 296, 87 and 50 violations,       -2.742     --        --
+1,580, 619 and 244 diodes
+Slew and capacitance                           -0.149     +0.145    94
+Setup                                          +0.042     +0.145    93
+``check_antennas``: 7 nets over the ratio      --         --        --
+Third round: 33, 8 and 5 violations, 148, 50   +0.042     +0.145    --
+and 29 diodes; 1 net left over the ratio
+=============================================  =========  ========  ========
 
-So the three iterations took the nets over the ratio from 31 to 5, and
-the second round cost 6 ps of setup where G29's cost 1.29 ns. The slew
-and setup repair after the round and the third round were running when
-the run was cut off; G30 has no detailed route.
+The router counts a violation within its 30% margin, so its figures
+exceed ``check_antennas``'s. The second round cost 2.79 ns of setup and
+the repair after it won it back; the third round cost none. Setup and
+hold are met on the global routes, with one net over the antenna ratio.
+The last reroutes leave 93 overflow, where G29 left 38, since each
+reroute after the first allows congestion. The flow's report after the
+stage lists 175 slew lines: the diodes of one net in the ACS array
+(``u_viterbi/u_acs/_10395_``, 2.353 ns at ss), a net in
+``u_depuncture/u_combine`` at 2.32 ns, and SRAM address pins over the
+0.10 ns of the run-time Liberty copy (at most 0.416 ns). G31's detailed
+route is D07 (section 22).
 
 21. Port buffers
 ================

@@ -104,7 +104,8 @@ D06    G27, eight threads             final, no GDS   -0.95    -5.21     --     
 K01    closure on D06, RCX inside     detailed route  failed   --        --      --        --      --
 K02    K01 again                      detailed route  failed   --        --      --        --      --
 K03    closure, extraction apart      detailed route  +0.390   0.00      +0.052  --        --      --
-G30    C10, second round of three     global route    +0.042   --        +0.150  0         --      --
+G30    C10, second round of three     global route    +0.048   --        +0.150  --        --      --
+G31    G30 from a clean build         global route    +0.042   --        +0.145  93        --      --
 S02    groups of sign-off on D06      sign-off        -1.252   -37       +0.031  --        0       --
 C12    C10's tree, builder options    clock tree      --       --        --      --        --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -49,9 +49,10 @@ Since S01:
 - The base flow repairs after global routing (flow/post_global_route.tcl):
   an antenna round with every placed cell locked, slew, setup, hold and
   setup again, a second antenna round of three iterations, and slew and
-  setup once more. G30 on R13's tree kept +0.042 ns of setup with 5 nets
-  left over the ratio before the run was cut off (runs/route.rst,
-  section 20); it has no detailed route.
+  setup once more, and a third round if a net is still over the ratio.
+  G31 on R13's tree ends with +0.042 ns of setup, +0.145 ns of hold and
+  one net over the ratio on the global routes (runs/route.rst,
+  section 20).
 - The closure stage (flow/closure.tcl, `make closure`) repairs on the
   extracted detailed routes with unchanged cells locked and only touched
   nets rerouted, then gives diodes to the nets left over the antenna ratio
@@ -88,8 +89,8 @@ CI runs line and branch coverage from the freeze on.
 | Antenna ratio, routed | 0 nets over | 837 nets (D06, no antenna round) | D06, S02 |
 | DRC (KLayout deck), LVS, routing check | clean | clean | S01, S02 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
-| Worst slack at global route after the repair hook | 0 | R13 without antenna rounds: +0.019 ns after setup repair, -0.677 ns and hold +0.002 ns after hold repair; R12 with both antenna rounds: -1.280 ns, TNS -3.08 ns, hold +0.11 ns | G27, G29 (runs/route.rst) |
-| Antenna nets over the ratio after global routing | 0 | 23 (R12, G29); 954 without a round (R13, G27) | G29, G27 |
+| Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
+| Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes | D04 (before its antenna round), D05 |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |

@@ -50,10 +50,16 @@ global_route -start_incremental {*}$::reroute_args
 
 # An output driven by anything but a buffer or a tie cell gets a
 # buffer of its own beside its driver, which legalization then
-# places. Scan stitching can leave such a port: a chain that ends on
+# places. A buffer is what Liberty calls one: hold repair turns
+# output buffers into delay buffers (clkdlybuf4s15 on dec_data). Scan stitching can leave such a port: a chain that ends on
 # a flop whose Q is also read keeps that net for the port, which
 # placement's port buffering then passes over (R13's chain 7,
 # scan_out[7] on u_regport/read_data[25]).
+proc closure_is_buffer {master} {
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -66,7 +72,11 @@ foreach bterm [$block getBTerms] {
       set driver $iterm
     }
   }
-  if {$driver eq "NULL" || [regexp {__((clk)?buf|conb)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[closure_is_buffer $master] || [regexp {__conb_[0-9]+$} $master]} {
     continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] \

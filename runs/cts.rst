@@ -262,3 +262,53 @@ splits those nets, so the tree stays as C10's and the miss stays open. A
 fix must split each last-level net whose estimated slew is over 0.25 ns at
 ss into groups of nearby sinks, each behind a buffer at its group's centre,
 and rebalance the tree; that has not been tried.
+
+11. C13: last-level clock nets split among copies of their buffer
+==================================================================
+
+``flow/clock_split.tcl`` (run by ``flow/post_cts.tcl`` before the port
+budgets and the repair) takes each clock net whose input slew at ss is
+over the SDC's 0.25 ns clock-path limit and whose driver is a tree
+``clkbuf_16``, groups its sinks by place (k-means, five sinks a group, at
+least two groups), moves the driver to the first group's centre and gives
+each other group a copy of the driver, on the same input net, at its
+centre. No level is added. The pass runs twice, since a net that feeds
+the copies may go over the limit in turn. Figures on the tree stage's
+database with placement estimates, one corner a session (probe script and
+``scripts/clock_tree.tcl``), against the same placement's tree without
+the split (C10's settings, rebuilt):
+
+==========================================  =================  =================
+Figure                                      C10 rebuilt        C13
+==========================================  =================  =================
+Nets split in the two passes, copies        --                 56 and 36, 137
+Register and SRAM clock pins over 0.15 ns   40 of 5,849        3
+at typical
+Worst clock pin at typical                  0.405 ns           0.172 ns
+Pins over 0.25 ns at ss                     29                 1
+Worst clock pin at ss                       0.554 ns           0.262 ns
+clk spread below and above the mean, ss     0.506, 0.572 ns    0.959, 0.799 ns
+clk spread, typical                         0.304, 0.317 ns    0.550, 0.425 ns
+clk spread, ff                              0.217, 0.231 ns    0.371, 0.280 ns
+Latest clk insertion at ss                  5.213 ns           5.870 ns
+Hold endpoints and buffers after the tree   792, 47            904, 835
+==========================================  =================  =================
+
+Two earlier forms of the step were read the same way. A probe on C10's
+final tree database with groups of eight left 6 pins over 0.25 ns at ss
+(55 copies), and with groups of five 2 (108 copies). In the flow, the
+first form split only nets with two groups or more: 101 copies, worst
+pin 0.228 ns at typical on ``u_ir0/u_macro/clk1`` (24 pins over 0.15 ns),
+since an SRAM clock pin hung on a leaf up to 465 um from its buffer sits
+on a net with few sinks. The committed form splits such a net in two, or
+moves a one-sink net's driver beside its sink.
+
+The split meets the clock-pin slew at the tree stage but widens the
+spread: the groups it takes off slow nets now arrive earlier than the
+rest, and the heavier parent nets make the others later, so at ss the
+spread below the mean is 0.959 ns against the project's 1.0 ns, and
+hold repair adds 835 buffers where C10 added 47. On routed wires the
+spread has been larger than on placement estimates (runs/route.rst,
+section 14), so the
+next step is to read C13's spread and port skew after global routing
+(G32, runs/route.rst).

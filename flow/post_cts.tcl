@@ -34,21 +34,6 @@ foreach port {clk reg_clk} {
   $buffer setPlacementStatus PLACED
 }
 
-source [file join [file dirname [info script]] padding.tcl]
-
-# ------------------------------------------------------------
-# Clock nets over the clock-path limit
-# ------------------------------------------------------------
-# 0.25 ns at ss is the SDC's clock-path limit. Five sinks a group:
-# a clkbuf_16 at ss drives five leaf buffers and the wire between
-# them within it, where eight left six register clock pins over
-# (C13 in the tree run record).
-# The clocks are propagated first, since ideal clocks read no slew
-# on the tree.
-source [file join [file dirname [info script]] clock_split.tcl]
-set_propagated_clock [all_clocks]
-split_clock_nets 0.25 5 2
-
 # ------------------------------------------------------------
 # Port budgets on the built tree, then repair
 # ------------------------------------------------------------
@@ -57,6 +42,7 @@ split_clock_nets 0.25 5 2
 set ::clock_tree_built 1
 source $::env(CDEC_SDC)
 
+source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -266,8 +266,8 @@ and rebalance the tree; that has not been tried.
 11. C13: last-level clock nets split among copies of their buffer
 ==================================================================
 
-``flow/clock_split.tcl`` (run by ``flow/post_cts.tcl`` before the port
-budgets and the repair) takes each clock net whose input slew at ss is
+C13 is a trial at commit 4c1ec2d, where ``flow/clock_split.tcl`` (run by
+``flow/post_cts.tcl`` before the port budgets and the repair) takes each clock net whose input slew at ss is
 over the SDC's 0.25 ns clock-path limit and whose driver is a tree
 ``clkbuf_16``, groups its sinks by place (k-means, five sinks a group, at
 least two groups), moves the driver to the first group's centre and gives
@@ -300,15 +300,34 @@ final tree database with groups of eight left 6 pins over 0.25 ns at ss
 first form split only nets with two groups or more: 101 copies, worst
 pin 0.228 ns at typical on ``u_ir0/u_macro/clk1`` (24 pins over 0.15 ns),
 since an SRAM clock pin hung on a leaf up to 465 um from its buffer sits
-on a net with few sinks. The committed form splits such a net in two, or
-moves a one-sink net's driver beside its sink.
+on a net with few sinks. C13's form splits such a net in two, or moves a
+one-sink net's driver beside its sink.
 
 The split meets the clock-pin slew at the tree stage but widens the
 spread: the groups it takes off slow nets now arrive earlier than the
 rest, and the heavier parent nets make the others later, so at ss the
 spread below the mean is 0.959 ns against the project's 1.0 ns, and
-hold repair adds 835 buffers where C10 added 47. On routed wires the
-spread has been larger than on placement estimates (runs/route.rst,
-section 14), so the
-next step is to read C13's spread and port skew after global routing
-(G32, runs/route.rst).
+hold repair adds 835 buffers where C10 added 47.
+
+G32 ran the global-route hook on C13's tree (eight threads) and was
+stopped after the second antenna round. Against G31 on C10's tree, the
+hook's own lines (setup at ss, hold at ff, overflow after the step):
+
+=========================================  =====================  =====================
+Step                                       G31 (C10)              G32 (C13)
+=========================================  =====================  =====================
+First antenna round                        -4.636 ns              -3.463 ns
+Slew and capacitance                       -2.434, -0.198, 46     -2.359, -0.911, 57
+Setup                                      -0.062, -0.198, 56     -0.181, -0.911, 186
+Hold                                       -0.144, +0.150, 53     -1.806, -0.035, 191
+Setup                                      +0.048, +0.150, 53     +0.003, -0.035
+Second round's violations                  296, 87, 50            372, 98, 76
+After the second round                     -2.742 ns              -2.541 ns
+=========================================  =====================  =====================
+
+The wider spread turns into hold misses that the repair cannot meet
+without giving up setup, and the hold buffers raise the overflow from 53
+to 191. So the split stays out of the flow, and the clock-pin slew stays
+open (signoff/pending). A split that keeps the spread would have to
+rebalance the tree after it, for example by delaying the groups that it
+made early; that has not been tried.

@@ -797,3 +797,19 @@ output also feeds ``reg_rdata[25]``; placement's port buffering passed
 the shared net over. The closure stage gives each output port that is
 driven by anything but a buffer or a tie cell a ``buf_4`` of its own,
 placed at its driver and then legalized.
+
+22. D07: detailed route of G31
+==============================
+
+D07 routed G31's database on eight threads in 4,478 s (4,508 s for the
+stage) and ended with no violation after 13 passes: 41,492, 23,518,
+21,573, 6,492, 1,957, 691, 295, 123, 67, 15, 12, 12 and 0 violations::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 4478 seconds: detailed_route ... -droute_end_iter 64
+
+It has 3.22 m of wire and 435,355 vias. The closure stage's extraction
+of it (section 23) reads -0.647 ns of setup at ss (TNS -0.79 ns),
++0.014 ns of hold at ff, 967 slew and load violators and 86 nets over the
+antenna ratio, where G31's global routes left one. Where the detailed
+routes of those 85 nets depart from their guides was not measured.

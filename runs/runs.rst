@@ -22,7 +22,7 @@ corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
 route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route), diagnosis.rst (G18), floorplan.rst (P09 to
-P12, C06 to C09, C11, G19 to G22, G25), cts.rst (C12) and signoff.rst (S runs). Overflow of G19 to
+P12, C06 to C09, C11, G19 to G22, G25), cts.rst (C12, C13 and G32) and signoff.rst (S runs). Overflow of G19 to
 G22 is the count where the run was stopped, after the fifth congestion
 iteration for G19 and G20, after the tenth for G21 and G22, and after
 the twentieth for G25.
@@ -108,4 +108,6 @@ G30    C10, second round of three     global route    +0.048   --        +0.150 
 G31    G30 from a clean build         global route    +0.042   --        +0.145  93        --      --
 S02    groups of sign-off on D06      sign-off        -1.252   -37       +0.031  --        0       --
 C12    C10's tree, builder options    clock tree      --       --        --      --        --      --
+C13    C10 with clock nets split      clock tree      --       --        --      --        --      --
+G32    C13, stopped                   global route    +0.003   --        -0.035  191       --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

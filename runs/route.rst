@@ -813,3 +813,80 @@ of it (section 23) reads -0.647 ns of setup at ss (TNS -0.79 ns),
 +0.014 ns of hold at ff, 967 slew and load violators and 86 nets over the
 antenna ratio, where G31's global routes left one. Where the detailed
 routes of those 85 nets depart from their guides was not measured.
+
+For sign-off run S03, D07 was also filled and finished without the
+closure stage (``PRE_FILLCELL_TCL`` empty) in a folder of its own, with
+its GDS. The flow's final report (OpenRCX, slow and fast corners loaded
+together) reads, against D06::
+
+   tns max -0.79
+   wns max -0.65
+   max slew violation count 865
+   max fanout violation count 0
+   max cap violation count 102
+   setup violation count 4
+   hold violation count 0
+
+==========================  ==========  ==========
+Final report                D06         D07
+==========================  ==========  ==========
+Setup WNS ns                -0.95       -0.65
+Setup TNS ns                -5.21       -0.79
+Setup violations            27          4
+Hold violations             0           0
+Slew violations             635         865
+Capacitance violations      128         102
+Antenna nets after routing  837         86
+==========================  ==========  ==========
+
+23. K04: the closure stage on D07
+=================================
+
+K04 is ``make gds`` on D07's routed database: the closure stage
+(``flow/closure.tcl``, eight threads), then fill, the final stage and the
+GDS. A first try buffered 58 outputs whose drivers hold repair had turned
+into ``clkdlybuf4s15_1``, which the stage's name test did not take for a
+buffer; it was stopped, and the stage now asks Liberty whether a driver is
+a buffer. The second try buffered ``scan_out[7]`` alone. The stage's own
+lines (setup at ss, hold at ff, on its extraction of the database)::
+
+   CLOSURE routed       slow  setup   -0.647  tns      -0.79  hold    0.356  tns     0.00
+   CLOSURE routed       fast  setup    4.027  tns       0.00  hold    0.014  tns     0.00
+   CLOSURE routed slew and capacitance violators 967, 12:42:00
+   CLOSURE routed antenna nets 86
+   CLOSURE port scan_out[7] buffered from u_regport/read_data\[25\]$_SDFF_PP0_
+   CLOSURE design       slow  setup   -0.652  tns      -0.80  hold    0.077  tns     0.00
+   CLOSURE design       fast  setup    4.027  tns       0.00  hold   -0.130  tns    -0.43
+   CLOSURE design slew and capacitance violators 90, 12:43:07
+   CLOSURE setup        slow  setup    0.314  tns       0.00  hold    0.077  tns     0.00
+   CLOSURE hold         slow  setup    0.314  tns       0.00  hold    0.430  tns     0.00
+   CLOSURE hold         fast  setup    4.027  tns       0.00  hold    0.061  tns     0.00
+   CLOSURE hold slew and capacitance violators 90, 12:43:38
+   reroute: cells 98 added, 465 resized, 242 moved, 214 reconnected of 114198; 2671 nets touched
+   reroute: wires of 2437 nets destroyed
+   [INFO GRT-0009] rerouting 556 nets.
+
+So the repair met setup with 0.314 ns and hold with 0.061 ns on the
+stage's extraction and left 90 slew and load violators (967 before),
+moving only the 242 resized cells that no longer fitted. The detailed
+route of the 2,437 nets did not converge: it began at 18,585 violations
+and ended at the router's pass limit with 24, against D07's full route
+that reached none in 13 passes::
+
+   18585 5158 4406 1306 444 273 256 244 237 236 172 130 118 97 93 71 71 195
+   120 105 101 92 91 91 133 104 104 92 73 73 48 79 77 75 75 75 75 34 34 49
+   46 46 46 46 25 24 24 42 42 42 42 29 29 27 27 34 34 34 27 27 25 25 24
+
+The passes took two to eight minutes each, over two hours in all. The first
+antenna round then found 87 nets over the ratio and gave 227 diodes to
+106 nets, but found no wire to destroy on those nets (the diode repair
+had already taken them off) and the incremental global route rerouted
+none, so the round's detailed route works from the nets' old guides. The
+run was cut off in that route; K04 has no closed database, no final
+extraction and no sign-off run.
+
+Causes still to be found: why the repaired region's shorts (met1 to met3,
+17, 49 and 36 of 104 at the 28th pass) resist the router where a full
+route clears them, and whether routing the touched nets with their
+neighbours' wires also destroyed, or a full detailed route of the
+repaired database, ends sooner.

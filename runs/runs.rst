@@ -110,4 +110,7 @@ S02    groups of sign-off on D06      sign-off        -1.252   -37       +0.031 
 C12    C10's tree, builder options    clock tree      --       --        --      --        --      --
 C13    C10 with clock nets split      clock tree      --       --        --      --        --      --
 G32    C13, stopped                   global route    +0.003   --        -0.035  191       --      --
+D07    G31, eight threads             final, GDS      -0.65    -0.79     --      --        0       --
+S03    sign-off of D07                sign-off        -1.435   -21.4     +0.058  --        0       0.475
+K04    closure on D07, cut off        antenna round   +0.314   0.00      +0.061  --        24      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

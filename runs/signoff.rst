@@ -207,3 +207,89 @@ The flow's static timing at ss on the same extraction reads twelve clock
 nets with more than 0.25 ns of slew, the worst the trunk nets
 ``clknet_4_{2,3,6,7,10,11,13}_0_clk_regs`` (up to 0.566 ns), each already
 driven by a ``clkbuf_16`` with 10 to 16 sinks.
+
+5. S03: whole sign-off run on D07
+=================================
+
+S03 is ``signoff run signoff/cdec.toml -j 10 --record`` (signoff 1.6d) on
+D07's final database, netlist, extraction and GDS (runs/route.rst,
+section 22): commit 352f3de's flow without the closure stage, whose fill
+ran with ``PRE_FILLCELL_TCL`` empty. It was run from a copy of the project
+in a work folder with no lock folder beside it, so lock had nothing to
+compare (CI runs lock). It took 58 minutes, of which the KLayout deck
+took 3,451 s. Its figures are in runs/signoff.csv. The tool's lines,
+without the notes::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  bench        14 of 14 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 152 s
+   PASS  crossings    8 of 8 items passed, 347 s
+   PASS  gatesim      20 of 20 items passed, 372 s
+   PASS  grid         7 of 7 items passed, 397 s
+   OPEN  antenna      0 of 1 items passed, 427 s
+   PASS  parasitics   3 of 3 items passed, 582 s
+   OPEN  electrical   12 of 19 items passed, 585 s
+   OPEN  slack        44 of 45 items passed, 589 s
+   PASS  corners      12 of 12 items passed, 590 s
+   PASS  placement    4 of 4 items passed, 594 s
+   PASS  macros       11 of 11 items passed, 596 s
+   PASS  power        4 of 4 items passed, 599 s
+   PASS  mutants      2 of 2 items passed, 608 s
+   PASS  exceptions   3 of 3 items passed, 835 s
+   OPEN  clocks       13 of 16 items passed, 835 s
+   PASS  constrained  19 of 19 items passed, 835 s
+   PASS  sdc          23 of 23 items passed, 840 s
+   PASS  routing      6 of 6 items passed, 1004 s
+   PASS  ir           2 of 2 items passed, 1005 s
+   PASS  rtl          7 of 7 items passed, 1261 s
+   PASS  lvs          11 of 11 items passed, 2077 s
+   PASS  drc          3 of 3 items passed, 3451 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cdec (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Everything that failed stands in signoff/pending, so the verdict is OPEN
+and the block is not signed off. The items:
+
+=============  =================================================================
+Check          What failed (S03), against S02 on D06
+=============  =================================================================
+slack          setup -1.4345 ns at ss in func mode, 79 endpoints, TNS -21.4 ns
+               (S02: -1.2519 ns, 103, -37 ns). The worst path runs from
+               ``u_viterbi/u_traceback/queue_count[2]`` to the enable of the
+               ACS metric clock gate, ``u_viterbi/u_acs/u_metric_gate/u_cell/GATE``,
+               whose clock comes from near the tree's root. The flow's own final
+               report read -0.65 ns. Hold passes in both modes at every corner,
+               worst +0.058 ns.
+electrical     slew over 1.5 ns on 1,154 pins at ss and 52 at typical in both
+               modes (S02: 740 and 30; worst ``u_depuncture/u_combine/_1300_/C``,
+               2.614 ns); capacitance on 134 pins at ss (S02: 158); no port
+               buffer on ``scan_out[7]``
+antenna        86 nets over the ratio (S02: 837), worst
+               ``decision_write_data[23]`` on met3 (3,242 against 2,778)
+clocks         port registers up to 0.630 ns from the clk mean at ss, 12 of 274
+               (S02: 0.541 ns, 3); clock-pin slew 390.46 ps at typical on 39 of
+               5,831 pins (S02: 390.85 ps, 30), worst
+               ``u_viterbi/held_values[13]/CLK``
+=============  =================================================================
+
+rtl passes with the ``[[retimed]]`` list (its notes as in S02: 296 of
+18,202 compare points rest on random cycles, and 43 registers behind the
+listed ones never changed in them). The bench, coverage, mutants (notes:
+survivors 1, 6, 97 and 110, as before), gate-level simulation, equivalence,
+drc, lvs, routing, IR drop, power, grid, placement, macros, crossings and
+the constraint checks pass, and the goals pass: block latency 761 and
+timeslot latency 2,032 cycles, die area 6,748,800 um2. The exceptions
+check notes that the false path at ``constraints/cdec.sdc`` line 83 (hold
+into the held scan inputs) needs the project's proof, which
+``make shift-exceptions`` gives: its script on D07's netlist ends SHIFT
+EXCEPTIONS PASS (8,149 pins named in the one exception).

@@ -12,7 +12,7 @@ hooks.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed block before fill (run D05, frozen RTL): SRAM
+The picture shows the routed block before fill (run D07, netlist R13): SRAM
 macros in green, the ACS array and branch metrics fenced in orange under
 the decision banks, other cells in blue, the fuse-bank keep-out and the
 blocked channels between macros in purple, and the pins in yellow. The
@@ -21,44 +21,44 @@ placed block after its clock tree (run C05) is in runs/place.png.
 ## Status
 
 The block is **not signed off**, and neither is its ECO revision. The
-last whole sign-off run, S01, was made on the first routed database (run
-D05, first layout, netlist R12) and ends SIGNOFF FAIL (runs/signoff.rst).
-Routing, drc, lvs, placement, grid, power, IR drop, gate-level simulation,
-equivalence with synthesis, crossings and the constraint checks pass.
-Setup (-7.95 ns at ss), hold in both modes, slew and capacitance, the
-clock's skew at port registers and its slew at clock pins, 240 antenna
-nets and the comparison with the RTL fail. Each miss stands in
-signoff/pending with its figure and cause.
+last whole sign-off run, S03, was made on D07 (netlist R13, the first
+layout, the repair hook with three antenna rounds, G31), filled and
+finished without the closure stage, at commit 352f3de's flow. It ends
+SIGNOFF OPEN: every failing item stands in signoff/pending with its
+figure, cause and attempts (runs/signoff.rst, section 5). The bench,
+coverage, mutants, gate-level simulation, equivalence, the comparison
+with the RTL, drc, lvs, routing, IR drop, power, grid, placement, macros,
+crossings, the constraint checks and the goals pass. Open:
+
+- setup -1.435 ns at ss (79 endpoints, TNS -21.4 ns), worst into the
+  enable of the ACS metric clock gate; hold passes everywhere (+0.058 ns);
+- slew over 1.5 ns on 1,154 pins at ss and 52 at typical, capacitance on
+  134 pins at ss, and no port buffer on `scan_out[7]`;
+- 86 nets over the antenna ratio;
+- port registers up to 0.630 ns from the clk mean (limit 0.5) and
+  clock-pin slew of 390 ps at typical (limit 150).
+
+The closure stage (flow/closure.tcl, `make closure`) repairs on the
+extracted detailed routes with unchanged cells locked and only touched
+nets rerouted, then gives diodes to the nets left over the antenna ratio
+and reroutes them alone. On D07 its repair met setup (+0.314 ns) and hold
+(+0.061 ns at ff) on its own extraction and buffered `scan_out[7]`, but
+its detailed route of the 2,437 touched nets ended at the router's pass
+limit with 24 violations, and the run was cut off in its first antenna
+round (K04, runs/route.rst, section 23). So `make signoff` does not yet
+reach a closed database.
 
 Since S01:
 
-- S02 (runs/signoff.rst, section 4) ran sign-off's logic, layout, decks,
-  timing and goals groups on D06 (netlist R13, repair on global routes
-  without antenna rounds, G27). Hold passes in both modes at every corner,
-  the rtl check passes once `[[retimed]]` lists the twenty registers that
-  synthesis removes (`make removed-registers` proves them constant or
-  unread on the RTL), and drc, lvs, routing, IR drop, power, grid,
-  placement, crossings, equivalence and the constraint checks pass. Setup
-  (-1.252 ns at ss, 103 endpoints), 740 slew and 158 capacitance pins at
-  ss, 837 antenna nets, port skew (0.541 ns against 0.5), clock-pin slew
-  (390.85 ps at typical against 150) and the port buffer of `scan_out[7]`
-  fail. The bench and the other function checks were not run in S02.
+- The clock-pin slew is made by the tree: the last level of the H-tree
+  drives up to 28 leaf buffers from up to 300 um away (C12). Splitting
+  those nets among copies of their buffer met the slew at the tree stage
+  but widened the spread, so that hold repair on the global routes fell
+  short (C13, G32, runs/cts.rst); the flow keeps C10's tree.
 - Shift mode is stated and constrained as one tester clock on both clock
   pins, with hold into held scan inputs not checked
-  (`make shift-exceptions` proves the exception on the netlist).
-- The base flow repairs after global routing (flow/post_global_route.tcl):
-  an antenna round with every placed cell locked, slew, setup, hold and
-  setup again, a second antenna round of three iterations, and slew and
-  setup once more, and a third round if a net is still over the ratio.
-  G31 on R13's tree ends with +0.042 ns of setup, +0.145 ns of hold and
-  one net over the ratio on the global routes (runs/route.rst,
-  section 20).
-- The closure stage (flow/closure.tcl, `make closure`) repairs on the
-  extracted detailed routes with unchanged cells locked and only touched
-  nets rerouted, then gives diodes to the nets left over the antenna ratio
-  and reroutes them alone. On D06 its repair read +0.390 ns of setup and
-  +0.052 ns of hold at ff (K03, runs/route.rst, section 19); its detailed
-  route has not yet finished on any database.
+  (`make shift-exceptions` proves the exception on the netlist; it passes
+  on D07's).
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed
@@ -83,16 +83,16 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup after routing, sign-off, worst mode and corner | 0 | -1.252 ns at ss, 103 endpoints, TNS -37 ns (D06) | S02 (runs/signoff.rst) |
-| Hold after routing, sign-off, func and shift | 0 | met, worst +0.031 ns (D06) | S02 |
-| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 740 and 158 pins over at ss (D06) | S02 |
-| Antenna ratio, routed | 0 nets over | 837 nets (D06, no antenna round) | D06, S02 |
-| DRC (KLayout deck), LVS, routing check | clean | clean | S01, S02 |
+| Setup after routing, sign-off, worst mode and corner | 0 | -1.435 ns at ss, 79 endpoints, TNS -21.4 ns (D07) | S03 (runs/signoff.rst) |
+| Hold after routing, sign-off, func and shift | 0 | met, worst +0.058 ns (D07) | S03 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 1,154 and 134 pins over at ss (D07) | S03 |
+| Antenna ratio, routed | 0 nets over | 86 nets (D07) | S03 |
+| DRC (KLayout deck), LVS, routing check | clean | clean | S03 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
 | Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
-| Detailed route violations | 0 | 0 after 13 passes | D04 (before its antenna round), D05 |
+| Detailed route violations | 0 | 0 after 13 passes; 24 at the pass limit after the closure stage's repair | D07; K04 (runs/route.rst) |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
 | Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 2.41 ns above at ss, 1.44 at typical, 0.82 at ff | C05; D05 with S01's parasitics (runs/route.rst) |
 | Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% (sign-off's figure over the whole core: 45.2%) | P05, P08; S01 |

@@ -293,3 +293,10 @@ check notes that the false path at ``constraints/cdec.sdc`` line 83 (hold
 into the held scan inputs) needs the project's proof, which
 ``make shift-exceptions`` gives: its script on D07's netlist ends SHIFT
 EXCEPTIONS PASS (8,149 pins named in the one exception).
+
+Own checks on D07's final database: ``scripts/scan_shift`` (``make
+scan-shift``) shifted 160 bits through each of the eight chains (728 and
+729 stages, as the chain list gives them), every bit left its chain after
+exactly its length in shifts, and it ended SCAN SHIFT PASS.
+``scripts/check_shift_exceptions.tcl`` passed as above. The clock-tree,
+floorplan and four-state reset checks were not run on D07.

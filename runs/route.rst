@@ -881,8 +881,10 @@ The passes took two to eight minutes each, over two hours in all. The first
 antenna round then found 87 nets over the ratio and gave 227 diodes to
 106 nets, but found no wire to destroy on those nets (the diode repair
 had already taken them off) and the incremental global route rerouted
-none, so the round's detailed route works from the nets' old guides. The
-run was cut off in that route; K04 has no closed database, no final
+none, so the round's detailed route works from the nets' old guides. That
+route began at 7,954 violations and stood at 43 after 15 passes (7,954,
+2,317, 2,186, 633, 261, 179, 101, 55, 46, 46, 46, 43, 43, 43, 43) when
+the run was cut off; K04 has no closed database, no final
 extraction and no sign-off run.
 
 Causes still to be found: why the repaired region's shorts (met1 to met3,

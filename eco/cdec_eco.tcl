@@ -144,13 +144,16 @@ hold_clock_tree $clock_tree 0
 # New cells join the fenced region that repair put them in (E07:
 # repair buffers of the ACS array moved 188 um out of it), and
 # unchanged cells are locked (E01: an unlocked pass moved 28,990).
+# The touched nets are routed alone for 20 passes, and the whole
+# design again if violations are left: the closure stage's route of
+# 2,437 touched nets on D07 had not converged after 64 passes (K04).
 legalize_changed $base_cells
 destroy_wires [touched_nets $base_cells]
 global_route -end_incremental {*}$::reroute_args -verbose
 summary groute
 
 set_thread_count [setting NUM_CORES]
-route_detailed $reports/eco_route_drc.rpt
+route_touched ECO $reports/eco_route_drc.rpt 20
 reroute_antennas ECO 3 $reports/eco_route_drc.rpt $reports/eco_antennas.log eco_diode_
 check_antennas -report_file $reports/eco_antennas.log
 

@@ -3,10 +3,12 @@
 # ============================================================
 # PRE_FILLCELL_TCL: runs on the detailed routes, before fill. Slew,
 # capacitance, setup and hold are repaired on extracted wires, with
-# every unchanged cell locked around legalization and only the
-# touched nets rerouted; then nets over the antenna ratio get diodes
-# and are rerouted alone. The database before fill is written as
-# 5_2_closure.odb.
+# every unchanged cell locked around legalization. Nets over the
+# antenna ratio on the old wires get diodes, and the design is routed
+# again from its first pass; nets still over the ratio then get
+# diodes and are rerouted alone. A second repair on the new routes
+# reroutes only what it touches. The database before fill is written
+# as 5_2_closure.odb.
 
 set ::closure_dir [file dirname [info script]]
 source [file join $::closure_dir reroute.tcl]
@@ -20,18 +22,24 @@ set drc_report $::env(REPORTS_DIR)/5_3_closure_drc.rpt
 # Extraction
 # ------------------------------------------------------------
 # The final stage's extraction, made in a session of its own
-# (extract.tcl) on a database on disk. A net that a repair creates
-# has no parasitics until the next extraction.
+# (extract.tcl) on a database on disk, once for each corner with
+# that corner's rules, as sign-off extracts: maximum wire RC for the
+# slow corner and minimum for the fast one (closure.mk). With the
+# platform's single rule set for both, the stage read D07's setup
+# at -0.647 ns where sign-off read -1.435 ns (K04, S03). A net that
+# a repair creates has no parasitics until the next extraction.
 proc extract_routes {odb stage} {
-  set spef $::env(RESULTS_DIR)/5_3_closure_$stage.spef
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set log [exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $openroad -no_init -no_splash -exit \
-    -threads $::env(NUM_CORES) [file join $::closure_dir extract.tcl] 2>@1]
-  if {![string match "*EXTRACT DONE*" $log]} {
-    error "closure: extraction of $odb failed:\n$log"
+  foreach {corner rules} [list slow $::env(CLOSURE_RCX_SLOW) fast $::env(CLOSURE_RCX_FAST)] {
+    set spef $::env(RESULTS_DIR)/5_3_closure_${stage}_$corner.spef
+    set log [exec env EXTRACT_ODB=$odb EXTRACT_RULES=$rules EXTRACT_SPEF=$spef $openroad \
+      -no_init -no_splash -exit -threads $::env(NUM_CORES) [file join $::closure_dir extract.tcl] 2>@1]
+    if {![string match "*EXTRACT DONE*" $log]} {
+      error "closure: extraction of $odb for $corner failed:\n$log"
+    }
+    read_spef -corner $corner $spef
+    file delete $spef
   }
-  read_spef $spef
-  file delete $spef
 }
 
 set_propagated_clock [all_clocks]
@@ -93,11 +101,9 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# The flow's extraction reads less than sign-off's at the slow
-# corner: on D06's database -0.948 ns of setup against -1.252 ns,
-# and 635 slew pins against 740. Setup is repaired to 0.30 ns and
-# slew and load to 20% inside their limits; hold to 50 ps, where
-# the two agreed (no miss in either).
+# Setup is repaired to 0.30 ns, slew and load to 20% inside their
+# limits, and hold to 50 ps, since the whole route that follows
+# moves wires that the repair has judged.
 repair_design -slew_margin 20 -cap_margin 20
 repair_figures CLOSURE design
 repair_timing -setup -setup_margin 0.30 -skip_buffer_removal
@@ -109,14 +115,48 @@ hold_clock_tree $clock_tree 0
 legalize_changed $record
 destroy_wires [touched_nets $record]
 global_route -end_incremental {*}$::reroute_args -verbose
-route_detailed $drc_report
 
 # ------------------------------------------------------------
-# Antennas
+# Whole route
 # ------------------------------------------------------------
-# Each round gives diodes to the nets over the ratio and reroutes
-# those nets alone (reroute_antennas in reroute.tcl).
-reroute_antennas CLOSURE 3 $drc_report $::env(REPORTS_DIR)/closure_antennas.log
+# Diodes for the nets that the detailed routes put over the ratio
+# less 20%, read on the wires that are left. It comes after the
+# touched nets' reroute: placed ahead of it, the incremental global
+# route that followed took none of them (K05's first try).
+# The whole route keeps most nets' guides, so that most antennas
+# are mended before it rather than by a round after it.
+set antenna_report $::env(REPORTS_DIR)/closure_antennas.log
+check_antennas -report_file $antenna_report
+give_diodes "CLOSURE predicted" 20 $antenna_report
+destroy_other_wires
+route_detailed $drc_report
+reroute_antennas CLOSURE 2 $drc_report $antenna_report
+
+# ------------------------------------------------------------
+# Second repair on the new routes
+# ------------------------------------------------------------
+# Only nets that this repair touches are routed again, and their
+# antennas checked once more.
+orfs_write_db $::env(RESULTS_DIR)/5_2_closure_routed.odb
+extract_routes $::env(RESULTS_DIR)/5_2_closure_routed.odb rerouted
+repair_figures CLOSURE rerouted
+
+set record [record_cells]
+hold_clock_tree $clock_tree 1
+global_route -start_incremental {*}$::reroute_args
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.10 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+repair_figures CLOSURE second
+hold_clock_tree $clock_tree 0
+legalize_changed $record
+set touched [touched_nets $record]
+destroy_wires $touched
+global_route -end_incremental {*}$::reroute_args -verbose
+if {[dict size $touched] > 0} {
+  route_touched "CLOSURE second" $drc_report 20
+  reroute_antennas CLOSURE 1 $drc_report $antenna_report
+}
 
 # ------------------------------------------------------------
 # Result
@@ -124,7 +164,7 @@ reroute_antennas CLOSURE 3 $drc_report $::env(REPORTS_DIR)/closure_antennas.log
 # The stage's own extraction reads the written database, so that
 # the figures below are those of the wires that fill then joins.
 check_placement -verbose
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/closure_antennas.log]
+set antenna_nets [check_antennas -report_file $antenna_report]
 orfs_write_db $::env(RESULTS_DIR)/5_2_closure.odb
 extract_routes $::env(RESULTS_DIR)/5_2_closure.odb closed
 repair_figures CLOSURE closed

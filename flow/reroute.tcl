@@ -229,17 +229,59 @@ proc destroy_wires {nets} {
 # and had not ended after 12 to 90 minutes (G29, E02).
 set ::reroute_args {-allow_congestion -congestion_iterations 3}
 
+# Every other net's wires, guides kept, so that the detailed router
+# routes the whole design again from its first pass. A route of the
+# touched nets alone among the others' fixed wires did not converge
+# on D07 (K04: 2,437 nets, 24 violations at the 64-pass limit after
+# two hours), where the whole route of the same design reached none
+# in 13 passes.
+proc destroy_other_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "reroute: wires of $destroyed further nets destroyed"
+}
+
+# Violations that the last pass of a detailed route reports
+proc route_violations {log} {
+  set violations -1
+  foreach {line count} [regexp -all -inline {Number of violations = ([0-9]+)} $log] {
+    set violations $count
+  }
+  if {$violations < 0} {
+    error "reroute: no violation count in the detailed router's output"
+  }
+  return $violations
+}
+
 # The detailed router stops with DRT-1231 on a pin without an access
 # point, often on a net beside a moved cell that was not touched.
 # That net's wires are destroyed too and the route starts again.
-proc route_detailed {report} {
+# With a pass limit, the route ends there and the violations left
+# are returned; without one, the router's own limit applies.
+proc route_detailed {report {passes 0}} {
   set block [ord::get_db_block]
+  set args [list -output_drc $report -verbose 1]
+  if {$passes > 0} {
+    lappend args -droute_end_iter $passes
+  }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set failed [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      set violations [route_violations $log]
+      puts "reroute: detailed route ends with $violations violations,\
+        [clock format [clock seconds] -format %T]"
+      return $violations
     }
     if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
       error "reroute: detailed routing failed: $message"
@@ -262,6 +304,16 @@ proc route_detailed {report} {
     global_route -end_incremental {*}$::reroute_args
   }
   error "reroute: detailed routing still fails after [incr attempt -1] attempts"
+}
+
+# The touched nets alone, for at most the given passes; a route
+# that still has violations then routes the whole design again.
+proc route_touched {tag report passes} {
+  if {[route_detailed $report $passes] > 0} {
+    puts "$tag: violations left after $passes passes, whole route"
+    destroy_other_wires
+    route_detailed $report
+  }
 }
 
 # ------------------------------------------------------------
@@ -291,43 +343,152 @@ proc repair_figures {tag stage} {
 # Antennas on detailed routes
 # ------------------------------------------------------------
 # Diodes only, with every placed cell locked, so that a round moves
-# no cell and reroutes only the nets that get a diode. A prefix
-# renames the diodes. Returns the nets left over the ratio.
-proc reroute_antennas {tag rounds drc_report antenna_report {prefix ""}} {
+# no cell. The exclusive regions are opened meanwhile, so that a
+# gate inside one gets its diode beside it (as in the global-route
+# hook). The nets over the ratio less the margin (percent) get
+# diodes; the repair takes those nets' wires off itself. A prefix
+# renames the diodes. Returns the nets that got a diode.
+proc place_diodes {tag margin {prefix ""}} {
   set block [ord::get_db_block]
-  set antenna_nets [check_antennas]
+  set record [record_cells]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set opened {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      $region setRegionType INCLUSIVE
+      lappend opened $region
+    }
+  }
+  repair_antennas -iterations 1 -ratio_margin $margin -diode_only -allow_congestion
+  foreach region $opened {
+    $region setRegionType EXCLUSIVE
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  join_fences
+  set diodes [new_cells $record]
+  set nets [dict create]
+  foreach inst $diodes {
+    if {$prefix ne ""} {
+      $inst rename $prefix[incr ::reroute_diodes]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "$tag diodes: [llength $diodes] on [dict size $nets] nets, margin $margin%"
+  return $nets
+}
+
+# A net that has diodes and is still over the ratio gets one more
+# diode beside each of its pins that the report names. The diode
+# repair passes such nets over (GRT-0243), and removing their
+# diodes in the session made it stop on a removed cell (SIGSEGV in
+# RepairAntennas::setDiodeLoc, K05's second and third tries).
+# A prefix names the diodes. Returns the nets that got a diode.
+proc add_diodes {tag antenna_report {prefix ""}} {
+  set block [ord::get_db_block]
+  if {$prefix eq ""} {
+    set prefix added_diode_
+  }
+  set diode_master "NULL"
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_ANTENNACELL" && $diode_master eq "NULL"} {
+        set diode_master $master
+      }
+    }
+  }
+  if {$diode_master eq "NULL"} {
+    error "reroute: no diode cell in the libraries"
+  }
+
+  set channel [open $antenna_report]
+  set pins [dict create]
+  set net_name ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    if {$net_name ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      dict lappend pins $net_name $pin
+    }
+  }
+  close $channel
+
+  set nets [dict create]
+  set added 0
+  dict for {net_name pin_names} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "reroute: net $net_name of the antenna report is not found"
+    }
+    set has_diode 0
+    set sinks [dict create]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        set has_diode 1
+      }
+      dict set sinks [string map {\\/ /} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+    }
+    if {!$has_diode} {
+      continue
+    }
+    foreach pin [lsort -unique $pin_names] {
+      set pin [string map {\\/ /} $pin]
+      if {![dict exists $sinks $pin]} {
+        error "reroute: pin $pin of net $net_name is not on the net"
+      }
+      set sink [[dict get $sinks $pin] getInst]
+      set diode [odb::dbInst_create $block $diode_master $prefix[incr ::reroute_diodes]]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation {*}[$sink getLocation]
+      $diode setPlacementStatus PLACED
+      incr added
+    }
+    dict set nets $net_name $net
+  }
+  puts "$tag: $added diodes added to [dict size $nets] nets that had diodes"
+  return $nets
+}
+
+# Both kinds of diodes for the nets of an antenna report: own ones
+# for the nets that have diodes, then the repair's for the others.
+# The own ones are placed and their nets rerouted globally first,
+# since after the repair the incremental global route took no net
+# (K04). Returns the nets that got a diode.
+proc give_diodes {tag margin antenna_report {prefix ""}} {
+  set record [record_cells]
+  global_route -start_incremental {*}$::reroute_args
+  set added [add_diodes $tag $antenna_report $prefix]
+  legalize_changed $record
+  destroy_wires $added
+  global_route -end_incremental {*}$::reroute_args -verbose
+  return [dict merge $added [place_diodes $tag $margin $prefix]]
+}
+
+# Each round gives diodes to the nets over the ratio and reroutes
+# those nets (route_touched). Returns the nets left over the ratio.
+proc reroute_antennas {tag rounds drc_report antenna_report {prefix ""} {passes 20}} {
+  set antenna_nets [check_antennas -report_file $antenna_report]
   puts "$tag antenna nets after routing $antenna_nets"
   for {set round 1} {$round <= $rounds && $antenna_nets > 0} {incr round} {
-    set record [record_cells]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
+    set nets [give_diodes "$tag antenna round $round:" 10 $antenna_report $prefix]
     global_route -start_incremental {*}$::reroute_args
-    repair_antennas -iterations 1 -ratio_margin 10 -diode_only
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set diodes [new_cells $record]
-    set nets [dict create]
-    foreach inst $diodes {
-      if {$prefix ne ""} {
-        $inst rename $prefix[incr ::reroute_diodes]
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    puts "$tag antenna round $round: [llength $diodes] diodes on [dict size $nets] nets"
     destroy_wires $nets
     global_route -end_incremental {*}$::reroute_args -verbose
-    route_detailed $drc_report
+    route_touched "$tag antenna round $round" $drc_report $passes
     set antenna_nets [check_antennas -report_file $antenna_report]
     puts "$tag antenna nets after round $round $antenna_nets"
   }

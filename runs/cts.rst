@@ -331,3 +331,84 @@ to 191. So the split stays out of the flow, and the clock-pin slew stays
 open (signoff/pending). A split that keeps the spread would have to
 rebalance the tree after it, for example by delaying the groups that it
 made early; that has not been tried.
+
+12. C14: split with the tree rebalanced
+=======================================
+
+C14 reads C10's tree pin by pin before changing it. Of the 40 register and
+8 SRAM clock pins over 0.15 ns at typical, 30 register pins and all 8 SRAM
+pins sit on five leaf nets that also carry an SRAM clock pin 465 to 617 um
+from the leaf buffer, 7 are registers that the tree builder hung straight
+on a last-level net, at the end of its long wires, and 3 are on one branch
+metric leaf at 0.154 ns. C13 lost its balance in two ways: the copies at
+the group centres loaded the parent nets (0.42 ns later on the median in a
+probe), and the light groups then arrived early with nothing to bring them
+back.
+
+Two forms were first tried by hand on C10's tree. Groups behind a buffer
+of their own, one level down, came out 0.33 ns early to 0.5 ns late, and a
+late group cannot be mended afterwards. Copies beside the driver left
+every group early (0 to 0.6 ns) and the parent only 0.08 ns later, and an
+early group can be delayed back. ``flow/clock_split.tcl``, run by
+``flow/post_cts.tcl`` before the port budgets and the repair, is built on
+the second form:
+
+- The ss arrival of every register, SRAM and clock gate clock pin is read
+  first.
+- An SRAM clock pin more than 150 um from its leaf buffer gets a
+  ``clkbuf_16`` of its own on the leaf's input net, 150 um short of the pin.
+- A register hung straight on a net that is split joins the nearest leaf
+  buffer of that net.
+- A tree ``clkbuf_16`` whose net is over 0.25 ns at ss, with more than five
+  sinks and most of them buffers, keeps one group of five and copies of it
+  beside it, on its input net, drive the others.
+- Each early group gets delay cells in front of its buffer (``clkbuf_2``,
+  ``clkdlybuf4s18_2``, ``clkdlybuf4s25_2`` and pairs of them, 0.26 to
+  0.95 ns at ss), chosen so that its mean arrival returns to that of its
+  pins before the split, in two rounds. Every group is read before any
+  cell is added, since an added cell leaves its nets without estimates
+  until the next estimate.
+- A group still early by more than 0.04 ns is driven by a ``clkbuf_8``,
+  unless that takes its net over 0.25 ns.
+
+Four forms were run through the tree stage on R13's placement (four
+threads), each read with placement estimates one corner a session
+(``scripts/clock_tree.tcl`` and a probe of the clock nets' slew). C14a
+added a level, C14b the copies and delays, C14c also turned every early
+group's buffer into a ``clkbuf_8``, and C14d, the form in the flow, does so
+only where the net stays within 0.25 ns:
+
+==========================================  ==============  ==============  ==============  ==============  ==============
+Figure                                      C10 rebuilt     C14a            C14b            C14c            C14d
+==========================================  ==============  ==============  ==============  ==============  ==============
+Register and SRAM pins over 0.15 ns, tt     40 and 8        4 and 0         1 and 0         1 and 0         1 and 0
+Worst clock pin, tt                         0.405 ns        0.170 ns        0.153 ns        0.153 ns        0.153 ns
+Worst clock pin, ss                         0.554 ns        0.257 ns        0.226 ns        0.227 ns        0.226 ns
+clk spread below and above the mean, ss     0.506, 0.572    0.552, 0.525    0.485, 0.613    0.526, 0.572    0.489, 0.609
+clk spread, tt                              0.304, 0.317    0.318, 0.333    0.297, 0.345    0.318, 0.324    0.299, 0.343
+clk spread, ff                              0.217, 0.231    0.221, 0.234    0.212, 0.231    0.224, 0.221    0.213, 0.230
+Latest clk insertion, ss                    5.213 ns        5.217 ns        5.215 ns        5.215 ns        5.215 ns
+Hold cells left after the tree's repair     178             152             155             153             158
+Hold before repair, WNS and TNS             -0.348, -23.6   -0.417, -27.9   -0.360, -17.4   -0.354, -21.0   -0.360, -17.6
+Clock cells added                           --              156             210             210             210
+Clock nets over 0.25 ns at ss (worst)       63 (0.715)      37 (0.503)      51 (0.503)      78 (0.721)      55 (0.503)
+==========================================  ==============  ==============  ==============  ==============  ==============
+
+C14d adds 73 ``clkbuf_16``, 16 ``clkbuf_8`` and 121 delay cells (99
+``clkbuf_2``, 18 ``clkdlybuf4s18_2``, 4 ``clkdlybuf4s25_2``) and makes 7
+tree buffers ``clkbuf_8``. Its one pin over 0.15 ns at typical is
+``u_viterbi/u_branch_metric/branch_metric_cs[37]/CLK`` (0.153 ns), on the
+branch metric leaf that had three such pins in C10. Its worst clock net,
+``delaynet_13_clk``, is a long two-sink net that no grouping shortens. The
+earliest and latest clk pins lie within 0.02 ns of C10's, and the wider
+spread above the mean at ss (0.609 against 0.572 ns) is a lower mean: the
+smallest delay cell is 0.26 ns at ss, so groups left slightly early pull
+the mean down by 0.035 ns. C14c matches C10's spread at ss but leaves 78
+clock nets over 0.25 ns. The repair's own count of hold buffers in the
+log is not comparable between runs (it climbs to 683 to 706 in every run
+and is reset in some); the hold cells left in each database are.
+
+Not measured at the tree stage: extracted wires (S02 read 0.391 ns at
+typical where the estimates of C10's tree read 0.405 ns), hold and setup
+after the repair beyond the repair's own lines, and the 7 registers moved
+onto leaves, which now arrive 0.4 to 0.6 ns later, near the mean.

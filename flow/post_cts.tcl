@@ -35,18 +35,6 @@ foreach port {clk reg_clk} {
 }
 
 # ------------------------------------------------------------
-# Clock nets over the clock-path limit
-# ------------------------------------------------------------
-# 0.25 ns at ss is the SDC's clock-path limit. Five sinks a group,
-# SRAM leaf buffers 150 um short of their pin, and delay cells up
-# to 0.13 ns, half the smallest, past a group's earliness. The
-# clocks are propagated first, since ideal clocks read no slew on
-# the tree.
-source [file join [file dirname [info script]] clock_split.tcl]
-set_propagated_clock [all_clocks]
-split_clock_nets 0.25 5 150 0.13
-
-# ------------------------------------------------------------
 # Port budgets on the built tree, then repair
 # ------------------------------------------------------------
 # The port delays count from the mean clock arrival at the

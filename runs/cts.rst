@@ -412,3 +412,21 @@ Not measured at the tree stage: extracted wires (S02 read 0.391 ns at
 typical where the estimates of C10's tree read 0.405 ns), hold and setup
 after the repair beyond the repair's own lines, and the 7 registers moved
 onto leaves, which now arrive 0.4 to 0.6 ns later, near the mean.
+
+G33 ran the global-route stage on C14d's tree (eight threads). The global
+route itself was clean (no overflow after 48 extra iterations, 13 min
+29 s), and the first antenna round left -3.507 ns where G31's left
+-4.636 ns on C10's tree. The hook's slew repair then inserted 224 buffers
+and resized 212 cells, and its legalization stopped::
+
+   [INFO RSZ-0038] Inserted 224 buffers in 323 nets.
+   reroute: 60 cells joined a region
+   [ERROR DPL-0017] cannot place instance u_viterbi/u_branch_metric/branch_metric_cs\[2\]$_SDFF_PN0_.
+
+The split's copies and delay cells stand beside their drivers, and those
+inside the fenced ACS and branch metric region joined its group, so the
+region had no room left for the repair's buffers. C14 therefore stays out
+of the flow (the trial stays at commit 809b8a6),
+and the clock-pin slew stays open. The next form must keep the added clock
+cells out of the fence, or leave them no group, and be judged at global
+route again.

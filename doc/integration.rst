@@ -14,11 +14,12 @@ flat with ten SRAM macros and clocked at 78 MHz. Its ports, registers and
 formats are given in the interface specification, and its function and
 clocking in the specification.
 
-The figures below come from the whole sign-off run S01 on the first routed
-database (detailed route D05). That database is not signed off, and the ECO
-revision will change its timing. The floorplan will also change, so pin
-and supply positions are to be taken from the abstract of each revision
-rather than from this document.
+The figures below come from the last whole sign-off run, S03, on the
+routed database D07, and from the hand-off views written from it (H01),
+unless a section names another run. That database is not signed off, and
+the closure stage will change its timing, so pin and supply positions are
+to be taken from the abstract of each revision rather than from this
+document.
 
 1.1 Views
 ---------
@@ -51,6 +52,8 @@ cdec_func.sdc, cdec_shift.sdc      constraints of each mode, as OpenSTA reads th
 The 229 signal pins stand on three edges, as listed below. West and east
 pins are 2.0 x 0.3 um on met3, south pins 0.3 x 2.0 um on met2. Positions
 are pin centres in block coordinates, from the abstract of S01's database.
+H01's abstract of D07 has the same 229 signal pins on the same edges and
+layers (96 west, 36 east, 97 south).
 
 ==============================  =====  =====  ========  =============================
 Ports                           Edge   Layer  Pitch um  Span um
@@ -96,20 +99,20 @@ by via4. The straps that the keep-out cuts have a west end alone, and every
 other strap is fed at both ends, so the chip must connect every supply pin
 on both edges.
 
-S01 gives the figures below for the workload run at the typical corner,
+S03 gives the figures below for the workload run at the typical corner,
 with an ideal supply at every pin. They are estimates, because 120.0 mW of
 the power is the SRAMs' stated figure rather than a characterized one.
 
 ===============================  ===========  ==========================
 Figure                           Value        Share of the 3% limit
 ===============================  ===========  ==========================
-Power                            141.7 mW     (about 79 mA a rail)
+Power                            142.3 mW     (about 79 mA a rail)
 Static drop, VSS                 14.6 mV      0.81% of 1.80 V, 27%
 Static drop, VDD                 14.2 mV      0.79% of 1.80 V, 26%
 ===============================  ===========  ==========================
 
-The worst drop is at u_ir0 (2,066.95, 1,993.63 um), where the keep-out cuts
-the straps. The chip's own drop up to the pins adds to these figures. Of a
+In S01 the worst drop was at u_ir0 (2,066.95, 1,993.63 um), where the
+keep-out cuts the straps. The chip's own drop up to the pins adds to these figures. Of a
 3% budget from the chip's supply to the cells, about 39 mV on each rail is
 left for the chip.
 
@@ -145,18 +148,18 @@ the block, so the chip needs no relation between the two clocks and should
 treat them as asynchronous. The block was closed with 0.40 ns of setup and
 0.04 ns of hold uncertainty on both.
 
-The insertion delay to the block's registers is given below as the mean
-arrival of S01 and as the earliest and latest arrival that the timing
-models carry. The wide range of clk lies behind S01's miss on the port
-registers (section 11).
+The insertion delay to the block's registers is given below as the mean,
+earliest and latest arrival on D07 with S03's parasitics (``make
+clock-tree``, one corner a session). The wide range of clk lies behind the
+misses on the port registers and the clock spread at ss (section 11).
 
 =========  ======  =================  =================  =================
 Clock      Figure  ss                 tt                 ff
 =========  ======  =================  =================  =================
-clk        mean    4.50 ns            2.52 ns            1.65 ns
-clk        range   3.38 to 6.69 ns    1.92 to 4.06 ns    1.29 to 2.69 ns
-reg_clk    mean    1.58 ns            0.86 ns            0.58 ns
-reg_clk    range   1.44 to 1.68 ns    0.78 to 0.95 ns    0.53 to 0.64 ns
+clk        mean    4.88 ns            2.73 ns            1.79 ns
+clk        range   4.35 to 6.34 ns    2.41 to 3.57 ns    1.56 to 2.33 ns
+reg_clk    mean    1.74 ns            0.96 ns            0.64 ns
+reg_clk    range   1.67 to 1.76 ns    0.94 to 0.97 ns    0.64 to 0.65 ns
 =========  ======  =================  =================  =================
 
 In shift mode the two trees are timed as one clock, so the difference in
@@ -225,11 +228,11 @@ func     0          0            clk 12.82 ns, reg_clk 25.0 ns
 shift    1          1            both 40 ns from one tester clock
 =======  =========  ===========  ==================================
 
-There are eight chains of 727 flops each (5,816 flops). Every chain starts
+There are eight chains of 728 or 729 flops (5,829 flops, R13). Every chain starts
 and ends on clk registers, and a chain passes between the domains through
 a lockup latch, of which the block has two. No chain ends on a
 synchronizer's first stage. All eight chains shift on the final database
-of D05.
+of D07 (``make scan-shift``).
 
 9. Timing models
 ================
@@ -265,9 +268,12 @@ the SDC of each mode cover.
   9 read-data bits that no register sets (interface specification, section
   4.2), which have no arcs.
 
-The late clock-to-output arcs of dec_valid, eq0_ready and reg_ack lie within
-0.15 ns (2.1%) of flat timing at ss, 0.08 ns at tt and 0.05 ns at ff, on the
-views of S01's database and parasitics.
+On the views of D07 (H01), the late clock-to-output arcs of eq0_ready and
+reg_ack lie within 0.12 ns of flat timing at every corner, but those of
+dec_valid lie up to 0.269 ns at ss (0.148 ns at tt, 0.096 ns at ff)
+earlier than flat timing, so the models' check fails there. Until its
+cause is found, a chip timed with the models must allow that much on
+dec_valid.
 
 10. SRAM timing
 ===============
@@ -282,20 +288,22 @@ the block's power, rest on that view, and their figures are estimates.
 11. State of the revision
 =========================
 
-Of S01's misses, those below concern the chip. Each stands on the pending
-list, and the ECO revision is to repair them.
+Of S03's misses, those below concern the chip. Each stands on the pending
+list with its cause, and the closure stage of the base flow is to repair
+the first four.
 
 ================================  ===================================================
-Check                             S01 figure
+Check                             S03 figure (D07)
 ================================  ===================================================
-Setup, func, ss                   -7.95 ns, 778 endpoints
-Hold, func                        -2.33 ns at ss, -0.83 ns at ff
-Hold, shift                       -2.72 ns at ss, -1.09 ns at ff, between the domains
-Port registers of clk             up to 0.93 ns from the mean at ss (12 of 273),
-                                  0.51 ns at tt (1 of 273)
-Clock pin transition, tt          949.6 ps on 21 of 5,818 pins, against 150 ps
-Slew and capacitance, ss          2,822 and 388 pins over their limits
-Antenna ratio                     240 nets over
+Setup, func, ss                   -1.435 ns, 79 endpoints, into the enable of the
+                                  ACS metric clock gate
+Slew and capacitance, ss          1,154 and 134 pins over their limits
+Port buffer                       none on scan_out[7]
+Antenna ratio                     86 nets over
+Port registers of clk             up to 0.630 ns from the mean at ss (12 of 274)
+Clock pin transition, tt          390.5 ps on 39 of 5,831 pins, against 150 ps
+Clock spread, ss                  clk 1.455 ns above its mean (make clock-tree)
 ================================  ===================================================
 
-DRC, LVS, routing, placement, the grid, IR drop and power pass.
+Hold passes in both modes at every corner. DRC, LVS, routing, placement,
+the grid, IR drop and power pass.

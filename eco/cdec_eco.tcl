@@ -16,8 +16,10 @@ set results  [setting RESULTS_DIR]
 set reports  [setting REPORTS_DIR]
 file mkdir $results $reports
 
-# Procedures of the base flow's repairs on routed wires
+# Procedures of the base flow's repairs on routed wires, with the
+# closure stage's 50 congestion iterations for every reroute
 source [file join [file dirname [info script]] .. flow reroute.tcl]
+set ::reroute_args {-allow_congestion -congestion_iterations 50}
 
 # ------------------------------------------------------------
 # Libraries and base database

@@ -3,12 +3,12 @@
 # ============================================================
 # PRE_FILLCELL_TCL: runs on the detailed routes, before fill. Slew,
 # capacitance, setup and hold are repaired on extracted wires, with
-# every unchanged cell locked around legalization. Nets over the
-# antenna ratio on the old wires get diodes, and the design is routed
-# again from its first pass; nets still over the ratio then get
-# diodes and are rerouted alone. A second repair on the new routes
-# reroutes only what it touches. The database before fill is written
-# as 5_2_closure.odb.
+# every unchanged cell locked around legalization. Then every wire
+# goes and the design is routed again, globally and in detail, with
+# diodes put on before the detailed route; nets still over the
+# antenna ratio get diodes and are rerouted alone. A second repair on
+# the new routes reroutes only what it touches. The database before
+# fill is written as 5_2_closure.odb.
 
 set ::closure_dir [file dirname [info script]]
 source [file join $::closure_dir reroute.tcl]
@@ -17,6 +17,12 @@ source [file join $::closure_dir fastroute.tcl]
 
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_3_closure_drc.rpt
+
+# The stage's incremental reroutes run up to 50 congestion
+# iterations. With 3, K05's incremental global route of 688 nets ended
+# at an overflow of 3,862, and K04's detailed route was left with 24
+# shorts of three repair nets routed over the SRAM u_dec1/u_macro.
+set ::reroute_args {-allow_congestion -congestion_iterations 50}
 
 # ------------------------------------------------------------
 # Extraction
@@ -53,8 +59,6 @@ puts "CLOSURE routed antenna nets [check_antennas]"
 set record [record_cells]
 set clock_tree [clock_tree_objects]
 hold_clock_tree $clock_tree 1
-
-global_route -start_incremental {*}$::reroute_args
 
 # An output driven by anything but a buffer or a tie cell gets a
 # buffer of its own beside its driver, which legalization then
@@ -113,22 +117,25 @@ repair_figures CLOSURE hold
 
 hold_clock_tree $clock_tree 0
 legalize_changed $record
-destroy_wires [touched_nets $record]
-global_route -end_incremental {*}$::reroute_args -verbose
+touched_nets $record
 
 # ------------------------------------------------------------
 # Whole route
 # ------------------------------------------------------------
-# Diodes for the nets that the detailed routes put over the ratio
-# less 20%, read on the wires that are left. It comes after the
-# touched nets' reroute: placed ahead of it, the incremental global
-# route that followed took none of them (K05's first try).
-# The whole route keeps most nets' guides, so that most antennas
-# are mended before it rather than by a round after it.
-set antenna_report $::env(REPORTS_DIR)/closure_antennas.log
-check_antennas -report_file $antenna_report
-give_diodes "CLOSURE predicted" 20 $antenna_report
+# Every wire goes, and the design is routed globally afresh, as the
+# route stage does. An incremental route of the touched nets on the
+# guides read back from the database left an overflow of 3,862 with
+# 3 congestion iterations and of 2,704 with 50, at twice the
+# wirelength, and the detailed route of the first stalled near 40
+# violations (K05).
 destroy_other_wires
+global_route -congestion_iterations 50 -allow_congestion -verbose
+
+# Diodes on the global routes for the nets over the ratio less 20%,
+# and own diodes for the nets that the route stage's report lists
+# with diodes already, which the repair passes over.
+set antenna_report $::env(REPORTS_DIR)/closure_antennas.log
+give_diodes "CLOSURE predicted" 20 $::env(REPORTS_DIR)/drt_antennas.log
 route_detailed $drc_report
 reroute_antennas CLOSURE 2 $drc_report $antenna_report
 

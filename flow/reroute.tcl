@@ -391,7 +391,9 @@ proc place_diodes {tag margin {prefix ""}} {
 }
 
 # A net that has diodes and is still over the ratio gets one more
-# diode beside each of its pins that the report names. The diode
+# diode beside each of its pins that the report names (a report
+# of an earlier database may name pins that a repair has since
+# moved off the net). The diode
 # repair passes such nets over (GRT-0243), and removing their
 # diodes in the session made it stop on a removed cell (SIGSEGV in
 # RepairAntennas::setDiodeLoc, K05's second and third tries).
@@ -448,7 +450,8 @@ proc add_diodes {tag antenna_report {prefix ""}} {
     foreach pin [lsort -unique $pin_names] {
       set pin [string map {\\/ /} $pin]
       if {![dict exists $sinks $pin]} {
-        error "reroute: pin $pin of net $net_name is not on the net"
+        puts "$tag: $pin is no longer on $net_name"
+        continue
       }
       set sink [[dict get $sinks $pin] getInst]
       set diode [odb::dbInst_create $block $diode_master $prefix[incr ::reroute_diodes]]

@@ -892,3 +892,69 @@ Causes still to be found: why the repaired region's shorts (met1 to met3,
 route clears them, and whether routing the touched nets with their
 neighbours' wires also destroyed, or a full detailed route of the
 repaired database, ends sooner.
+
+24. K05 and K06: the closure stage on D07 again
+===============================================
+
+K05 ran the closure stage of commit e881c85 on D07's routed database, with
+eight threads, in a work folder of its own. Three changes came from K04 and
+S03:
+
+- Each corner is extracted with sign-off's rules, maximum wire RC for the
+  slow corner and minimum for the fast one, and read with
+  ``read_spef -corner``. With the platform's single rule set, the stage had
+  read D07's setup at -0.647 ns where sign-off read -1.435 ns. With the
+  corners' own rules it reads -1.392 ns (TNS -18.87 ns) and 1,356 slew and
+  capacitance violators, close to S03's -1.435 ns (TNS -21.4 ns) and 1,288.
+- After the repair, every wire is destroyed and the whole design is
+  detailed-routed again, since K04's route of the touched nets alone had
+  not converged.
+- Diodes go on before that route, on the nets that D07's wires put over
+  the ratio less 20%. The diode repair passes over a net that already has
+  diodes (GRT-0243), so such nets get one more diode of the stage's own
+  beside each pin that the antenna report names.
+
+The repair's own lines (setup and TNS at ss, hold at ff)::
+
+   CLOSURE routed       slow  setup   -1.392  tns     -18.87  hold    0.345  tns     0.00
+   CLOSURE routed slew and capacitance violators 1356, 17:04:02
+   CLOSURE routed antenna nets 86
+   CLOSURE port scan_out[7] buffered from u_regport/read_data\[25\]$_SDFF_PP0_
+   CLOSURE design       slow  setup   -1.411  tns     -10.40  hold    0.044  tns     0.00
+   CLOSURE design slew and capacitance violators 166, 17:05:00
+   CLOSURE setup        slow  setup    0.070  tns       0.00  hold    0.044  tns     0.00
+   CLOSURE hold         fast  setup    4.242  tns       0.00  hold    0.062  tns     0.00
+   CLOSURE hold slew and capacitance violators 166, 17:05:29
+   reroute: cells 117 added, 564 resized, 301 moved, 593 reconnected of 114198; 3380 nets touched
+
+Setup repair stopped at +0.070 ns (RSZ-0062), short of its 0.30 ns
+margin. Of the 166 slew and capacitance violators left, 68 are SRAM
+address pins at the flow's copy of their limit (sign-off lists them under
+[[timing.macro_pin]]) and most others are the pins of nets that carry
+many diodes, such as ``u_dec1/write_data_q[0]`` (nine diodes, 2.56 ns).
+
+The first tries failed in the stage's own code. The first predicted its
+diodes inside the global router's incremental session, after which the
+router rerouted none of the 3,127 touched nets; it was stopped before its
+detailed route. The second and third removed the diodes of the nets over
+the ratio so that the repair could size them afresh, and the diode repair
+then stopped with SIGSEGV in ``RepairAntennas::setDiodeLoc`` on a removed
+cell, so the stage now adds diodes instead.
+
+The fourth try routed. The stage's diodes went on 8 nets (28 diodes) and
+the repair's on 133 nets (246 diodes), and the detailed route of the whole
+design began as D07's had (43,582 violations after the first pass against
+41,492) but stalled where D07's reached none::
+
+   43582 24212 22858 6390 2236 1131 719 535 450 394 313 272 256 187 158
+   130 93 215 83 55 41 39 39 39 39 57 50 49 48 48 46 42 42 56 56
+
+at 35 passes; it was stopped there. The cause lies in the global routes,
+not in the detailed router. The incremental global route of the 688 nets
+whose connections changed ended with an overflow of 3,862 (its final
+congestion report, 3 congestion iterations), against 93 on D07's global
+routes. K04's 24 violations at its pass limit, the only marker file of
+these runs, were all shorts with the obstruction of the SRAM
+``u_dec1/u_macro`` on met1 and met2, of three nets that the repair had
+made (``u_dec0/net5158``, ``u_depuncture/net5403``,
+``u_viterbi/u_acs/net3175``): their guides cross the macro.

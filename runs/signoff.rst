@@ -298,5 +298,17 @@ Own checks on D07's final database: ``scripts/scan_shift`` (``make
 scan-shift``) shifted 160 bits through each of the eight chains (728 and
 729 stages, as the chain list gives them), every bit left its chain after
 exactly its length in shifts, and it ended SCAN SHIFT PASS.
-``scripts/check_shift_exceptions.tcl`` passed as above. The clock-tree,
+``scripts/check_shift_exceptions.tcl`` passed as above. ``make
+clock-tree`` with S03's parasitics, one corner a session, fails at ss on
+the spread above the mean and passes at typical and ff (clk, its 5,805
+sinks; reg_clk passes everywhere, within 0.09 ns)::
+
+   clk: 5805 sinks, insertion 4.347 to 6.337 ns, mean 4.882, skew 1.990, SRAMs 4.876 to 5.871
+   FAIL clk spread                 0.535 below and 1.455 above the mean, limit 1.00
+   clk: 5805 sinks, insertion 2.410 to 3.573 ns, mean 2.729, skew 1.163, SRAMs 2.757 to 3.308
+   PASS clk spread                 0.319 below and 0.843 above the mean, limit 1.00
+   clk: 5805 sinks, insertion 1.561 to 2.328 ns, mean 1.790, skew 0.767, SRAMs 1.831 to 2.172
+   PASS clk spread                 0.230 below and 0.538 above the mean, limit 1.00
+
+The latest clk sink at every corner is ``u_dec1/read_valid1``. The
 floorplan and four-state reset checks were not run on D07.

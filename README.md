@@ -20,15 +20,16 @@ placed block after its clock tree (run C05) is in runs/place.png.
 
 ## Status
 
-The block is **not signed off**, and neither is its ECO revision. The
-last whole sign-off run, S03, was made on D07 (netlist R13, the first
-layout, the repair hook with three antenna rounds, G31), filled and
-finished without the closure stage, at commit 352f3de's flow. It ends
-SIGNOFF OPEN: every failing item stands in signoff/pending with its
-figure, cause and attempts (runs/signoff.rst, section 5). The bench,
-coverage, mutants, gate-level simulation, equivalence, the comparison
-with the RTL, drc, lvs, routing, IR drop, power, grid, placement, macros,
-crossings, the constraint checks and the goals pass. Open:
+The block is **not signed off**, and neither is its ECO revision, which
+has not been run on a routed base yet. The last whole sign-off run, S03,
+was made on D07 (netlist R13, the repair hook with three antenna rounds,
+G31), filled and finished without the closure stage, at commit 352f3de's
+flow. It ends SIGNOFF OPEN: every failing item stands in signoff/pending
+with its figure, cause and attempts (runs/signoff.rst, section 5). The
+bench, coverage, mutants, gate-level simulation, equivalence, the
+comparison with the RTL, drc, lvs, routing, IR drop, power, grid,
+placement, macros, crossings, the constraint checks and the goals pass.
+Open:
 
 - setup -1.435 ns at ss (79 endpoints, TNS -21.4 ns), worst into the
   enable of the ACS metric clock gate; hold passes everywhere (+0.058 ns);
@@ -36,25 +37,36 @@ crossings, the constraint checks and the goals pass. Open:
   134 pins at ss, and no port buffer on `scan_out[7]`;
 - 86 nets over the antenna ratio;
 - port registers up to 0.630 ns from the clk mean (limit 0.5) and
-  clock-pin slew of 390 ps at typical (limit 150).
+  clock-pin slew of 390 ps at typical (limit 150);
+- of the project's own checks on D07, the clock tree fails at ss (clk
+  1.455 ns above its mean, limit 1.0), and the hand-off views' timing
+  models lie up to 0.269 ns under flat timing on `dec_valid` (H01,
+  runs/handoff.rst); scan shift and the shift-mode exception pass.
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
-extracted detailed routes with unchanged cells locked and only touched
-nets rerouted, then gives diodes to the nets left over the antenna ratio
-and reroutes them alone. On D07 its repair met setup (+0.314 ns) and hold
-(+0.061 ns at ff) on its own extraction and buffered `scan_out[7]`, but
-its detailed route of the 2,437 touched nets ended at the router's pass
-limit with 24 violations, and the run was cut off in its first antenna
-round (K04, runs/route.rst, section 23). So `make signoff` does not yet
-reach a closed database.
+extracted detailed routes, now with each corner extracted by sign-off's
+rules: on D07 it reads setup at -1.392 ns where sign-off reads -1.435 ns
+(the platform's single rule set had read -0.647 ns), and its repair meets
+setup (+0.070 ns) and hold (+0.062 ns at ff) and buffers `scan_out[7]`
+(K05, runs/route.rst, section 24). Its detailed route does not yet
+converge: K04 (touched nets alone) ended at the pass limit with 24 shorts
+of three repair nets whose global routes cross an SRAM, and K05 (the whole
+design again, on the incremental global routes) stalled near 40
+violations. The incremental global route of the repaired nets leaves an
+overflow of 2,704 to 3,862 where D07's had 93, so the stage now routes the
+repaired database globally afresh (overflow 160 in 21 minutes) before its
+detailed route (K06). So `make signoff` does not yet reach a closed
+database.
 
 Since S01:
 
 - The clock-pin slew is made by the tree: the last level of the H-tree
   drives up to 28 leaf buffers from up to 300 um away (C12). Splitting
-  those nets among copies of their buffer met the slew at the tree stage
-  but widened the spread, so that hold repair on the global routes fell
-  short (C13, G32, runs/cts.rst); the flow keeps C10's tree.
+  those nets met the slew at the tree stage but widened the spread (C13,
+  G32); a split with the early groups delayed back kept the spread (C14)
+  but its cells filled the fenced ACS region, where the global-route
+  hook's repair then could not be legalized (G33, runs/cts.rst). The flow
+  keeps C10's tree.
 - Shift mode is stated and constrained as one tester clock on both clock
   pins, with hold into held scan inputs not checked
   (`make shift-exceptions` proves the exception on the netlist; it passes
@@ -68,6 +80,9 @@ Since S01:
   on the same reroute procedures as the closure stage. On D06 its repair
   met setup and hold with 278 slew and load violators left at 1.0 ns (E10,
   runs/eco.rst); it has no routed result yet.
+- The hand-off views (`make handoff`) were written from D07 and S03's
+  parasitics (H01): the abstract's check passes, the timing models' check
+  fails on `dec_valid` as above.
 
 ## RTL freeze
 
@@ -134,7 +149,7 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
 | `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing and the final stage take ROUTE_CORES, 8) |
-| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on extracted wires with unchanged cells locked, then diodes on the nets left over the antenna ratio, each rerouted alone) and fill; final database and GDS |
+| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, and a second repair) and fill; final database and GDS |
 | `make coverage` | line and branch coverage of the bench runs, at least 90% each |
 | `make regport-sweep` | register-port handshake over short core resets, phases and crossing delays |
 | `make clock-tree` | skew and insertion delay of the clock trees, one corner a session (CLOCK_SPEF: a sign-off run's parasitics folder) |

@@ -27,37 +27,13 @@ proc legalize_and_reroute { step } {
   report_worst_slack -min -digits 3
 }
 
-# Every placed cell is locked while diodes are inserted, so that
-# legalization moves only the diodes. Left free, it moved about
-# 2,400 neighbours and dirtied 3,400 nets. The exclusive regions
-# are opened meanwhile, so that a gate inside one gets its diode
-# beside it.
+# Every placed cell is locked while diodes are inserted (left free,
+# legalization moved about 2,400 neighbours and dirtied 3,400 nets),
+# and the exclusive regions are opened (lock_for_diodes).
 proc insert_diodes { iterations } {
-  set block [ord::get_db_block]
-  set locked_insts {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked_insts $inst
-    }
-  }
-  set opened_regions {}
-  foreach region [$block getRegions] {
-    if {[$region getRegionType] eq "EXCLUSIVE"} {
-      $region setRegionType INCLUSIVE
-      lappend opened_regions $region
-    }
-  }
-
+  set state [lock_for_diodes]
   repair_antennas -iterations $iterations -ratio_margin 30 -allow_congestion
-
-  foreach region $opened_regions {
-    $region setRegionType EXCLUSIVE
-  }
-  foreach inst $locked_insts {
-    $inst setPlacementStatus PLACED
-  }
-  join_fences
+  unlock_after_diodes $state
 
   # After repair_antennas, repair_design stops with EST-0104
   # (inconsistent parasitics state) unless the estimate is first

@@ -342,15 +342,12 @@ proc repair_figures {tag stage} {
 # ------------------------------------------------------------
 # Antennas on detailed routes
 # ------------------------------------------------------------
-# Diodes only, with every placed cell locked, so that a round moves
-# no cell. The exclusive regions are opened meanwhile, so that a
-# gate inside one gets its diode beside it (as in the global-route
-# hook). The nets over the ratio less the margin (percent) get
-# diodes; the repair takes those nets' wires off itself. A prefix
-# renames the diodes. Returns the nets that got a diode.
-proc place_diodes {tag margin {prefix ""}} {
+# Every placed cell is locked while diodes go in, so that
+# legalization moves only the diodes, and the exclusive regions are
+# opened, so that a gate inside one gets its diode beside it. The
+# state returned is what unlock_after_diodes restores.
+proc lock_for_diodes {} {
   set block [ord::get_db_block]
-  set record [record_cells]
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -365,7 +362,11 @@ proc place_diodes {tag margin {prefix ""}} {
       lappend opened $region
     }
   }
-  repair_antennas -iterations 1 -ratio_margin $margin -diode_only -allow_congestion
+  return [list $locked $opened]
+}
+
+proc unlock_after_diodes {state} {
+  lassign $state locked opened
   foreach region $opened {
     $region setRegionType EXCLUSIVE
   }
@@ -373,6 +374,17 @@ proc place_diodes {tag margin {prefix ""}} {
     $inst setPlacementStatus PLACED
   }
   join_fences
+}
+
+# Diodes only, so that a round moves no cell. The nets over the
+# ratio less the margin (percent) get diodes; the repair takes those
+# nets' wires off itself. A prefix renames the diodes. Returns the
+# nets that got a diode.
+proc place_diodes {tag margin {prefix ""}} {
+  set record [record_cells]
+  set state [lock_for_diodes]
+  repair_antennas -iterations 1 -ratio_margin $margin -diode_only -allow_congestion
+  unlock_after_diodes $state
   set diodes [new_cells $record]
   set nets [dict create]
   foreach inst $diodes {

@@ -905,7 +905,8 @@ S03:
   ``read_spef -corner``. With the platform's single rule set, the stage had
   read D07's setup at -0.647 ns where sign-off read -1.435 ns. With the
   corners' own rules it reads -1.392 ns (TNS -18.87 ns) and 1,356 slew and
-  capacitance violators, close to S03's -1.435 ns (TNS -21.4 ns) and 1,288.
+  capacitance violators over both corners, close to S03's -1.435 ns (TNS
+  -21.4 ns) and its 1,154 slew and 134 capacitance pins at ss.
 - After the repair, every wire is destroyed and the whole design is
   detailed-routed again, since K04's route of the touched nets alone had
   not converged.
@@ -958,3 +959,27 @@ these runs, were all shorts with the obstruction of the SRAM
 ``u_dec1/u_macro`` on met1 and met2, of three nets that the repair had
 made (``u_dec0/net5158``, ``u_depuncture/net5403``,
 ``u_viterbi/u_acs/net3175``): their guides cross the macro.
+
+A fifth try gave the stage's incremental reroutes 50 congestion iterations
+in place of 3. The incremental global route of the same 688 nets then took
+ten minutes and still ended with an overflow of 2,704, at twice the
+wirelength (535,136 um against 275,047 um), so the overflow does not come
+from the rerouted nets alone. It appears to lie in the routes of the
+untouched nets as the global router reads them back from the database,
+since D07's own global route had ended at 93. The try was stopped after the first two passes of its
+detailed route (43,150 and 23,759 violations) in favour of K06.
+
+K06 (commit 5f91aca's stage, eight threads) routes the repaired database
+globally afresh, as the route stage does: every wire is destroyed, and
+``global_route`` runs with 50 congestion iterations. Its repair is K05's
+(the same lines as above). Its global route took 21 min 10 s and ended
+with an overflow of 160, against 46 to 93 on D07's routes::
+
+   Total          2452330        468455           19.10%             3 /  3 / 160
+   [INFO GRT-0018] Total wirelength: 4216624 um
+
+A first K06 try stopped in the stage's own diodes, which read D07's
+antenna report and met a pin that the repair had since moved off its net
+(``hold6014/A`` on ``decision_write_data[11]``); such pins are now passed
+over.
+

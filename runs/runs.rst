@@ -21,7 +21,7 @@ loaded together); S01's are sign-off's worst over both modes and three
 corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
-route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route), diagnosis.rst (G18), floorplan.rst (P09 to
+route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route, the overflow that of the stage's own global route), diagnosis.rst (G18), floorplan.rst (P09 to
 P12, C06 to C09, C11, G19 to G22, G25), cts.rst (C12, C13 and G32) and signoff.rst (S runs). Overflow of G19 to
 G22 is the count where the run was stopped, after the fifth congestion
 iteration for G19 and G20, after the tenth for G21 and G22, and after
@@ -113,4 +113,8 @@ G32    C13, stopped                   global route    +0.003   --        -0.035 
 D07    G31, eight threads             final, GDS      -0.65    -0.79     --      --        0       --
 S03    sign-off of D07                sign-off        -1.435   -21.4     +0.058  --        0       0.475
 K04    closure on D07, cut off        antenna round   +0.314   0.00      +0.061  --        24      --
+C14    C10 with a rebalanced split    clock tree      --       --        --      --        --      --
+G33    C14, stopped (DPL-0017)        global route    --       --        --      0         --      --
+K05    closure, corners' rules        detailed route  +0.070   0.00      +0.062  3862      56      --
+K06    K05, fresh global route        detailed route  +0.070   0.00      +0.062  160       --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

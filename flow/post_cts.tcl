@@ -35,6 +35,17 @@ foreach port {clk reg_clk} {
 }
 
 # ------------------------------------------------------------
+# Far clock sinks
+# ------------------------------------------------------------
+# 0.25 ns at ss is the SDC's clock-path limit, and an SRAM clock pin
+# more than 150 um from its leaf gets a buffer of its own. The
+# clocks are propagated first, since ideal clocks read no slew on
+# the tree.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set_propagated_clock [all_clocks]
+move_clock_leaves 0.25 5 150
+
+# ------------------------------------------------------------
 # Port budgets on the built tree, then repair
 # ------------------------------------------------------------
 # The port delays count from the mean clock arrival at the

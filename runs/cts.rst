@@ -430,3 +430,49 @@ of the flow (the trial stays at commit 809b8a6),
 and the clock-pin slew stays open. The next form must keep the added clock
 cells out of the fence, or leave them no group, and be judged at global
 route again.
+
+13. C15: far clock sinks onto leaf buffers
+==========================================
+
+C14's reading of C10's tree found that 45 of the 48 register and SRAM
+clock pins over 0.15 ns at typical have one of two causes that need no
+split: an SRAM clock pin 465 to 617 um from the leaf buffer that also
+drives 30 of those registers, and 7 registers hung straight on a
+last-level net. C15 keeps only the two steps that mend them
+(``flow/clock_leaves.tcl``, run by ``flow/post_cts.tcl`` before the port
+budgets and the repair):
+
+- An SRAM clock pin more than 150 um from its leaf buffer gets a
+  ``clkbuf_16`` of its own on the leaf's input net, 150 um short of the
+  pin (5 pins).
+- A register hung straight on a last-level net over 0.25 ns at ss, with
+  more than five sinks and most of them buffers, joins the nearest leaf
+  buffer of that net (7 registers on 41 such nets).
+
+It adds five cells and no group, so the fenced region keeps its room.
+Figures at the tree stage (R13's placement, four threads, placement
+estimates, one corner a session), against C10 and C14d from section 12::
+
+   slow: clk: 5805 ins 4.135 to 5.252 ns, mean 4.656 | 0.520 below and 0.597 above the mean, limit 1.00
+   typical: clk: 5805 ins 2.376 to 3.062 ns, mean 2.688 | 0.312 below and 0.373 above the mean, limit 1.00
+   fast: clk: 5805 ins 1.632 to 2.108 ns, mean 1.853 | 0.221 below and 0.256 above the mean, limit 1.00
+   typical: register clock pins 5849, worst 0.154 at u_viterbi/u_branch_metric/branch_metric_cs[37]$_SDFF_PN0_/CLK, over 0.15: 3
+            SRAM clock pins worst 0.141 at u_dec1/u_macro/clk1, over 0.15: 0
+
+==========================================  ==============  ==============  ==============
+Figure                                      C10 rebuilt     C14d            C15
+==========================================  ==============  ==============  ==============
+Register and SRAM pins over 0.15 ns, tt     40 and 8        1 and 0         3 and 0
+Worst clock pin, tt                         0.405 ns        0.153 ns        0.154 ns
+clk spread below and above the mean, ss     0.506, 0.572    0.489, 0.609    0.520, 0.597
+clk spread, tt                              0.304, 0.317    0.299, 0.343    0.312, 0.373
+clk spread, ff                              0.217, 0.231    0.213, 0.230    0.221, 0.256
+Latest clk insertion, ss                    5.213 ns        5.215 ns        5.252 ns
+Hold endpoints before the tree's repair     792             778             802
+Clock cells added                           --              210             5
+==========================================  ==============  ==============  ==============
+
+The three pins left over 0.15 ns at typical (0.154 ns) are those of the
+branch metric leaf that C10 already had there. The spread above the mean
+at typical grows by 0.056 ns, since the 7 registers now arrive with their
+leaf, 0.4 to 0.6 ns later than before.

@@ -476,3 +476,29 @@ The three pins left over 0.15 ns at typical (0.154 ns) are those of the
 branch metric leaf that C10 already had there. The spread above the mean
 at typical grows by 0.056 ns, since the 7 registers now arrive with their
 leaf, 0.4 to 0.6 ns later than before.
+
+G34 ran the global-route stage on C15's tree (four threads, 4,418 s). The
+hook's own lines, against G31 on C10's tree (setup at ss, hold at ff)::
+
+   post_global_route: after slew and capacitance      worst slack max -1.762  min -0.272
+   post_global_route: after setup                     worst slack max -0.073  min -0.272
+   post_global_route: after hold                      worst slack max -1.530  min -0.000
+   post_global_route: after setup after hold          worst slack max  0.002  min -0.000
+   post_global_route: after setup after antennas      worst slack max  0.006  min  0.026
+   [INFO ANT-0002] Found 0 net violations.
+
+==========================================  ==============  ==============
+Figure at the end of the hook               G31 (C10)       G34 (C15)
+==========================================  ==============  ==============
+Setup at ss                                 +0.042 ns       +0.006 ns
+Hold at ff                                  +0.145 ns       +0.026 ns
+Antenna nets over the ratio                 1               0
+Overflow                                    93              144
+==========================================  ==============  ==============
+
+Unlike G33, the slew repair legalized, and setup and hold are met at the
+end. The hold repair met its 0.15 ns margin only in part (RSZ-0064), and
+its buffers cost setup (-1.530 ns until the repair after it), so hold is
+left with 0.026 ns where G31 had 0.145 ns; the closure stage repairs hold
+again on the extracted routes. C15 is the flow's tree from commit c280398
+on. No detailed route of its tree was made.

@@ -981,5 +981,23 @@ with an overflow of 160, against 46 to 93 on D07's routes::
 A first K06 try stopped in the stage's own diodes, which read D07's
 antenna report and met a pin that the repair had since moved off its net
 (``hold6014/A`` on ``decision_write_data[11]``); such pins are now passed
-over.
+over. The second try put 45 of the stage's own diodes on 15 nets that had
+diodes and 1,978 of the repair's on 694 nets (20% margin, on the fresh
+global routes), and its detailed route of the whole design converged as
+D07's had, with no violation after the fourteenth pass::
+
+   K06  39893 20601 19597 5618 1785 771 390 289 233 163 69 34 34 0
+   D07  41492 23518 21573 6492 1957 691 ...                    12 12 0
+
+   reroute: detailed route ends with 0 violations, 21:44:41
+   CLOSURE antenna nets after routing 92
+
+So the stalled routes of K04 and K05 came from their global routes. The
+detailed route took 71 minutes (3,258,861 um of wire against D07's
+3,219,950 um). Even with diodes on 709 nets beforehand, 92 nets were over
+the ratio on the new routes. The first antenna round gave 137 of the
+stage's own diodes to 50 of them and was routing them when this record
+was written; K06's antenna rounds, second repair, extraction and fill had
+not ended when the run was cut off, so it has no closed database and no
+sign-off run.
 

@@ -48,25 +48,33 @@ extracted detailed routes, now with each corner extracted by sign-off's
 rules: on D07 it reads setup at -1.392 ns where sign-off reads -1.435 ns
 (the platform's single rule set had read -0.647 ns), and its repair meets
 setup (+0.070 ns) and hold (+0.062 ns at ff) and buffers `scan_out[7]`
-(K05, runs/route.rst, section 24). Its detailed route does not yet
-converge: K04 (touched nets alone) ended at the pass limit with 24 shorts
-of three repair nets whose global routes cross an SRAM, and K05 (the whole
-design again, on the incremental global routes) stalled near 40
-violations. The incremental global route of the repaired nets leaves an
-overflow of 2,704 to 3,862 where D07's had 93, so the stage now routes the
-repaired database globally afresh (overflow 160 in 21 minutes) before its
-detailed route (K06). So `make signoff` does not yet reach a closed
-database.
+(K05, runs/route.rst, section 24). Its detailed route did not converge
+while it routed on global routes read back from the database: K04 (touched
+nets alone) ended at the pass limit with 24 shorts of three repair nets
+whose global routes cross an SRAM, and K05 (the whole design again on
+those guides) stalled near 40 violations; the incremental global route
+of the repaired nets left an overflow of 2,704 to 3,862 where D07's had
+93. The stage now routes the repaired database globally afresh (overflow
+160) before its whole detailed route, which converged in K06 with no
+violation after 14 passes (D07: 13). K06's first antenna round (92 nets
+over the ratio after that route), its second repair and its fill had not
+ended when the run was cut off, so `make signoff` has not yet been seen
+to reach a closed database, and no sign-off run has been made since S03.
 
 Since S01:
 
-- The clock-pin slew is made by the tree: the last level of the H-tree
-  drives up to 28 leaf buffers from up to 300 um away (C12). Splitting
-  those nets met the slew at the tree stage but widened the spread (C13,
-  G32); a split with the early groups delayed back kept the spread (C14)
-  but its cells filled the fenced ACS region, where the global-route
-  hook's repair then could not be legalized (G33, runs/cts.rst). The flow
-  keeps C10's tree.
+- The clock-pin slew is made by the tree (C12). Splitting the last-level
+  nets met the slew at the tree stage but widened the spread (C13, G32); a
+  split with the early groups delayed back kept the spread (C14) but its
+  cells filled the fenced ACS region, where the global-route hook's repair
+  then could not be legalized (G33). Most of the slow pins have two causes
+  that need no split: SRAM clock pins up to 617 um from their leaf buffer,
+  and registers hung straight on last-level nets. The flow now gives those
+  SRAM pins a leaf buffer of their own and moves those registers onto
+  leaves (C15, five cells): at the tree stage 3 register pins stay over
+  0.15 ns at typical (worst 0.154 ns, C10 0.405 ns) with the spread near
+  C10's, and on its tree the global-route hook's repair legalized and met
+  setup (G34, runs/cts.rst). No routed database has C15's tree yet.
 - Shift mode is stated and constrained as one tester clock on both clock
   pins, with hold into held scan inputs not checked
   (`make shift-exceptions` proves the exception on the netlist; it passes
@@ -107,7 +115,7 @@ CI runs line and branch coverage from the freeze on.
 | Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
-| Detailed route violations | 0 | 0 after 13 passes; 24 at the pass limit after the closure stage's repair | D07; K04 (runs/route.rst) |
+| Detailed route violations | 0 | 0 after 13 passes; after the closure stage's repair 24 at the pass limit (touched nets), 0 after 14 passes (whole design, fresh global route) | D07; K04, K06 (runs/route.rst) |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
 | Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 2.41 ns above at ss, 1.44 at typical, 0.82 at ff | C05; D05 with S01's parasitics (runs/route.rst) |
 | Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% (sign-off's figure over the whole core: 45.2%) | P05, P08; S01 |

@@ -384,6 +384,11 @@ proc place_diodes {tag margin {prefix ""}} {
   set record [record_cells]
   set state [lock_for_diodes]
   repair_antennas -iterations 1 -ratio_margin $margin -diode_only -allow_congestion
+
+  # After the repair's diodes went in, the next placement check failed
+  # on padding beside u_ring3/u_macro_142 (DPL-0011, K06), so the
+  # diodes alone are legalized again with the padding.
+  detailed_placement
   unlock_after_diodes $state
   set diodes [new_cells $record]
   set nets [dict create]

@@ -116,7 +116,7 @@ K04    closure on D07, cut off        antenna round   +0.314   0.00      +0.061 
 C14    C10 with a rebalanced split    clock tree      --       --        --      --        --      --
 G33    C14, stopped (DPL-0017)        global route    --       --        --      0         --      --
 K05    closure, corners' rules        detailed route  +0.070   0.00      +0.062  3862      56      --
-K06    K05, fresh global route        antenna round   +0.070   0.00      +0.062  160       0       --
+K06    K05, fresh global route        DPL-0033        +0.070   0.00      +0.062  160       0       --
 C15    C10, far sinks onto leaves     clock tree      --       --        --      --        --      --
 G34    C15, four threads              global route    +0.006   --        +0.026  144       --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

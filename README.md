@@ -56,10 +56,11 @@ those guides) stalled near 40 violations; the incremental global route
 of the repaired nets left an overflow of 2,704 to 3,862 where D07's had
 93. The stage now routes the repaired database globally afresh (overflow
 160) before its whole detailed route, which converged in K06 with no
-violation after 14 passes (D07: 13). K06's first antenna round (92 nets
-over the ratio after that route), its second repair and its fill had not
-ended when the run was cut off, so `make signoff` has not yet been seen
-to reach a closed database, and no sign-off run has been made since S03.
+violation after 14 passes (D07: 13). K06 then found 92 nets over the
+antenna ratio and stopped in its first antenna round on a placement
+padding check (DPL-0033), which the stage now guards against (not yet
+run). So `make signoff` has not yet been seen to reach a closed database,
+and no sign-off run has been made since S03.
 
 Since S01:
 

@@ -15,8 +15,9 @@ formats are given in the interface specification, and its function and
 clocking in the specification.
 
 The figures below come from the last whole sign-off run, S03, on the
-routed database D07, and from the hand-off views written from it (H01),
-unless a section names another run. That database is not signed off, and
+routed database D07, and from the hand-off views written from it (H01, and
+H02 for the timing models), unless a section names another run. That
+database is not signed off, and
 the closure stage will change its timing, so pin and supply positions are
 to be taken from the abstract of each revision rather than from this
 document.
@@ -247,20 +248,24 @@ extraction of the corner. They contain the following.
 - The capacitance of each pin, with the wire inside the block.
 - VDD and VSS as supply pins at the corner's voltage.
 
-The derates of the block's constraints are inside the arcs (5% on cells and
-nets, 10% on the SRAMs). Inputs are taken undriven, so the chip's own
-drivers count on top of the arcs. The clocks must be propagated at the chip,
-because with ideal clocks the models take their insertion delay off every
-arc.
+The arcs carry no derate: the chip applies its own on-chip variation to
+the block's arcs as to any cell's, and with the block's 5% early and late
+they equal flat timing of the block (H02). Inputs are taken undriven and
+outputs unloaded, so the chip's own drivers and loads count on top of the
+arcs; each output's capacitance includes the wire inside the block. The
+clocks must be propagated at the chip, because with ideal clocks the models
+take their insertion delay off every arc.
 
 The models leave out the items below, which the flat netlist, the SPEF and
 the SDC of each mode cover.
 
 - Shift mode. ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs,
   and scan_in and scan_out carry their func-mode arcs.
-- Early clock-to-output delays. Each output has the late table only, so a
-  hold check at the chip against a model is optimistic by the block's early
-  to late spread, up to 0.56 ns at ss on ``dec_valid``.
+- Early clock-to-output delays. Each output has the late table only, which
+  the chip's early derate scales. On the three outputs compared that equals
+  flat timing (H02), since each has one path; an output whose early path
+  differs from its late one would get a hold check at the chip that is
+  optimistic by the difference.
 - The 12 ns bound on the raw resets. ``rst_n`` and ``reg_rst_n`` carry a setup
   arc to their own clock and no hold arc.
 - Transition and capacitance limits, power and noise.
@@ -268,12 +273,11 @@ the SDC of each mode cover.
   9 read-data bits that no register sets (interface specification, section
   4.2), which have no arcs.
 
-On the views of D07 (H01), the late clock-to-output arcs of eq0_ready and
-reg_ack lie within 0.12 ns of flat timing at every corner, but those of
-dec_valid lie up to 0.269 ns at ss (0.148 ns at tt, 0.096 ns at ff)
-earlier than flat timing, so the models' check fails there. Until its
-cause is found, a chip timed with the models must allow that much on
-dec_valid.
+On the views of D07 (H02), the models' late clock-to-output arcs of
+dec_valid, eq0_ready and reg_ack lie within 0.0003 ns of flat timing at
+every corner, once the block's derates are applied at the top. H01's
+models, written with the SDC's port load inside their tables, lay up to
+0.269 ns from flat timing (runs/handoff.rst).
 
 10. SRAM timing
 ===============

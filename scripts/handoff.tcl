@@ -136,7 +136,15 @@ proc view_sdc {} {
 # ------------------------------------------------------------
 # One corner a session: with several loaded, a fast model takes
 # the slow clock-to-output. The inputs are left undriven, because
-# the model would count the SDC's buf_2 into every arc.
+# the model would count the SDC's buf_2 into every arc, and the
+# outputs unloaded, because the model keeps the SDC's port load in
+# every entry of its tables on top of the load that indexes them
+# (0.105 ns late on dec_valid at ss with 0.020 pF left on, H02;
+# a set_load after timing has been updated does not reach nets
+# with parasitics, so the lines are left out of the SDC). The SDC's
+# derates do not reach the model (one written with them and one
+# written with them at 1.0 were the same, H02): the chip applies
+# its own to the block's arcs, as to any cell's.
 proc view_model {} {
   global odb output
   set corner $::env(HANDOFF_CORNER)
@@ -146,7 +154,7 @@ proc view_model {} {
   set lines {}
   set channel [open [need $::env(HANDOFF_SDC)]]
   foreach line [split [read $channel] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
       lappend lines $line
     }
   }

@@ -120,9 +120,10 @@ dict for {key names} $summary {
 # ------------------------------------------------------------
 # Model against flat timing
 # ------------------------------------------------------------
-# The block as the one cell of a top, with the flat run's output
-# load and undriven clocks at its pins. The flat arrivals were taken
-# in the model's own session, from the same SDC less its drivers.
+# The block as the one cell of a top, with undriven clocks and
+# unloaded outputs at its pins. The flat arrivals were taken in the
+# model's own session, from the same SDC less its input drivers and
+# output loads.
 # Clocks must be propagated: with ideal ones the model takes its
 # insertion delay off every arc.
 set ports [concat clk reg_clk $::env(HANDOFF_COMPARE_PORTS)]
@@ -137,18 +138,38 @@ close $channel
 read_verilog $wrapper
 link_design handoff_top
 
+# The model carries no derate, so the chip applies the block's own
+# on-chip variation to its arcs, as the flat run did to the cells
+# and wires inside. The two global derates come from the func
+# mode's SDC that the flat arrivals were taken with.
+set derates [dict create]
+set channel [open $folder/cdec_func.sdc]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} [string trim $line] -> side value]} {
+    dict set derates $side $value
+  }
+}
+close $channel
+foreach side {early late} {
+  if {![dict exists $derates $side]} {
+    puts "FAIL  no global $side derate in $folder/cdec_func.sdc"
+    puts "HANDOFF LIB FAIL $corner"
+    exit 1
+  }
+  set_timing_derate -$side [dict get $derates $side]
+}
+puts "derates    early [dict get $derates early], late [dict get $derates late], from the func mode's SDC"
+
 create_clock -name clk     -period 12.82 [get_ports clk]
 create_clock -name reg_clk -period 25.0  [get_ports reg_clk]
 set_propagated_clock [all_clocks]
-set_load 0.020 [all_outputs]
 foreach port $::env(HANDOFF_COMPARE_PORTS) {
   set_output_delay 0 -clock [expected_clock $port] [get_ports $port]
 }
 
 # The model holds one clock-to-output table for each arc, the late
-# one, so its early arrivals are reported but not judged. Its late
-# arrivals differ from flat timing by up to 0.15 ns at ss on the
-# base revision, so each may differ by 3% or 60 ps.
+# one, so its early arrivals are reported but not judged. Each late
+# arrival may differ from flat timing by 3% or 60 ps.
 set tolerance 0.03
 set floor     0.060
 set channel [open $folder/cdec_$corner.flat.txt]

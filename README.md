@@ -39,9 +39,8 @@ Open:
 - port registers up to 0.630 ns from the clk mean (limit 0.5) and
   clock-pin slew of 390 ps at typical (limit 150);
 - of the project's own checks on D07, the clock tree fails at ss (clk
-  1.455 ns above its mean, limit 1.0), and the hand-off views' timing
-  models lie up to 0.269 ns under flat timing on `dec_valid` (H01,
-  runs/handoff.rst); scan shift and the shift-mode exception pass.
+  1.455 ns above its mean, limit 1.0); scan shift, the shift-mode
+  exception and the hand-off views' checks pass (H02, runs/handoff.rst).
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
 extracted detailed routes, now with each corner extracted by sign-off's
@@ -90,8 +89,10 @@ Since S01:
   met setup and hold with 278 slew and load violators left at 1.0 ns (E10,
   runs/eco.rst); it has no routed result yet.
 - The hand-off views (`make handoff`) were written from D07 and S03's
-  parasitics (H01): the abstract's check passes, the timing models' check
-  fails on `dec_valid` as above.
+  parasitics (H01, H02): the abstract's check passes, and the timing
+  models equal flat timing within 0.0003 ns at every corner once they are
+  written without the SDC's port loads and the block's derates are
+  applied at the top (H01's models lay up to 0.269 ns from it).
 
 ## RTL freeze
 

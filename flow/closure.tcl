@@ -18,6 +18,13 @@ source [file join $::closure_dir fastroute.tcl]
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_3_closure_drc.rpt
 
+# The platform's cells that no repair may use: the probe cells, whose
+# metal reaches every layer, and the low-power cells. The flow's own
+# repair steps set the list, and the fill stage does not: K07's
+# repairs sized six buffers to probec_p_8, whose supply pins no rail
+# reaches (PSM-0069 in the final report).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The stage's incremental reroutes run up to 50 congestion
 # iterations. With 3, K05's incremental global route of 688 nets ended
 # at an overflow of 3,862, and K04's detailed route was left with 24

@@ -303,10 +303,51 @@ The 768 moved cells are resized cells that no longer fitted where they
 stood. E10 reached no routed result, so the antenna rounds, the fill and
 its sign-off were not run.
 
-7. Not run or not checked
+7. E11 and E12: the script on D07
+=================================
+
+E11 ran ``make eco`` (commit 0b479bd's script) on one thread on D07's
+``6_final.odb`` with S03's parasitics, while the base's closure runs used
+the other cores. Its figures before repair equal S03's, with hold at ff
+20 ps less for the ECO's wider uncertainty (setup and TNS at ss, hold at
+ff)::
+
+   ECO base         slow  setup   -1.434  tns     -21.40  hold    0.319  tns     0.00
+   ECO base         fast  setup    4.138  tns       0.00  hold    0.038  tns     0.00
+   ECO base slew and capacitance violators 9866, 23:18:38
+   ECO hold         slow  setup    0.132  tns       0.00  hold    0.341  tns     0.00
+   ECO hold         fast  setup    4.136  tns       0.00  hold    0.053  tns     0.00
+   ECO hold slew and capacitance violators 512, 23:20:10
+   reroute: cells 324 added, 1551 resized, 859 moved, 3183 reconnected of 114198; 7430 nets touched
+   Total          1995296        158262            7.93%            15 / 13 / 20580
+
+On D07 the ECO's repair is no small change: the 1.0 ns transition limit
+puts 9,866 pins over, and 7,430 nets are touched. Its incremental global
+route, on the routes read back from the routed database, ended with an
+overflow of 20,580, as K04's and K05's had (runs/route.rst, section 24),
+and the detailed route's first pass left 57,194 violations; at one thread
+the run was stopped in its second pass.
+
+E12 ran a copy of the script with the incremental session left out (not
+committed): the touched nets' wires destroyed, then ``global_route`` with
+50 congestion iterations, on six threads. The router kept the other nets' wires and
+routed the rest among them, and ended with an overflow of 2,095 at
+2,174,983 um, against 160 for a global route of the whole design with no
+wires (K06); the repair's figures on those routes read -7.514 ns at ss::
+
+   Total          2155455        248008           11.51%             7 /  6 / 2095
+   ECO groute       slow  setup   -7.514  tns    -164.22  hold   -0.035  tns    -0.08
+
+In the closure stage, by contrast, incremental global routes opened in the
+session that had routed the whole design afresh ended with no overflow
+(K08). So a round on a routed database reads its global routes back badly
+in a new session, with or without the incremental mode; E12's detailed
+route had not ended when the records were written (section 8).
+
+8. Not run or not checked
 =========================
 
-- No ECO round reached a routed database, so sign-off (timing, electrical,
+- No ECO round reached a routed database (E10 to E12), so sign-off (timing, electrical,
   frozen, equiv, antenna, routing, ir, drc, lvs), the finish stage and the
   GDS were not run on an ECO result.
 - Shift mode is not repaired by the round and was timed only on the base.

@@ -20,11 +20,11 @@ placed block after its clock tree (run C05) is in runs/place.png.
 
 ## Status
 
-The block is **not signed off**, and neither is its ECO revision, which
-has not been run on a routed base yet. The last whole sign-off run, S03,
-was made on D07 (netlist R13, the repair hook with three antenna rounds,
-G31), filled and finished without the closure stage, at commit 352f3de's
-flow. It ends SIGNOFF OPEN: every failing item stands in signoff/pending
+The block is **not signed off**, and neither is its ECO revision, whose
+runs on routed bases (E10 to E12) have not reached a routed result. The
+last whole sign-off run, S03, was made on D07 (netlist R13, the repair
+hook with three antenna rounds, G31), filled and finished without the
+closure stage, at commit 352f3de's flow. It ends SIGNOFF OPEN: every failing item stands in signoff/pending
 with its figure, cause and attempts (runs/signoff.rst, section 5). The
 bench, coverage, mutants, gate-level simulation, equivalence, the
 comparison with the RTL, drc, lvs, routing, IR drop, power, grid,
@@ -43,23 +43,29 @@ Open:
   exception and the hand-off views' checks pass (H02, runs/handoff.rst).
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
-extracted detailed routes, now with each corner extracted by sign-off's
-rules: on D07 it reads setup at -1.392 ns where sign-off reads -1.435 ns
-(the platform's single rule set had read -0.647 ns), and its repair meets
-setup (+0.070 ns) and hold (+0.062 ns at ff) and buffers `scan_out[7]`
-(K05, runs/route.rst, section 24). Its detailed route did not converge
-while it routed on global routes read back from the database: K04 (touched
-nets alone) ended at the pass limit with 24 shorts of three repair nets
-whose global routes cross an SRAM, and K05 (the whole design again on
-those guides) stalled near 40 violations; the incremental global route
-of the repaired nets left an overflow of 2,704 to 3,862 where D07's had
-93. The stage now routes the repaired database globally afresh (overflow
-160) before its whole detailed route, which converged in K06 with no
-violation after 14 passes (D07: 13). K06 then found 92 nets over the
-antenna ratio and stopped in its first antenna round on a placement
-padding check (DPL-0033), which the stage now guards against (not yet
-run). So `make signoff` has not yet been seen to reach a closed database,
-and no sign-off run has been made since S03.
+extracted detailed routes, with each corner extracted by sign-off's rules
+(on D07 it reads -1.392 ns where sign-off reads -1.435 ns, K05), routes the
+repaired design globally afresh and in detail, gives diodes to the nets
+left over the antenna ratio and reroutes them, then repairs once more and
+reroutes what that repair touched (runs/route.rst, sections 24 to 26). It
+has now run to its end twice:
+
+- K07, on D07: every route converged; antenna nets 116 to 2; setup
+  +0.102 ns after the second repair and -0.491 ns after its reroute; 269
+  slew and capacitance violators, most of them diodes added after the last
+  repair and SRAM pins at the flow's copy of their limit.
+- K08, on D08 (C15's clock tree routed by the route stage): setup repaired
+  to its 0.30 ns margin, and at the end +0.046 ns with hold +0.057 ns at
+  ff on the stage's own extraction; 232 slew and capacitance violators; 2
+  antenna nets. On that extraction the clock spread fails at ss (1.301 ns
+  above the mean, D07: 1.455) and passes at typical and ff.
+
+Neither went on to GDS and sign-off: the stage had not barred the
+platform's probe cells, and its repairs sized six (K07) and two (K08)
+buffers to `probec_p_8`, whose supply pins no rail reaches, so K07's final
+report stopped (PSM-0069). The stage now bars them. So `make signoff` has
+not yet been seen to reach a closed database, and no sign-off run has been
+made since S03.
 
 Since S01:
 
@@ -85,9 +91,13 @@ Since S01:
   global routing (runs/floorplan.rst), so the floorplan stays as it was,
   with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
 - The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
-  on the same reroute procedures as the closure stage. On D06 its repair
-  met setup and hold with 278 slew and load violators left at 1.0 ns (E10,
-  runs/eco.rst); it has no routed result yet.
+  on the same reroute procedures as the closure stage. On D07 with S03's
+  parasitics its repair met setup (+0.132 ns) and hold (+0.053 ns at ff
+  with the ECO's 60 ps) and left 512 of 9,866 violators of the 1.0 ns
+  transition limit, touching 7,430 nets; the global route of those nets in
+  a new session on the routed database overflowed (20,580 incremental,
+  2,095 without the incremental mode), and no round has a routed result
+  yet (E11, E12, runs/eco.rst).
 - The hand-off views (`make handoff`) were written from D07 and S03's
   parasitics (H01, H02): the abstract's check passes, and the timing
   models equal flat timing within 0.0003 ns at every corner once they are

@@ -501,4 +501,20 @@ end. The hold repair met its 0.15 ns margin only in part (RSZ-0064), and
 its buffers cost setup (-1.530 ns until the repair after it), so hold is
 left with 0.026 ns where G31 had 0.145 ns; the closure stage repairs hold
 again on the extracted routes. C15 is the flow's tree from commit c280398
-on. No detailed route of its tree was made.
+on.
+
+D08 routed G34 in detail and K08 ran the closure stage on it
+(runs/route.rst, section 26). On K08's closed database, with each corner
+extracted by the stage's rules, ``make clock-tree`` reads::
+
+   FAIL clk spread                 0.550 below and 1.301 above the mean, limit 1.00
+   PASS clk spread                 0.300 below and 0.741 above the mean, limit 1.00
+   PASS clk spread                 0.201 below and 0.470 above the mean, limit 1.00
+
+at ss, typical and ff (D07 with S03's parasitics: 1.455 above at ss). The
+latest sink is still ``u_dec1/read_valid1``: at ss its clock passes
+``clkbuf_4_9_0_clk_regs``, which drives 0.742 pF at a slew of 1.11 ns
+(0.930 ns of delay) to leaf buffers far from it, and the leaf
+``clkbuf_leaf_73_clk_regs`` then takes 0.897 ns. C15 moved sinks onto
+leaves but left the level above them as the builder made it. The
+clock-pin slew and port skew of C15's tree have no sign-off figure yet.

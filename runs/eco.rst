@@ -341,8 +341,9 @@ wires (K06); the repair's figures on those routes read -7.514 ns at ss::
 In the closure stage, by contrast, incremental global routes opened in the
 session that had routed the whole design afresh ended with no overflow
 (K08). So a round on a routed database reads its global routes back badly
-in a new session, with or without the incremental mode; E12's detailed
-route had not ended when the records were written (section 8).
+in a new session, with or without the incremental mode. E12's detailed
+route left 30,879 violations after its first pass (E11: 57,194) and was
+stopped in its second.
 
 8. Not run or not checked
 =========================

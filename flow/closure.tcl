@@ -7,13 +7,16 @@
 # goes and the design is routed again, globally and in detail, with
 # diodes put on before the detailed route; nets still over the
 # antenna ratio get diodes and are rerouted alone. A second repair on
-# the new routes reroutes only what it touches. The database before
-# fill is written as 5_2_closure.odb.
+# the new routes, after the routed tree's slowest trunk nets are
+# split (clock_trunks.tcl), and a third after its diodes, reroute
+# only what they touch. The database before fill is written as
+# 5_2_closure.odb.
 
 set ::closure_dir [file dirname [info script]]
 source [file join $::closure_dir reroute.tcl]
 source [file join $::closure_dir padding.tcl]
 source [file join $::closure_dir fastroute.tcl]
+source [file join $::closure_dir clock_trunks.tcl]
 
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_3_closure_drc.rpt
@@ -147,6 +150,40 @@ route_detailed $drc_report
 reroute_antennas CLOSURE 2 $drc_report $antenna_report
 
 # ------------------------------------------------------------
+# Repair on the extracted routes, and reroute of what it touched
+# ------------------------------------------------------------
+# The incremental global route follows every change, the clock tree
+# is held, and only the nets that the repair touches are routed
+# again, their antennas checked once more (one diode round). With a
+# trunk limit above 0, the routed tree's trunk nets whose slew at ss
+# exceeds it are split first (clock_trunks.tcl). Returns the clock
+# tree's objects, which a split changes.
+proc repair_routed {stage clock_tree setup_margin hold_margin trunk_limit drc_report antenna_report} {
+  set record [record_cells]
+  hold_clock_tree $clock_tree 1
+  global_route -start_incremental {*}$::reroute_args
+  if {$trunk_limit > 0} {
+    split_clock_trunks $trunk_limit 4 CLOSURE
+    set clock_tree [clock_tree_objects]
+    hold_clock_tree $clock_tree 1
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+  repair_figures CLOSURE $stage
+  hold_clock_tree $clock_tree 0
+  legalize_changed $record
+  set touched [touched_nets $record]
+  destroy_wires $touched
+  global_route -end_incremental {*}$::reroute_args -verbose
+  if {[dict size $touched] > 0} {
+    route_touched "CLOSURE $stage" $drc_report 20
+    reroute_antennas "CLOSURE $stage" 1 $drc_report $antenna_report
+  }
+  return $clock_tree
+}
+
+# ------------------------------------------------------------
 # Second repair on the new routes
 # ------------------------------------------------------------
 # Only nets that this repair touches are routed again, and their
@@ -155,22 +192,31 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_closure_routed.odb
 extract_routes $::env(RESULTS_DIR)/5_2_closure_routed.odb rerouted
 repair_figures CLOSURE rerouted
 
-set record [record_cells]
-hold_clock_tree $clock_tree 1
-global_route -start_incremental {*}$::reroute_args
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.10 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
-repair_figures CLOSURE second
-hold_clock_tree $clock_tree 0
-legalize_changed $record
-set touched [touched_nets $record]
-destroy_wires $touched
-global_route -end_incremental {*}$::reroute_args -verbose
-if {[dict size $touched] > 0} {
-  route_touched "CLOSURE second" $drc_report 20
-  reroute_antennas CLOSURE 1 $drc_report $antenna_report
-}
+# The slowest trunk nets of the tree as routed are split (the whole
+# route above decides their wires: clknet_4_9_0_clk_regs read
+# 1.235 ns at ss after K08's whole route, and the decision clock's
+# root 1.246 ns on D08's routes but 0.415 ns after K08's). 1.0 ns
+# lies above every other trunk net of K08 (next 0.879 ns). The
+# repairs below read the split nets without wires, and the third
+# repair reads them extracted.
+set clock_tree [repair_routed second $clock_tree 0.10 0.05 1.0 $drc_report $antenna_report]
+
+# ------------------------------------------------------------
+# Third repair, after the last diodes
+# ------------------------------------------------------------
+# The diode round after the second repair puts diodes on every net
+# that the global routes predict within 10% of the ratio, and no
+# repair judged those nets again: K08 ended with 232 slew and load
+# violators on its own extraction, among them u_dec1/write_data_q[4]
+# at 3.77 ns with eleven diodes and u_depuncture/u_combine/carry[21]
+# at 4.39 ns (runs/route.rst, section 26). So the database is
+# extracted once more, repaired once more, and only the nets that
+# this repair touches are routed again, with one more antenna round.
+orfs_write_db $::env(RESULTS_DIR)/5_2_closure_second.odb
+extract_routes $::env(RESULTS_DIR)/5_2_closure_second.odb diodes
+repair_figures CLOSURE diodes
+
+set clock_tree [repair_routed third $clock_tree 0.05 0.02 0 $drc_report $antenna_report]
 
 # ------------------------------------------------------------
 # Result

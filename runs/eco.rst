@@ -345,7 +345,41 @@ in a new session, with or without the incremental mode. E12's detailed
 route left 30,879 violations after its first pass (E11: 57,194) and was
 stopped in its second.
 
-8. Not run or not checked
+8. E13: what the global router reads in a new session
+=====================================================
+
+E13 probed the global router on D08's routed database (54,365 nets with
+wires) in new sessions with two threads, the flow's layers and adjustments
+set (``flow/fastroute.tcl``). A plain ``global_route`` routed no net, since
+every net had wires (``Routed nets: 0``). With the wires of every 25th
+signal net destroyed (2,140 nets), it routed those nets alone, and its
+demand was theirs alone::
+
+   Total          2007058         21640            1.08%             1 /  1 /  5
+   [INFO GRT-0018] Total wirelength: 199596 um
+   [INFO GRT-0014] Routed nets: 2140
+
+With every layer's adjustment set to 0, the resources that it reported
+equalled the layers' full resources (met1 1,007,358, reduction 0.00%),
+so the kept wires take no capacity away either. The global router
+therefore routes the touched nets of a round as if no other net had
+wires, and their guides lead through space that the kept detailed routes
+already fill. That explains the first detailed-route passes of E11 and
+E12 (57,194 and 30,879 violations) better than the reading back of global
+routes assumed in section 7. E11's overflow of 20,580 came from the
+touched nets' own demand (7.93% of the resources, 1,864 nets rerouted at
+1,368,221 um), which the probe does not explain; E12's 2,095 likewise.
+In the closure stage every net is routed globally afresh in the session
+before its incremental routes, and those ended with no overflow (K08).
+
+So a round on a routed database can route its touched nets among the kept
+wires only if the global router is given their usage, which this version
+does not read; or it routes the whole design again, as the closure stage
+does (K07, K08: every detailed route converged), at the cost of a whole
+detailed route and a second repair on the new wires. The second way is the
+ECO round's next form; it has not been written or run.
+
+9. Not run or not checked
 =========================
 
 - No ECO round reached a routed database (E10 to E12), so sign-off (timing, electrical,

@@ -19,6 +19,7 @@ file mkdir $results $reports
 # Procedures of the base flow's repairs on routed wires, with the
 # closure stage's 50 congestion iterations for every reroute
 source [file join [file dirname [info script]] .. flow reroute.tcl]
+source [file join [file dirname [info script]] .. flow routed_repair.tcl]
 set ::reroute_args {-allow_congestion -congestion_iterations 50}
 
 # ------------------------------------------------------------
@@ -105,11 +106,6 @@ set base_cells [record_cells]
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The global router follows every change from here, so that its
-# incremental reroute takes the touched nets alone. E02 to E05
-# stalled there without -allow_congestion (reroute_args).
-global_route -start_incremental {*}$::reroute_args
-
 # Slew and load first, 10% inside the limits, since the rerouted
 # nets are extracted afresh at sign-off.
 repair_design -slew_margin 10 -cap_margin 10
@@ -141,31 +137,16 @@ foreach inst [new_cells $base_cells] {
 hold_clock_tree $clock_tree 0
 
 # ------------------------------------------------------------
-# Legalization and reroute of the touched nets
+# Legalization and the whole route
 # ------------------------------------------------------------
 # New cells join the fenced region that repair put them in (E07:
 # repair buffers of the ACS array moved 188 um out of it), and
 # unchanged cells are locked (E01: an unlocked pass moved 28,990).
-# The touched nets are routed alone for 20 passes, and the whole
-# design again if violations are left: the closure stage's route of
-# 2,437 touched nets on D07 had not converged after 64 passes (K04).
 legalize_changed $base_cells
-destroy_wires [touched_nets $base_cells]
-global_route -end_incremental {*}$::reroute_args -verbose
-summary groute
+touched_nets $base_cells
 
-set_thread_count [setting NUM_CORES]
-route_touched ECO $reports/eco_route_drc.rpt 20
-reroute_antennas ECO 3 $reports/eco_route_drc.rpt $reports/eco_antennas.log eco_diode_
-check_antennas -report_file $reports/eco_antennas.log
-
-# ------------------------------------------------------------
-# Fill and output
-# ------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# Names are escaped again here, as the flow writes them, so that the
+# stage's own extractions below name what the session names.
 foreach name $escaped_cells {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
@@ -178,6 +159,49 @@ foreach name $escaped_nets {
     $net rename [string map {/ \\/} $name]
   }
 }
+
+# The touched nets cannot be routed alone among the kept wires: in a
+# new session the global router reads no usage from them (E13), and
+# the detailed routes of E11 and E12 began with 57,194 and 30,879
+# violations. So the design is routed again as the closure stage
+# routes it (K07, K08: every detailed route converged), and repaired
+# again on the stage's extraction of the new wires, twice, each time
+# rerouting only what the repair touches in the session that routed
+# afresh, where incremental routes end without overflow (K08).
+set_thread_count [setting NUM_CORES]
+
+# The nets over the antenna ratio on the wires as they stand, which
+# route_whole gives own diodes if they have diodes already
+set base_antennas $reports/eco_base_antennas.log
+check_antennas -report_file $base_antennas
+
+set drc_report $reports/eco_route_drc.rpt
+set antenna_report $reports/eco_antennas.log
+route_whole ECO $drc_report $antenna_report $base_antennas
+
+write_db $results/6_0_eco_routed.odb
+extract_routes $results/6_0_eco_routed.odb rerouted
+summary rerouted
+set clock_tree [repair_routed ECO second $clock_tree 0.05 0.05 0 $drc_report $antenna_report]
+
+write_db $results/6_0_eco_second.odb
+extract_routes $results/6_0_eco_second.odb diodes
+summary diodes
+set clock_tree [repair_routed ECO third $clock_tree 0.05 0.02 0 $drc_report $antenna_report]
+
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $antenna_report]
+write_db $results/6_0_eco_closed.odb
+extract_routes $results/6_0_eco_closed.odb closed
+summary closed
+puts "ECO closed antenna nets $antenna_nets"
+
+# ------------------------------------------------------------
+# Fill and output
+# ------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 write_sdc $results/6_1_fill.sdc
 write_db $results/6_1_fill.odb

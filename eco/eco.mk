@@ -28,7 +28,8 @@ ECO_ORFS      = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARI
 # ECO round
 # ------------------------------------------------------------
 # The script reads a copy, so the base stays as the flow left it.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/cdec_eco.tcl eco/cdec_eco.sdc $(SDC) $(SRAM_VIEWS)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/cdec_eco.tcl eco/cdec_eco.sdc $(SDC) $(SRAM_VIEWS) \
+                             flow/reroute.tcl flow/routed_repair.tcl flow/extract.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE) $(ECO_RESULTS)/base.odb
 	ECO_BASE_ODB=$(abspath $(ECO_RESULTS)/base.odb) \

@@ -17,6 +17,7 @@ source [file join $::closure_dir reroute.tcl]
 source [file join $::closure_dir padding.tcl]
 source [file join $::closure_dir fastroute.tcl]
 source [file join $::closure_dir clock_trunks.tcl]
+source [file join $::closure_dir routed_repair.tcl]
 
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_3_closure_drc.rpt
@@ -33,30 +34,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # at an overflow of 3,862, and K04's detailed route was left with 24
 # shorts of three repair nets routed over the SRAM u_dec1/u_macro.
 set ::reroute_args {-allow_congestion -congestion_iterations 50}
-
-# ------------------------------------------------------------
-# Extraction
-# ------------------------------------------------------------
-# The final stage's extraction, made in a session of its own
-# (extract.tcl) on a database on disk, once for each corner with
-# that corner's rules, as sign-off extracts: maximum wire RC for the
-# slow corner and minimum for the fast one (closure.mk). With the
-# platform's single rule set for both, the stage read D07's setup
-# at -0.647 ns where sign-off read -1.435 ns (K04, S03). A net that
-# a repair creates has no parasitics until the next extraction.
-proc extract_routes {odb stage} {
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  foreach {corner rules} [list slow $::env(CLOSURE_RCX_SLOW) fast $::env(CLOSURE_RCX_FAST)] {
-    set spef $::env(RESULTS_DIR)/5_3_closure_${stage}_$corner.spef
-    set log [exec env EXTRACT_ODB=$odb EXTRACT_RULES=$rules EXTRACT_SPEF=$spef $openroad \
-      -no_init -no_splash -exit -threads $::env(NUM_CORES) [file join $::closure_dir extract.tcl] 2>@1]
-    if {![string match "*EXTRACT DONE*" $log]} {
-      error "closure: extraction of $odb for $corner failed:\n$log"
-    }
-    read_spef -corner $corner $spef
-    file delete $spef
-  }
-}
 
 set_propagated_clock [all_clocks]
 extract_routes $::env(RESULTS_DIR)/5_2_route.odb routed
@@ -132,62 +109,17 @@ touched_nets $record
 # ------------------------------------------------------------
 # Whole route
 # ------------------------------------------------------------
-# Every wire goes, and the design is routed globally afresh, as the
-# route stage does. An incremental route of the touched nets on the
-# guides read back from the database left an overflow of 3,862 with
-# 3 congestion iterations and of 2,704 with 50, at twice the
-# wirelength, and the detailed route of the first stalled near 40
-# violations (K05).
-destroy_other_wires
-global_route -congestion_iterations 50 -allow_congestion -verbose
-
-# Diodes on the global routes for the nets over the ratio less 20%,
-# and own diodes for the nets that the route stage's report lists
-# with diodes already, which the repair passes over.
+# Every wire goes, and the design is routed globally afresh and in
+# detail, with diodes before and after (route_whole); the route
+# stage's antenna report names the nets that had diodes.
 set antenna_report $::env(REPORTS_DIR)/closure_antennas.log
-give_diodes "CLOSURE predicted" 20 $::env(REPORTS_DIR)/drt_antennas.log
-route_detailed $drc_report
-reroute_antennas CLOSURE 2 $drc_report $antenna_report
-
-# ------------------------------------------------------------
-# Repair on the extracted routes, and reroute of what it touched
-# ------------------------------------------------------------
-# The incremental global route follows every change, the clock tree
-# is held, and only the nets that the repair touches are routed
-# again, their antennas checked once more (one diode round). With a
-# trunk limit above 0, the routed tree's trunk nets whose slew at ss
-# exceeds it are split first (clock_trunks.tcl). Returns the clock
-# tree's objects, which a split changes.
-proc repair_routed {stage clock_tree setup_margin hold_margin trunk_limit drc_report antenna_report} {
-  set record [record_cells]
-  hold_clock_tree $clock_tree 1
-  global_route -start_incremental {*}$::reroute_args
-  if {$trunk_limit > 0} {
-    split_clock_trunks $trunk_limit 4 CLOSURE
-    set clock_tree [clock_tree_objects]
-    hold_clock_tree $clock_tree 1
-  }
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-  repair_figures CLOSURE $stage
-  hold_clock_tree $clock_tree 0
-  legalize_changed $record
-  set touched [touched_nets $record]
-  destroy_wires $touched
-  global_route -end_incremental {*}$::reroute_args -verbose
-  if {[dict size $touched] > 0} {
-    route_touched "CLOSURE $stage" $drc_report 20
-    reroute_antennas "CLOSURE $stage" 1 $drc_report $antenna_report
-  }
-  return $clock_tree
-}
+route_whole CLOSURE $drc_report $antenna_report $::env(REPORTS_DIR)/drt_antennas.log
 
 # ------------------------------------------------------------
 # Second repair on the new routes
 # ------------------------------------------------------------
-# Only nets that this repair touches are routed again, and their
-# antennas checked once more.
+# The stage's own extraction of the new routes (extract_routes), then
+# a repair that reroutes only what it touches (repair_routed).
 orfs_write_db $::env(RESULTS_DIR)/5_2_closure_routed.odb
 extract_routes $::env(RESULTS_DIR)/5_2_closure_routed.odb rerouted
 repair_figures CLOSURE rerouted
@@ -199,7 +131,7 @@ repair_figures CLOSURE rerouted
 # lies above every other trunk net of K08 (next 0.879 ns). The
 # repairs below read the split nets without wires, and the third
 # repair reads them extracted.
-set clock_tree [repair_routed second $clock_tree 0.10 0.05 1.0 $drc_report $antenna_report]
+set clock_tree [repair_routed CLOSURE second $clock_tree 0.10 0.05 1.0 $drc_report $antenna_report]
 
 # ------------------------------------------------------------
 # Third repair, after the last diodes
@@ -216,7 +148,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_closure_second.odb
 extract_routes $::env(RESULTS_DIR)/5_2_closure_second.odb diodes
 repair_figures CLOSURE diodes
 
-set clock_tree [repair_routed third $clock_tree 0.05 0.02 0 $drc_report $antenna_report]
+set clock_tree [repair_routed CLOSURE third $clock_tree 0.05 0.02 0 $drc_report $antenna_report]
 
 # ------------------------------------------------------------
 # Result

@@ -376,8 +376,11 @@ So a round on a routed database can route its touched nets among the kept
 wires only if the global router is given their usage, which this version
 does not read; or it routes the whole design again, as the closure stage
 does (K07, K08: every detailed route converged), at the cost of a whole
-detailed route and a second repair on the new wires. The second way is the
-ECO round's next form; it has not been written or run.
+detailed route and a second repair on the new wires. The script now takes
+the second way: after its repair on sign-off's parasitics it routes the
+whole design again (``route_whole``, shared with the closure stage), then
+repairs twice on its own extraction of the new wires, rerouting only what
+each repair touches (``repair_routed``). That form has not been run yet.
 
 9. Not run or not checked
 =========================

@@ -2,10 +2,11 @@
 # Makefile  Build flow of the cdec decoder block
 # ============================================================
 
-# Threads of synthesis to the tree, and of routing and the final
-# stage. A stage repeats exactly only at the same count.
+# Threads of synthesis to the tree, and of routing, closure and the
+# final stage, which run alone on the machine's 15 cores. A stage
+# repeats exactly only at the same count.
 NUM_CORES   ?= 4
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 14
 DIE_WIDTH   ?= 2962
 BUILD       := build/flow
 VIEWS       := $(BUILD)/views

@@ -21,7 +21,7 @@ loaded together); S01's are sign-off's worst over both modes and three
 corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
-route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route, the overflow that of the stage's own global route; K07's and K08's figures at the stage's end are in route.rst, sections 25 and 26), diagnosis.rst (G18), floorplan.rst (P09 to
+route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route, the overflow that of the stage's own global route; K07's and K08's figures at the stage's end are in route.rst, sections 25 and 26; K09 to K11 were lost with their work folders, section 27), diagnosis.rst (G18), floorplan.rst (P09 to
 P12, C06 to C09, C11, G19 to G22, G25), cts.rst (C12, C13 and G32) and signoff.rst (S runs). Overflow of G19 to
 G22 is the count where the run was stopped, after the fifth congestion
 iteration for G19 and G20, after the tenth for G21 and G22, and after
@@ -122,4 +122,7 @@ G34    C15, four threads              global route    +0.006   --        +0.026 
 D08    G34, eight threads             detailed route  --       --        --      --        0       --
 K07    K06 to its end, six threads    PSM-0069        +0.070   0.00      +0.062  160       0       --
 K08    closure on D08                 closure         +0.297   0.00      +0.054  177       0       --
+K09    K08, third repair and split    stopped         --       --        --      --        --      --
+K10    K08 with third repair          second repair   +0.139   0.00      +0.056  --        --      --
+K11    K10 with trunk split           lost            --       --        --      --        --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -31,7 +31,7 @@ FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl f
 PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/clock_leaves.tcl flow/post_cts.tcl
 
-.PHONY: all synth cells floorplan place cts route closure final gds check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE
+.PHONY: all synth cells floorplan place cts route closure final gds closure-smoke check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -173,6 +173,28 @@ shift-exceptions: $(if $(filter $(RESULTS)/%,$(CHECK_NETLIST)),$(CHECK_NETLIST))
 
 # Registers that synthesis removes: constant after their first
 # load, or never read, proved on the RTL
+# Smoke test of the closure stage's procedures (flow/reroute.tcl,
+# clock_trunks.tcl, routed_repair.tcl) on the flow's example design
+# gcd, routed afresh: tests/closure/closure_smoke.tcl, in the closure
+# stage's order, as the fill stage's hook. About four minutes.
+SMOKE_BUILD := build/closure-smoke
+SMOKE_LIBS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SMOKE_RCX   := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SMOKE_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/tests/closure/config.mk \
+               WORK_HOME=$(CURDIR)/$(SMOKE_BUILD) SMOKE_DIR=$(CURDIR)/tests/closure NUM_CORES=2
+
+closure-smoke:
+	rm -rf $(SMOKE_BUILD)
+	$(SMOKE_ORFS) route
+	$(SMOKE_ORFS) CORNERS='slow fast' \
+	  SLOW_LIB_FILES=$(SMOKE_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  FAST_LIB_FILES=$(SMOKE_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  CLOSURE_RCX_SLOW=$(SMOKE_RCX).max.calibre CLOSURE_RCX_FAST=$(SMOKE_RCX).min.calibre \
+	  PRE_FILLCELL_TCL=$(CURDIR)/tests/closure/closure_smoke.tcl do-5_3_fillcell
+	grep '^SMOKE' $(SMOKE_BUILD)/logs/sky130hd/gcd/base/5_3_fillcell.log
+	grep -q '^SMOKE PASS' $(SMOKE_BUILD)/logs/sky130hd/gcd/base/5_3_fillcell.log
+
 removed-registers:
 	mkdir -p $(BUILD)
 	scripts/removed_registers 2>&1 | tee $(BUILD)/removed_registers.log

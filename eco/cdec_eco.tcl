@@ -87,6 +87,19 @@ proc summary {stage} {
 
 summary base
 
+# The nets over the antenna ratio on the base's wires, which
+# route_whole gives own diodes if they have diodes already
+set base_antennas $reports/eco_base_antennas.log
+check_antennas -report_file $base_antennas
+
+# The wires go before any cell changes, as in the closure stage
+# (flow/closure.tcl): the whole route below makes them again, and a
+# repair that changes a cell on a net with detailed wires, in a
+# session that has not routed globally, stops this OpenROAD with a
+# segmentation fault in grt::GlobalRouter::addDirtyNet. The
+# parasitics stay those read from sign-off's extraction.
+destroy_other_wires
+
 # ------------------------------------------------------------
 # Frozen parts
 # ------------------------------------------------------------
@@ -170,11 +183,6 @@ foreach name $escaped_nets {
 # afresh, where incremental routes end without overflow (K08).
 set_thread_count [setting NUM_CORES]
 
-# The nets over the antenna ratio on the wires as they stand, which
-# route_whole gives own diodes if they have diodes already
-set base_antennas $reports/eco_base_antennas.log
-check_antennas -report_file $base_antennas
-
 set drc_report $reports/eco_route_drc.rpt
 set antenna_report $reports/eco_antennas.log
 route_whole ECO $drc_report $antenna_report $base_antennas
@@ -187,7 +195,7 @@ set clock_tree [repair_routed ECO second $clock_tree 0.05 0.05 0 $drc_report $an
 write_db $results/6_0_eco_second.odb
 extract_routes $results/6_0_eco_second.odb diodes
 summary diodes
-set clock_tree [repair_routed ECO third $clock_tree 0.05 0.02 0 $drc_report $antenna_report]
+set clock_tree [repair_routed ECO third $clock_tree 0.05 0.02 0 $drc_report $antenna_report 0]
 
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $antenna_report]

@@ -40,6 +40,15 @@ extract_routes $::env(RESULTS_DIR)/5_2_route.odb routed
 repair_figures CLOSURE routed
 puts "CLOSURE routed antenna nets [check_antennas]"
 
+# The wires go before any cell changes: the whole route below makes
+# them again, and the parasitics stay those read from the extraction.
+# A repair that changes a cell on a net with detailed wires, in a
+# session that has not routed globally, stops this OpenROAD with a
+# segmentation fault in grt::GlobalRouter::addDirtyNet (seen with
+# repair_timing on the routed database of the flow's example design
+# gcd; on its global-route database, without wires, it runs).
+destroy_other_wires
+
 # ------------------------------------------------------------
 # Slew, capacitance, setup and hold
 # ------------------------------------------------------------
@@ -148,7 +157,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_closure_second.odb
 extract_routes $::env(RESULTS_DIR)/5_2_closure_second.odb diodes
 repair_figures CLOSURE diodes
 
-set clock_tree [repair_routed CLOSURE third $clock_tree 0.05 0.02 0 $drc_report $antenna_report]
+set clock_tree [repair_routed CLOSURE third $clock_tree 0.05 0.02 0 $drc_report $antenna_report 0]
 
 # ------------------------------------------------------------
 # Result

@@ -127,9 +127,12 @@ proc hold_clock_tree {objects held} {
 # ------------------------------------------------------------
 # Legalization with unchanged cells locked
 # ------------------------------------------------------------
-# Cells whose master is unchanged since the record are locked, so
-# that only new and resized cells move. An unlocked pass on a
-# routed database moved cells all over the core.
+# Cells whose master and location are unchanged since the record
+# are locked, so that only new, resized and moved cells move. An
+# unlocked pass on a routed database moved cells all over the core.
+# A cell that a script moved (the driver of a split trunk net, which
+# goes to the centre of its sinks, clock_trunks.tcl) stands off the
+# site grid until legalization places it.
 proc legalize_changed {record} {
   set block [ord::get_db_block]
   join_fences
@@ -137,7 +140,8 @@ proc legalize_changed {record} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $record $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [[$inst getMaster] getName] eq [lindex [dict get $record $name] 0]} {
+        && [[$inst getMaster] getName] eq [lindex [dict get $record $name] 0]
+        && [$inst getLocation] eq [lindex [dict get $record $name] 1]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -60,20 +60,50 @@ proc route_whole {tag drc_report antenna_report earlier_report} {
 # is held, and only the nets that the repair touches are routed
 # again, their antennas checked once more (one diode round). With a
 # trunk limit above 0, the routed tree's trunk nets whose slew at ss
-# exceeds it are split first (clock_trunks.tcl). Returns the clock
-# tree's objects, which a split changes.
-proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit drc_report antenna_report} {
+# exceeds it are split first (clock_trunks.tcl), before the tree is
+# held: OpenDB refuses to disconnect a pin of a cell marked
+# dont-touch. Returns the clock tree's objects, which a split
+# changes.
+#
+# The repairs estimate the nets they change from Steiner trees; nets
+# that no repair changes keep the extraction. Setup repair builds
+# buffer trees from the session's global routes whatever that
+# setting, and after one repair and its reroute some of those routes
+# no longer reach every pin of their net: a second repair in a row
+# stopped on one (RSZ-0074, "found route to 1 pins, expected 2", on
+# the flow's example design gcd routed and repaired by these
+# procedures), and ran to its end with buffering off. So a repair
+# that follows another one's reroute sets buffering to 0, and its
+# setup repair only sizes, swaps pins and clones.
+# A repair command that stops on a global route short of its pins
+# (RSZ-0074) is reported in a line of its own, and the stage goes on
+# with what the command had done; any other error stops the stage.
+proc routed_repair_step {tag command args} {
+  if {[catch {$command {*}$args} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "$tag: $command stopped on a global route short of its pins: $message"
+  }
+}
+
+proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit drc_report antenna_report
+                    {buffering 1}} {
   set record [record_cells]
-  hold_clock_tree $clock_tree 1
   global_route -start_incremental {*}$::reroute_args
   if {$trunk_limit > 0} {
     split_clock_trunks $trunk_limit 4 $tag
     set clock_tree [clock_tree_objects]
-    hold_clock_tree $clock_tree 1
   }
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+  hold_clock_tree $clock_tree 1
+  est::set_parasitics_src placement
+  routed_repair_step "$tag $stage" repair_design -slew_margin 10 -cap_margin 10
+  set setup_args [list -setup -setup_margin $setup_margin -skip_buffer_removal]
+  if {!$buffering} {
+    lappend setup_args -skip_buffering
+  }
+  routed_repair_step "$tag $stage" repair_timing {*}$setup_args
+  routed_repair_step "$tag $stage" repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
   repair_figures $tag $stage
   hold_clock_tree $clock_tree 0
   legalize_changed $record
@@ -86,4 +116,3 @@ proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit dr
   }
   return $clock_tree
 }
-

@@ -1,0 +1,86 @@
+# ============================================================
+# closure_smoke.tcl  The closure stage's procedures on a small design
+# ============================================================
+# PRE_FILLCELL_TCL of the smoke test: runs the closure stage's steps
+# (flow/closure.tcl) in its order on the routed gcd: extraction, a
+# first repair with every wire gone, the whole route, a second
+# repair that splits a trunk net, and a third repair after it. The
+# root buffer becomes a clkbuf_16 so that the split has a trunk net,
+# and the split takes any slew. The limit on slew tightens before
+# the third repair, so that it buffers on the rerouted design. Ends
+# with "SMOKE PASS" or an error.
+
+set flow [file join $::env(SMOKE_DIR) .. .. flow]
+source [file join $flow reroute.tcl]
+source [file join $flow clock_trunks.tcl]
+source [file join $flow routed_repair.tcl]
+source $::env(PLATFORM_DIR)/fastroute.tcl
+
+proc smoke_check {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    error "SMOKE FAIL: $message"
+  }
+  puts "SMOKE ok: $message"
+}
+
+set ::reroute_args {-allow_congestion -congestion_iterations 50}
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set drc_report $::env(REPORTS_DIR)/smoke_drc.rpt
+set antenna_report $::env(REPORTS_DIR)/smoke_antennas.log
+
+set_propagated_clock [all_clocks]
+extract_routes $results/5_2_route.odb routed
+repair_figures SMOKE routed
+
+# First repair, every wire gone (closure.tcl)
+destroy_other_wires
+set record [record_cells]
+[$block findInst clkbuf_0_clk] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set clock_tree [clock_tree_objects]
+hold_clock_tree $clock_tree 1
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.30 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+repair_figures SMOKE first
+hold_clock_tree $clock_tree 0
+legalize_changed $record
+touched_nets $record
+route_whole SMOKE $drc_report $antenna_report $::env(REPORTS_DIR)/drt_antennas.log
+
+# Second repair, with the split of any trunk net
+orfs_write_db $results/smoke_routed.odb
+extract_routes $results/smoke_routed.odb rerouted
+rename split_clock_trunks smoke_split_clock_trunks
+proc split_clock_trunks {limit fewest tag} {
+  return [smoke_split_clock_trunks 0.0001 $fewest $tag]
+}
+set clock_tree [repair_routed SMOKE second $clock_tree 0.10 0.05 1.0 $drc_report $antenna_report]
+set trunk [$block findNet clktrunk_1_net]
+smoke_check {$trunk ne "NULL" && [llength [$trunk getITerms]] == 3} \
+  "the root net is split, its copy driving two buffers"
+smoke_check {[$trunk getWire] ne "NULL"} "the split net is routed"
+
+# Third repair, after the second one's reroute
+orfs_write_db $results/smoke_second.odb
+extract_routes $results/smoke_second.odb diodes
+set_max_transition 0.6 [current_design]
+set cells [llength [$block getInsts]]
+set clock_tree [repair_routed SMOKE third $clock_tree 0.05 0.02 0 $drc_report $antenna_report 0]
+smoke_check {[llength [$block getInsts]] > $cells} "the third repair adds cells"
+
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $antenna_report]
+smoke_check {$antenna_nets == 0} "no net over the antenna ratio"
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+smoke_check {$unrouted == 0} "every net is routed"
+orfs_write_db $results/smoke_closed.odb
+extract_routes $results/smoke_closed.odb closed
+repair_figures SMOKE closed
+puts "SMOKE PASS"

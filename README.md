@@ -165,11 +165,12 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, cases, bench and mutants, coverage, register-port sweep, flow through placement, constraint and floorplan gates, early sign-off, side by side (CI_CORES, all cores by default) |
+| `bash .ci/run` | the test command: model tests, cases, bench and mutants, coverage, register-port sweep, closure smoke test, flow through placement, constraint and floorplan gates, early sign-off, side by side (CI_CORES, all cores by default) |
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
-| `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing and the final stage take ROUTE_CORES, 8) |
-| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, and a second repair) and fill; final database and GDS |
+| `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing, closure and the final stage take ROUTE_CORES, 14) |
+| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, a second repair that first splits the routed tree's slowest trunk nets, and a third repair after the last diodes) and fill; final database and GDS |
+| `make closure-smoke` | the closure stage's procedures in its order on the flow's example design gcd, routed afresh (tests/closure), about four minutes |
 | `make coverage` | line and branch coverage of the bench runs, at least 90% each |
 | `make regport-sweep` | register-port handshake over short core resets, phases and crossing delays |
 | `make clock-tree` | skew and insertion delay of the clock trees, one corner a session (CLOCK_SPEF: a sign-off run's parasitics folder) |

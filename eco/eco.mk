@@ -12,7 +12,8 @@
 # ECO_VARIANT   flow variant that holds the ECO's results
 # ECO_MODE      mode whose constraints the round repairs (func
 #               unless set; shift for a round of its own)
-# NUM_CORES     threads of every OpenROAD run
+# ROUTE_CORES   threads of every OpenROAD run, as in the closure
+#               stage, whose whole route the round repeats
 ECO_BASE     ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= build/signoff/full/parasitics
 ECO_WORK     ?= $(BUILD)
@@ -20,7 +21,7 @@ ECO_VARIANT  ?= eco
 
 ECO_RESULTS   = $(ECO_WORK)/results/sky130hd/cdec/$(ECO_VARIANT)
 ECO_LOGS      = $(ECO_WORK)/logs/sky130hd/cdec/$(ECO_VARIANT)
-ECO_ORFS      = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ORFS      = $(ORFS) NUM_CORES=$(ROUTE_CORES) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco eco-share
 

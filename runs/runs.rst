@@ -125,4 +125,9 @@ K08    closure on D08                 closure         +0.297   0.00      +0.054 
 K09    K08, third repair and split    stopped         --       --        --      --        --      --
 K10    K08 with third repair          second repair   +0.139   0.00      +0.056  --        --      --
 K11    K10 with trunk split           lost            --       --        --      --        --      --
+G35    C15 rebuilt, 14 threads        global route    +0.006   --        +0.026  144       --      --
+D09    G35, 14 threads                detailed route  --       --        --      --        0       --
+K12    closure on D09                 closure         +0.297   0.00      +0.054  177       0       --
+S04    sign-off of K12                sign-off        -0.206   -0.21     +0.044  --        0       0.486
+K13    K12, long nets buffered        closure         +0.002   0.00      +0.054  --        --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -2,16 +2,16 @@ name,figure,value
 cdec,bench_block_latency_cycles,761
 cdec,bench_cycles,116441
 cdec,bench_timeslot_latency_cycles,2032
-cdec,cell_area_um2,474655
+cdec,cell_area_um2,485658
 cdec,core_area_um2,6.63318e+06
 cdec,die_area_um2,6.7488e+06
-cdec,excepted_endpoints,10062
+cdec,excepted_endpoints,10126
 cdec,exceptions,11
-cdec,hold_slack_ns,0.057755
+cdec,hold_slack_ns,0.043736
 cdec,max_delays_ns,12
 cdec,period_ns,12.82
-cdec,power_mw,142.262
-cdec,setup_slack_ns,-1.43449
+cdec,power_mw,142.621
+cdec,setup_slack_ns,-0.205723
 cdec,synth_cells,50250
-cdec,timed_endpoints,30670
-cdec,wire_length_um,3.21995e+06
+cdec,timed_endpoints,30702
+cdec,wire_length_um,3.25099e+06

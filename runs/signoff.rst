@@ -312,3 +312,129 @@ sinks; reg_clk passes everywhere, within 0.09 ns)::
 
 The latest clk sink at every corner is ``u_dec1/read_valid1``. The
 floorplan and four-state reset checks were not run on D07.
+
+6. S04: whole sign-off run on K12
+=================================
+
+S04 is ``make signoff``'s first step, ``signoff run signoff/cdec.toml -j 14
+--record`` (signoff 1.6d), on K12's final database, netlist, extraction
+and GDS (runs/route.rst, sections 28 and 29): commit 5f16389's flow from
+synthesis in an empty build folder, with commit 5fccb9d's closure
+procedures. It ran from a copy of the project with no lock folder beside
+it, so lock had nothing to compare (CI runs lock). It took 24 minutes,
+the KLayout deck most of it. The ECO step and the own checks that
+``make signoff`` runs after it were stopped, and the own checks below
+were run by hand on the same database. The tool's lines, without the
+notes::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  bench        14 of 14 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  crossings    8 of 8 items passed, 96 s
+   FAIL  antenna      1 of 2 items passed, 132 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 146 s
+   PASS  placement    4 of 4 items passed, 150 s
+   PASS  gatesim      20 of 20 items passed, 174 s
+   PASS  macros       11 of 11 items passed, 199 s
+   PASS  parasitics   3 of 3 items passed, 217 s
+   FAIL  electrical   7 of 20 items passed, 217 s
+   PASS  corners      12 of 12 items passed, 218 s
+   OPEN  slack        44 of 45 items passed, 218 s
+   PASS  power        4 of 4 items passed, 249 s
+   PASS  mutants      2 of 2 items passed, 291 s
+   OPEN  clocks       13 of 16 items passed, 339 s
+   PASS  constrained  19 of 19 items passed, 339 s
+   PASS  exceptions   3 of 3 items passed, 340 s
+   PASS  sdc          23 of 23 items passed, 340 s
+   PASS  ir           2 of 2 items passed, 404 s
+   PASS  routing      6 of 6 items passed, 450 s
+   PASS  rtl          7 of 7 items passed, 560 s
+   PASS  lvs          11 of 11 items passed, 858 s
+   PASS  drc          3 of 3 items passed, 1437 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cdec (not signed off): 24 passed; failed: antenna, electrical; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+antenna and electrical fail only on two pending rows that nothing fails
+any more (``nothing fails under the pending row cdec:antenna:nets: remove
+the row``, and the same for ``cdec:electrical:port_buffers``): no net is
+over the antenna ratio, and ``scan_out[7]`` has its port buffer. Both rows
+are removed. What stays open:
+
+=============  =================================================================
+Check          What failed (S04), against S03 on D07
+=============  =================================================================
+slack          setup -0.2057 ns at ss in func mode, 1 of 14,431 endpoints
+               (S03: -1.4345 ns, 79, -21.4 ns), from
+               ``u_viterbi/u_branch_metric/branch_metric_cs[7]`` to
+               ``u_viterbi/u_acs/g_unit[10].predecessor_metric[15]``; the
+               stage's own extraction read -0.209 ns. Hold passes in both
+               modes at every corner, worst +0.044 ns.
+electrical     slew over 1.5 ns on 168 pins at ss, 94 at typical and 37 at ff,
+               in both modes (S03: 1,154 and 52 at ss and typical), worst
+               ``u_depuncture/u_combine/_1393_/A1`` at 4.853 ns and
+               ``ANTENNA_2450/DIODE`` at 4.426 ns; capacitance on 11 pins at ss
+               and tt and 10 at ff (S03: 134 at ss), worst
+               ``u_depuncture/u_combine/carry[21]$_DFFE_PP_/Q``, 581.4 fF
+               against 194.1, and SRAM read-data pins such as
+               ``u_dec2/u_macro/dout1[6]``, 83.55 fF against 27.56
+clocks         port registers up to 0.787 ns from the clk mean at ss, 3 of 274
+               (S03: 0.630 ns, 12), worst ``u_regport/event_crc_fail`` at
+               5.923 ns against a mean of 5.136; clock-pin slew 217.19 ps at
+               typical on 54 of 5,831 pins (S03: 390.46 ps, 39), worst
+               ``u_viterbi/u_acs/g_half_array.hold_metric[119]/CLK``
+=============  =================================================================
+
+The slew pins lie on 15 nets, long routed wires behind strong drivers,
+most with many diodes (runs/route.rst, section 29). The figures (S04's
+``--record``, in runs/signoff.csv): cell area 485,658 um2, wire
+3,250,990 um, power 142.62 mW, setup -0.2057 ns, hold +0.0437 ns, block
+latency 761 and timeslot latency 2,032 cycles, die area 6,748,800 um2.
+
+Own checks on K12's final database, run one by one in the same copy:
+
+- ``make clock-tree`` on S04's parasitics: fails at ss, passes at
+  typical and ff. The latest sink at every corner is now the SRAM clock
+  pin ``u_ir1/u_macro/clk0``::
+
+     corner slow, wires extracted (.../parasitics/ss_100C_1v60.spef)
+     clk: 5805 sinks, insertion 4.848 to 6.485 ns, mean 5.394, skew 1.637, SRAMs 5.133 to 6.485
+     FAIL clk spread                 0.545 below and 1.091 above the mean, limit 1.00
+     corner typical, wires extracted (.../parasitics/tt_025C_1v80.spef)
+     PASS clk spread                 0.298 below and 0.609 above the mean, limit 1.00
+     corner fast ...
+     PASS clk spread                 0.201 below and 0.398 above the mean, limit 1.00
+
+  (S03 on D07: 1.455 ns above the mean at ss; K08's own extraction:
+  1.301 ns.)
+
+- ``make scan-shift``: 160 bits through each of the eight chains (728
+  and 729 stages), every bit out after exactly its chain's length,
+  ``SCAN SHIFT PASS``.
+- ``make shift-exceptions`` on K12's netlist: ``pins named: 8149, in 1
+  exceptions``, ``SHIFT EXCEPTIONS PASS``.
+- ``make removed-registers`` (on the RTL): ``REMOVED REGISTERS PASS``;
+  ``make xcheck`` (four-state reset, Icarus): ``XCHECK PASS``.
+- ``make check-floorplan``: its first run stopped on the routed database
+  (``Wrong # args.:odb::dbWire_getShape self shape_id argument 3``, the
+  script's wire walk, which CI runs only on placed databases without
+  wires); with the walk rewritten on OpenDB's path iterator it ran to its
+  end, and then counted the fill as standard cells (99.1%). With fill left
+  out, every rule passes (keep-out empty of cells, rows, straps, pins and
+  wires; pins, macros, channels, layers, ACS region; the scan rules) but
+  utilization. On a copy of the database with one met2 wire drawn 100 um
+  inside the keep-out (net ``keepout_probe``), the rewritten walk finds
+  it: ``FAIL keepout_empty 1 objects inside, first {keepout_probe wire}``.
+  On K12 itself: ``FAIL utilization 47.2% (cells 485658, taps 65211, macros
+  2470081 um2 over 6400639 um2), limit 47.0%``. The limit is the one the
+  check holds the placed database to (46% at RTL freeze, specification,
+  section 7.1); the closure stage's repair cells and diodes add the rest.

@@ -42,12 +42,20 @@ proc wire_boxes {net} {
   if {$wire eq "NULL"} {
     return {}
   }
+  # The wire's paths, shape by shape. dbWire getShape takes no
+  # shape argument in this OpenROAD (26Q2) and returns none that can
+  # be read, so the path iterator walks the wire.
   set boxes {}
-  set shape [odb::dbShape]
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    $wire getShape $index $shape
-    if {![$shape isVia]} {
-      lappend boxes [list [[$shape getTechLayer] getName] [$shape getBox]]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape getBox]]
+      }
     }
   }
   return $boxes
@@ -162,6 +170,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # fill, which the final stage puts in every free site
+    continue
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
   }

@@ -20,84 +20,70 @@ placed block after its clock tree (run C05) is in runs/place.png.
 
 ## Status
 
-The block is **not signed off**, and neither is its ECO revision, whose
-runs on routed bases (E10 to E12) have not reached a routed result. The
-last whole sign-off run, S03, was made on D07 (netlist R13, the repair
-hook with three antenna rounds, G31), filled and finished without the
-closure stage, at commit 352f3de's flow. It ends SIGNOFF OPEN: every failing item stands in signoff/pending
-with its figure, cause and attempts (runs/signoff.rst, section 5). The
-bench, coverage, mutants, gate-level simulation, equivalence, the
-comparison with the RTL, drc, lvs, routing, IR drop, power, grid,
-placement, macros, crossings, the constraint checks and the goals pass.
-Open:
+The block is **not signed off**, and neither is its ECO revision, which
+has no routed result yet. The last whole sign-off run, S04, was made on
+K12: commit 5f16389's flow from synthesis in an empty build folder, with
+commit 5fccb9d's closure procedures (runs/signoff.rst, section 6). Its
+verdict is SIGNOFF FAIL only because two pending rows had nothing left to
+cover (antenna and the port buffer of `scan_out[7]` now pass); with those
+rows removed, as they are now, the same items read OPEN. The bench,
+coverage, mutants, gate-level simulation, equivalence, the comparison with
+the RTL, drc, lvs, routing, antennas, IR drop (0.82% VSS, 0.79% VDD at
+142.6 mW), power, grid, placement, macros, crossings, the constraint
+checks and the goals pass. Open, each in signoff/pending with its cause
+and attempts:
 
-- setup -1.435 ns at ss (79 endpoints, TNS -21.4 ns), worst into the
-  enable of the ACS metric clock gate; hold passes everywhere (+0.058 ns);
-- slew over 1.5 ns on 1,154 pins at ss and 52 at typical, capacitance on
-  134 pins at ss, and no port buffer on `scan_out[7]`;
-- 86 nets over the antenna ratio;
-- port registers up to 0.630 ns from the clk mean (limit 0.5) and
-  clock-pin slew of 390 ps at typical (limit 150);
-- of the project's own checks on D07, the clock tree fails at ss (clk
-  1.455 ns above its mean, limit 1.0); scan shift, the shift-mode
-  exception and the hand-off views' checks pass (H02, runs/handoff.rst).
+- setup -0.206 ns at ss on one endpoint of the ACS array (S03 on D07:
+  -1.435 ns, 79 endpoints); hold passes everywhere (+0.044 ns);
+- slew over 1.5 ns on 168 pins at ss, 94 at typical and 37 at ff, and
+  capacitance on 11 pins: 15 long routed nets behind strong drivers, most
+  with many diodes, whose wire is several times their extent (the worst,
+  4,074 um across 666 um), which the resizer, judging on Steiner trees,
+  leaves as they are (runs/route.rst, section 29);
+- port registers up to 0.787 ns from the clk mean (limit 0.5; 3 of 274)
+  and clock-pin slew of 217 ps at typical on 54 pins (limit 150);
+- of the project's own checks on K12's final database, the clock tree
+  fails at ss (clk 1.091 ns above its mean, limit 1.0; latest sink the SRAM
+  clock pin `u_ir1/u_macro/clk0`) and passes at typical and ff, and the
+  floorplan check fails on utilization (47.2% of the core less the
+  keep-out, against the 47.0% it holds the placed database to); scan
+  shift, the shift-mode exception, the removed registers, the four-state
+  reset and the scan rules pass.
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
-extracted detailed routes, with each corner extracted by sign-off's rules
-(on D07 it reads -1.392 ns where sign-off reads -1.435 ns, K05), routes the
-repaired design globally afresh and in detail, gives diodes to the nets
-left over the antenna ratio and reroutes them, then repairs once more and
-reroutes what that repair touched (runs/route.rst, sections 24 to 26). It
-has now run to its end twice:
+extracted detailed routes, routes the design again globally and in
+detail with diodes put on first, puts diodes on the nets still over the
+antenna ratio and reroutes them alone, then splits the routed tree's
+slowest trunk nets and repairs twice more, rerouting only what each
+repair touches. On this machine's OpenROAD its procedures needed four
+changes, found by running them on the flow's example design
+(`make closure-smoke`, which CI runs; runs/route.rst, section 28). K12
+took 1 h 35 min on 14 threads; every detailed route ended clean, and
+the last antenna round left no net over the ratio. K13, running now,
+buffers every net over 500 um in the stage's repairs, against the slew
+and capacitance misses (runs/route.rst, section 30).
 
-- K07, on D07: every route converged; antenna nets 116 to 2; setup
-  +0.102 ns after the second repair and -0.491 ns after its reroute; 269
-  slew and capacitance violators, most of them diodes added after the last
-  repair and SRAM pins at the flow's copy of their limit.
-- K08, on D08 (C15's clock tree routed by the route stage): setup repaired
-  to its 0.30 ns margin, and at the end +0.046 ns with hold +0.057 ns at
-  ff on the stage's own extraction; 232 slew and capacitance violators; 2
-  antenna nets. On that extraction the clock spread fails at ss (1.301 ns
-  above the mean, D07: 1.455) and passes at typical and ff.
+Since S03:
 
-Neither went on to GDS and sign-off: the stage had not barred the
-platform's probe cells, and its repairs sized six (K07) and two (K08)
-buffers to `probec_p_8`, whose supply pins no rail reaches, so K07's final
-report stopped (PSM-0069). The stage now bars them. So `make signoff` has
-not yet been seen to reach a closed database, and no sign-off run has been
-made since S03.
-
-Since S01:
-
-- The clock-pin slew is made by the tree (C12). Splitting the last-level
-  nets met the slew at the tree stage but widened the spread (C13, G32); a
-  split with the early groups delayed back kept the spread (C14) but its
-  cells filled the fenced ACS region, where the global-route hook's repair
-  then could not be legalized (G33). Most of the slow pins have two causes
-  that need no split: SRAM clock pins up to 617 um from their leaf buffer,
-  and registers hung straight on last-level nets. The flow now gives those
-  SRAM pins a leaf buffer of their own and moves those registers onto
-  leaves (C15, five cells): at the tree stage 3 register pins stay over
-  0.15 ns at typical (worst 0.154 ns, C10 0.405 ns) with the spread near
-  C10's, and on its tree the global-route hook's repair legalized and met
-  setup (G34, runs/cts.rst). No routed database has C15's tree yet.
+- The clock tree of C15 (SRAM clock pins on leaf buffers of their own,
+  registers off last-level nets) is routed and checked by sign-off in S04: clock-pin
+  slew 217 ps on 54 pins (S03: 390 ps on 39), port registers 3 over
+  (S03: 12), spread 1.091 ns at ss (S03: 1.455).
 - Shift mode is stated and constrained as one tester clock on both clock
   pins, with hold into held scan inputs not checked
   (`make shift-exceptions` proves the exception on the netlist; it passes
-  on D07's).
+  on K12's).
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed
   global routing (runs/floorplan.rst), so the floorplan stays as it was,
   with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
 - The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
-  on the same reroute procedures as the closure stage. On D07 with S03's
-  parasitics its repair met setup (+0.132 ns) and hold (+0.053 ns at ff
-  with the ECO's 60 ps) and left 512 of 9,866 violators of the 1.0 ns
-  transition limit, touching 7,430 nets; the global route of those nets in
-  a new session on the routed database overflowed (20,580 incremental,
-  2,095 without the incremental mode), and no round has a routed result
-  yet (E11, E12, runs/eco.rst).
+  on the closure stage's procedures: it repairs on sign-off's parasitics,
+  routes the whole design again and repairs twice more. That form has not
+  run yet; earlier forms on D07 met setup and hold in the repair but
+  overflowed their global routes in a new session (E11, E12, E13,
+  runs/eco.rst).
 - The hand-off views (`make handoff`) were written from D07 and S03's
   parasitics (H01, H02): the abstract's check passes, and the timing
   models equal flat timing within 0.0003 ns at every corner once they are
@@ -118,20 +104,20 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup after routing, sign-off, worst mode and corner | 0 | -1.435 ns at ss, 79 endpoints, TNS -21.4 ns (D07) | S03 (runs/signoff.rst) |
-| Hold after routing, sign-off, func and shift | 0 | met, worst +0.058 ns (D07) | S03 |
-| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 1,154 and 134 pins over at ss (D07) | S03 |
-| Antenna ratio, routed | 0 nets over | 86 nets (D07) | S03 |
-| DRC (KLayout deck), LVS, routing check | clean | clean | S03 |
+| Setup after routing, sign-off, worst mode and corner | 0 | -0.206 ns at ss, 1 endpoint, TNS -0.21 ns (K12) | S04 (runs/signoff.rst) |
+| Hold after routing, sign-off, func and shift | 0 | met, worst +0.044 ns (K12) | S04 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 168 and 11 pins over at ss (K12) | S04 |
+| Antenna ratio, routed | 0 nets over | 0 (K12) | S04 |
+| DRC (KLayout deck), LVS, routing check | clean | clean (K12) | S04 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
 | Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes; after the closure stage's repair 24 at the pass limit (touched nets), 0 after 14 passes (whole design, fresh global route) | D07; K04, K06 (runs/route.rst) |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
-| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 2.41 ns above at ss, 1.44 at typical, 0.82 at ff | C05; D05 with S01's parasitics (runs/route.rst) |
-| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% (sign-off's figure over the whole core: 45.2%) | P05, P08; S01 |
-| Static IR drop per rail | 3% | 0.81% VSS, 0.79% VDD at 141.7 mW | S01 |
+| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.091 ns above at ss, 0.609 at typical, 0.398 at ff (K12) | C05; `make clock-tree` on S04's parasitics (runs/signoff.rst, section 6) |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K12's final database without fill | P05, P08; `make check-floorplan` on K12 |
+| Static IR drop per rail | 3% | 0.82% VSS, 0.79% VDD at 142.6 mW (K12) | S04 |
 | Block latency without contention, 32 states per cycle | 800 cycles | 761 | B03 (runs/bench.rst) |
 | Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B03 |
 | Line and branch coverage of the bench | 90% each | 95.5%, 94.8% | `make coverage` at freeze |

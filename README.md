@@ -12,7 +12,7 @@ hooks.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed block before fill (run D07, netlist R13): SRAM
+The picture shows the routed and closed block before fill (run K12, netlist R13, `make picture` on its `5_2_closure.odb`): SRAM
 macros in green, the ACS array and branch metrics fenced in orange under
 the decision banks, other cells in blue, the fuse-bank keep-out and the
 blocked channels between macros in purple, and the pins in yellow. The

@@ -377,8 +377,11 @@ slack          setup -0.2057 ns at ss in func mode, 1 of 14,431 endpoints
                (S03: -1.4345 ns, 79, -21.4 ns), from
                ``u_viterbi/u_branch_metric/branch_metric_cs[7]`` to
                ``u_viterbi/u_acs/g_unit[10].predecessor_metric[15]``; the
-               stage's own extraction read -0.209 ns. Hold passes in both
-               modes at every corner, worst +0.044 ns.
+               stage's own extraction read -0.209 ns. The path crosses
+               ``u_viterbi/u_acs/net3236``, a long net of the slew list:
+               its ``clkbuf_8`` drives 572 fF with 16 diodes, and the
+               inverter after it takes 2.36 ns. Hold passes in both modes
+               at every corner, worst +0.044 ns.
 electrical     slew over 1.5 ns on 168 pins at ss, 94 at typical and 37 at ff,
                in both modes (S03: 1,154 and 52 at ss and typical), worst
                ``u_depuncture/u_combine/_1393_/A1`` at 4.853 ns and

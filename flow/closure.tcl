@@ -104,20 +104,7 @@ global_connect
 # Setup is repaired to 0.30 ns, slew and load to 20% inside their
 # limits, and hold to 50 ps, since the whole route that follows
 # moves wires that the repair has judged.
-#
-# Nets longer than 500 um are buffered. The resizer judges slew at
-# a net's pins on its Steiner tree, and a long net's routed wire is
-# longer: after K12's stage, 15 nets at ss stayed over 1.5 ns at their
-# loads with the driver's own slew within the limit, each with an
-# extent of 490 to 1,130 um and up to 30 diodes, and every repair of
-# the stage passed them over. The worst, net6808 (a buf_16 that an
-# earlier repair put on u_dec1/write_data_q[4]), ran 4,074 um of
-# wire, 1,786 um of it on met1 and 1,541 um on met2, across an extent
-# of 666 um, with eleven diodes: 0.79 pF and 4.41 ns at its loads,
-# 0.40 ns at its driver. 1,126 signal nets of K12's database span
-# more than 500 um.
-set ::repair_max_wire 500
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::repair_max_wire
+repair_design -slew_margin 20 -cap_margin 20
 repair_figures CLOSURE design
 repair_timing -setup -setup_margin 0.30 -skip_buffer_removal
 repair_figures CLOSURE setup

@@ -74,9 +74,7 @@ proc route_whole {tag drc_report antenna_report earlier_report} {
 # the flow's example design gcd routed and repaired by these
 # procedures), and ran to its end with buffering off. So a repair
 # that follows another one's reroute sets buffering to 0, and its
-# setup repair only sizes, swaps pins and clones. Where the caller
-# sets ::repair_max_wire (um), slew repair also buffers every net
-# longer than that.
+# setup repair only sizes, swaps pins and clones.
 # A repair command that stops on a global route short of its pins
 # (RSZ-0074) is reported in a line of its own, and the stage goes on
 # with what the command had done; any other error stops the stage.
@@ -99,11 +97,7 @@ proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit dr
   }
   hold_clock_tree $clock_tree 1
   est::set_parasitics_src placement
-  set design_args [list -slew_margin 10 -cap_margin 10]
-  if {[info exists ::repair_max_wire]} {
-    lappend design_args -max_wire_length $::repair_max_wire
-  }
-  routed_repair_step "$tag $stage" repair_design {*}$design_args
+  routed_repair_step "$tag $stage" repair_design -slew_margin 10 -cap_margin 10
   set setup_args [list -setup -setup_margin $setup_margin -skip_buffer_removal]
   if {!$buffering} {
     lappend setup_args -skip_buffering

@@ -382,10 +382,50 @@ whole design again (``route_whole``, shared with the closure stage), then
 repairs twice on its own extraction of the new wires, rerouting only what
 each repair touches (``repair_routed``). That form has not been run yet.
 
-9. Not run or not checked
-=========================
+9. E14: the round's new form on K12
+===================================
 
-- No ECO round reached a routed database (E10 to E12), so sign-off (timing, electrical,
+E14 is ``make eco`` of commit 5fccb9d (eco/cdec_eco.tcl: repair on
+sign-off's parasitics with every wire destroyed first, then the closure
+stage's whole route and two repairs on its own extraction) on K12's final
+database with S04's parasitics, in the same copy of the project, with 14
+threads. Its lines up to the whole route::
+
+   ECO base         slow  setup   -0.206  tns      -0.21  hold    0.190  tns     0.00
+   ECO base         fast  setup    4.248  tns       0.00  hold    0.024  tns     0.00
+   ECO base slew and capacitance violators 5939, 17:36:34
+   reroute: wires of 54654 further nets destroyed
+   ECO clock tree held: 1656 nets and drivers
+   [INFO RSZ-0034] Found 1315 slew violations.
+   [INFO RSZ-0039] Resized 1098 instances.
+   [INFO RSZ-0038] Inserted 208 buffers in 856 nets.
+   ECO design       slow  setup    0.079  tns       0.00  hold    0.086  tns     0.00
+   ECO design       fast  setup    4.246  tns       0.00  hold   -0.078  tns    -0.18
+   ECO design slew and capacitance violators 493, 17:36:57
+   [INFO RSZ-0046] Found 13 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   ECO hold         slow  setup    0.079  tns       0.00  hold    0.190  tns     0.00
+   ECO hold         fast  setup    4.246  tns       0.00  hold    0.055  tns     0.00
+   ECO hold slew and capacitance violators 493, 17:37:01
+   reroute: cells 222 added, 1098 resized, 614 moved, 2183 reconnected of 117274; 5845 nets touched
+
+On the unchanged base the ECO's values read setup -0.206 ns (as S04),
+hold +0.024 ns at ff with the ECO's 60 ps of hold uncertainty, and 5,939
+pins over the 1.0 ns transition limit or their load limit. The repair,
+with the wires destroyed first, ran without the signal 11 of the earlier
+form (runs/route.rst, section 28), met setup (+0.079 ns) and hold
+(+0.055 ns at ff) on its estimates, and left 493 violators, which the
+whole route and the two repairs after it take up. The 614 moved cells
+are resized cells that legalization placed again; the moved-cell share
+is counted by ``make eco-share`` on the finished revision. The round's
+whole route was running when the work was recorded; its result is not
+known.
+
+10. Not run or not checked
+==========================
+
+- No ECO round reached a routed database (E10 to E12; E14 was still
+  routing when recorded), so sign-off (timing, electrical,
   frozen, equiv, antenna, routing, ir, drc, lvs), the finish stage and the
   GDS were not run on an ECO result.
 - Shift mode is not repaired by the round and was timed only on the base.

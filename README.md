@@ -59,9 +59,11 @@ repair touches. On this machine's OpenROAD its procedures needed four
 changes, found by running them on the flow's example design
 (`make closure-smoke`, which CI runs; runs/route.rst, section 28). K12
 took 1 h 35 min on 14 threads; every detailed route ended clean, and
-the last antenna round left no net over the ratio. K13, running now,
-buffers every net over 500 um in the stage's repairs, against the slew
-and capacitance misses (runs/route.rst, section 30).
+the last antenna round left no net over the ratio. K13 buffered every
+net over 500 um in the stage's repairs, against the slew and capacitance
+misses: its global routes overflowed six times as much as K12's, and its
+detailed route did not converge (runs/route.rst, section 30), so the flow
+stays as K12 ran it.
 
 Since S03:
 
@@ -80,10 +82,13 @@ Since S03:
   with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
 - The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
   on the closure stage's procedures: it repairs on sign-off's parasitics,
-  routes the whole design again and repairs twice more. That form has not
-  run yet; earlier forms on D07 met setup and hold in the repair but
-  overflowed their global routes in a new session (E11, E12, E13,
-  runs/eco.rst).
+  routes the whole design again and repairs twice more. On K12 with S04's
+  parasitics (E14) its first repair took the 5,939 pins over the ECO's
+  1.0 ns transition or load limits to 493, with setup +0.079 ns and hold
+  +0.055 ns at ff (60 ps uncertainty) on its estimates; its whole route
+  was still running when this was recorded, so no ECO result is routed
+  yet (runs/eco.rst, section 9). Earlier forms on D07 overflowed their
+  global routes in a new session (E11, E12, E13).
 - The hand-off views (`make handoff`) were written from D07 and S03's
   parasitics (H01, H02): the abstract's check passes, and the timing
   models equal flat timing within 0.0003 ns at every corner once they are

@@ -417,9 +417,21 @@ form (runs/route.rst, section 28), met setup (+0.079 ns) and hold
 (+0.055 ns at ff) on its estimates, and left 493 violators, which the
 whole route and the two repairs after it take up. The 614 moved cells
 are resized cells that legalization placed again; the moved-cell share
-is counted by ``make eco-share`` on the finished revision. The round's
-whole route was running when the work was recorded; its result is not
-known.
+is counted by ``make eco-share`` on the finished revision.
+
+The whole route then ran as the closure stage's does: the global routes
+ended with an overflow of 280 (K12: 177), diodes went on first, and the
+detailed route converged, violations after each pass::
+
+   Total          2452342        483122           19.70%             4 /  3 / 280
+   ECO predicted diodes: 1113 on 381 nets, margin 20%
+   E14  41658 22502 20631 5951 2008 891 445 271 204 138 28 13 12 12 0
+   reroute: detailed route ends with 0 violations, 18:15:36
+   ECO antenna nets after routing 82
+
+The round's diode rounds were running when the work was recorded; its
+two repairs on its own extraction, fill and output were not reached, so
+its result is not known.
 
 10. Not run or not checked
 ==========================

@@ -85,9 +85,10 @@ Since S03:
   routes the whole design again and repairs twice more. On K12 with S04's
   parasitics (E14) its first repair took the 5,939 pins over the ECO's
   1.0 ns transition or load limits to 493, with setup +0.079 ns and hold
-  +0.055 ns at ff (60 ps uncertainty) on its estimates; its whole route
-  was still running when this was recorded, so no ECO result is routed
-  yet (runs/eco.rst, section 9). Earlier forms on D07 overflowed their
+  +0.055 ns at ff (60 ps uncertainty) on its estimates, and its whole
+  route converged to 0 violations with 82 antenna nets left for its diode
+  rounds, which were still running when this was recorded, so no ECO
+  result is finished yet (runs/eco.rst, section 9). Earlier forms on D07 overflowed their
   global routes in a new session (E11, E12, E13).
 - The hand-off views (`make handoff`) were written from D07 and S03's
   parasitics (H01, H02): the abstract's check passes, and the timing

@@ -60,6 +60,20 @@ proc cell_connections {inst} {
   return $pins
 }
 
+# A cell name of the form PREFIX<n> that the block does not hold,
+# counting on from ::reroute_diodes. A later session on a database
+# that already holds such names starts counting at 0 again: E14's
+# first diode round on K12 stopped there, since dbInst_create
+# returns NULL for a name in use.
+proc free_cell_name {prefix} {
+  set block [ord::get_db_block]
+  set name $prefix[incr ::reroute_diodes]
+  while {[$block findInst $name] ne "NULL"} {
+    set name $prefix[incr ::reroute_diodes]
+  }
+  return $name
+}
+
 # Master, location, orientation, status and connections of every
 # cell but fill, by name
 proc record_cells {} {
@@ -398,7 +412,9 @@ proc place_diodes {tag margin {prefix ""}} {
   set nets [dict create]
   foreach inst $diodes {
     if {$prefix ne ""} {
-      $inst rename $prefix[incr ::reroute_diodes]
+      if {![$inst rename [free_cell_name $prefix]]} {
+        error "reroute: diode [$inst getName] could not be renamed"
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -475,7 +491,10 @@ proc add_diodes {tag antenna_report {prefix ""}} {
         continue
       }
       set sink [[dict get $sinks $pin] getInst]
-      set diode [odb::dbInst_create $block $diode_master $prefix[incr ::reroute_diodes]]
+      set diode [odb::dbInst_create $block $diode_master [free_cell_name $prefix]]
+      if {$diode eq "NULL"} {
+        error "reroute: a diode for $pin could not be created"
+      }
       [$diode findITerm DIODE] connect $net
       $diode setLocation {*}[$sink getLocation]
       $diode setPlacementStatus PLACED

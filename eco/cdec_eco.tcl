@@ -122,6 +122,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Slew and load first, 10% inside the limits, since the rerouted
 # nets are extracted afresh at sign-off.
 repair_design -slew_margin 10 -cap_margin 10
+repair_long_nets ECO $reports/eco_design_long_nets.rpt
 summary design
 
 # A buffer that the base holds is never removed, so that no start

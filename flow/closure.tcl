@@ -105,6 +105,7 @@ global_connect
 # limits, and hold to 50 ps, since the whole route that follows
 # moves wires that the repair has judged.
 repair_design -slew_margin 20 -cap_margin 20
+repair_long_nets CLOSURE $::env(REPORTS_DIR)/closure_design_long_nets.rpt
 repair_figures CLOSURE design
 repair_timing -setup -setup_margin 0.30 -skip_buffer_removal
 repair_figures CLOSURE setup

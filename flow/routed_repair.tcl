@@ -54,6 +54,112 @@ proc route_whole {tag drc_report antenna_report earlier_report} {
 }
 
 # ------------------------------------------------------------
+# Long routed nets
+# ------------------------------------------------------------
+# repair_design judges a net by its extracted slew and load but
+# rebuilds it on a Steiner tree, and K12's last violators were nets
+# whose routes run far longer than their trees: net6808 (one load,
+# eleven diodes, pins over 666 um) has 4,100 um of wire and 4.41 ns
+# at its load, and u_depuncture/u_combine/carry[21] (four loads over
+# 316 um) has 3,142 um. The Steiner tree of such a net is within every
+# limit, so the repair leaves it (runs/route.rst, section 31).
+# Each net with a pin over its slew or load limit in the session's
+# parasitics is repaired alone with a
+# wire length limit of its own: the tree's extent scaled by the square
+# root of 60% of the limit over the worst figure (slew in distributed
+# RC grows with the square of the length), from 100 to 400 um. A net
+# driven by a macro gets a buffer beside the macro's pin instead,
+# since its tree is too short for any length limit. K13 set one
+# limit of 500 um for every net, which added 1,343 buffers and did
+# not route (section 30). SRAM address and mask pins are passed over:
+# their run-time view's 0.10 ns limit is met by no cell at ss, and
+# sign-off judges them by the project's own macro-pin limit. Returns
+# the count of nets repaired.
+proc repair_long_nets {tag report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set worst [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit value]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || $limit <= 0} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isBlock] && [$db_pin isInputSignal] && $limit < 0.5} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set key [get_full_name $net]
+    set ratio [expr {$value / $limit}]
+    if {![dict exists $worst $key] || [lindex [dict get $worst $key] 1] < $ratio} {
+      dict set worst $key [list $net $ratio]
+    }
+  }
+
+  set buffered 0
+  set repaired 0
+  dict for {key entry} $worst {
+    lassign $entry net ratio
+    set db_net [sta::sta_to_db_net $net]
+    set driver "NULL"
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        set driver_xy [list $x $y]
+      }
+    }
+    if {$driver eq "NULL" || [llength $xs] < 2} {
+      puts "$tag long net $key: no placed driver, left"
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set extent [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      lassign $driver_xy x y
+      # Without a name of its own, insert_buffer stops this OpenROAD
+      # with a segmentation fault in dbBlock::makeNewInstName.
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $key \
+        -buffer_name long_net_buffer -net_name long_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr buffered
+      puts [format "%s long net %s: %.2f of its limit, %.0f um, buffered at its macro pin" \
+        $tag $key $ratio $extent]
+      continue
+    }
+    set length [expr {min(400.0, max(100.0, $extent * sqrt(0.6 / $ratio)))}]
+    rsz::repair_net_cmd $net [sta::distance_ui_sta $length] 0.2 0.2
+    incr repaired
+    puts [format "%s long net %s: %.2f of its limit, %.0f um, wire length limit %.0f um" \
+      $tag $key $ratio $extent $length]
+  }
+  puts "$tag long nets: $repaired repaired alone, $buffered buffered at a macro pin"
+  return [expr {$repaired + $buffered}]
+}
+
+# ------------------------------------------------------------
 # Repair on the extracted routes, and reroute of what it touched
 # ------------------------------------------------------------
 # The incremental global route follows every change, the clock tree
@@ -98,6 +204,8 @@ proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit dr
   hold_clock_tree $clock_tree 1
   est::set_parasitics_src placement
   routed_repair_step "$tag $stage" repair_design -slew_margin 10 -cap_margin 10
+  routed_repair_step "$tag $stage" repair_long_nets "$tag $stage" \
+    $::env(REPORTS_DIR)/[string tolower $tag]_${stage}_long_nets.rpt
   set setup_args [list -setup -setup_margin $setup_margin -skip_buffer_removal]
   if {!$buffering} {
     lappend setup_args -skip_buffering

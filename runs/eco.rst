@@ -429,15 +429,26 @@ detailed route converged, violations after each pass::
    reroute: detailed route ends with 0 violations, 18:15:36
    ECO antenna nets after routing 82
 
-The round's diode rounds were running when the work was recorded; its
-two repairs on its own extraction, fill and output were not reached, so
-its result is not known.
+E14 then stopped in its first diode round, at 18:15, with the log's
+last line::
+
+   Error: cdec_eco.tcl, 188 invalid command name "NULL"
+
+The diode procedure (flow/reroute.tcl) named its diodes ``added_diode_``
+and a count that starts at 0 in each session. The closure stage, one
+session, never met a name twice, but K12's database already holds its
+own ``added_diode_`` cells, so ``odb::dbInst_create`` returned NULL for
+the ECO's first diode. Diodes and renamed cells now take the next name
+that the block does not hold, and a cell that cannot be made or renamed
+stops the stage with its own message (commit a82c3a2). The two repairs
+on the round's own extraction, fill and output were not reached, so
+E14 has no result. E15 (section 11) is the same round after the fix.
 
 10. Not run or not checked
 ==========================
 
-- No ECO round reached a routed database (E10 to E12; E14 was still
-  routing when recorded), so sign-off (timing, electrical,
+- No ECO round reached a routed database (E10 to E12; E14 stopped in
+  its first diode round), so sign-off (timing, electrical,
   frozen, equiv, antenna, routing, ir, drc, lvs), the finish stage and the
   GDS were not run on an ECO result.
 - Shift mode is not repaired by the round and was timed only on the base.

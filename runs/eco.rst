@@ -442,9 +442,22 @@ the ECO's first diode. Diodes and renamed cells now take the next name
 that the block does not hold, and a cell that cannot be made or renamed
 stops the stage with its own message (commit a82c3a2). The two repairs
 on the round's own extraction, fill and output were not reached, so
-E14 has no result. E15 (section 11) is the same round after the fix.
+E14 has no result. E15 (section 10) is the same round after the fix.
 
-10. Not run or not checked
+10. E15: E14 again after the name fix
+=====================================
+
+E15 was E14's round on K12 with S04's parasitics after commit a82c3a2
+(``make eco ROUTE_CORES=6``; the long-net repair of commit bc3c5e8 was
+not yet in its procedures). Its first repair and whole route read as
+E14's (493 violators after the first repair, setup +0.079 ns, hold
++0.055 ns at ff; whole route 0 violations, 82 antenna nets), and its
+diode rounds took the antenna nets from 82 to 9 and put 37 and 26
+diodes. The machine was then stopped, with every run on it, before the
+round's second repair; its work folder went with the machine, so E15
+has no result beyond these log lines, which were read while it ran.
+
+11. Not run or not checked
 ==========================
 
 - No ECO round reached a routed database (E10 to E12; E14 stopped in

@@ -62,8 +62,17 @@ took 1 h 35 min on 14 threads; every detailed route ended clean, and
 the last antenna round left no net over the ratio. K13 buffered every
 net over 500 um in the stage's repairs, against the slew and capacitance
 misses: its global routes overflowed six times as much as K12's, and its
-detailed route did not converge (runs/route.rst, section 30), so the flow
-stays as K12 ran it.
+detailed route did not converge (runs/route.rst, section 30), so that
+change was taken out. The closure stage now repairs each net still over
+its slew or load limit alone, with a wire length limit scaled to its
+extent and excess, and buffers SRAM outputs at the pin (section 31).
+K14, the flow with that change from synthesis on a new machine, halved
+the violators after each repair (82 and 69, against K12's 189 and 180),
+but the reroute after its second repair left 66 shorts in one 100 um
+window crowded with about 350 antenna diodes and fell back to a whole
+detailed route, which was still running when this was recorded, so K14
+has no final database or sign-off yet (section 32). The figures above
+remain K12's and S04's.
 
 Since S03:
 
@@ -87,8 +96,10 @@ Since S03:
   1.0 ns transition or load limits to 493, with setup +0.079 ns and hold
   +0.055 ns at ff (60 ps uncertainty) on its estimates, and its whole
   route converged to 0 violations with 82 antenna nets left for its diode
-  rounds, which were still running when this was recorded, so no ECO
-  result is finished yet (runs/eco.rst, section 9). Earlier forms on D07 overflowed their
+  rounds. E14 then stopped on an error in its first diode round (a diode
+  name that K12's database already held, now fixed), and E15, the same
+  round after the fix, went with its machine before its second repair,
+  so no ECO result is finished yet (runs/eco.rst, sections 9 and 10). Earlier forms on D07 overflowed their
   global routes in a new session (E11, E12, E13).
 - The hand-off views (`make handoff`) were written from D07 and S03's
   parasitics (H01, H02): the abstract's check passes, and the timing

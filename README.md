@@ -69,9 +69,10 @@ extent and excess, and buffers SRAM outputs at the pin (section 31).
 K14, the flow with that change from synthesis on a new machine, halved
 the violators after each repair (82 and 69, against K12's 189 and 180),
 but the reroute after its second repair left 66 shorts in one 100 um
-window crowded with about 350 antenna diodes and fell back to a whole
-detailed route, which was still running when this was recorded, so K14
-has no final database or sign-off yet (section 32). The figures above
+window crowded with about 350 antenna diodes; its whole detailed route
+after that ended with 69 violations, and so did the next antenna round's
+reroute, so K14 has no final database or sign-off, and the flow of this
+commit is not known to route clean (section 32). The figures above
 remain K12's and S04's.
 
 Since S03:

@@ -203,9 +203,15 @@ proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit dr
   }
   hold_clock_tree $clock_tree 1
   est::set_parasitics_src placement
+  # No long-net repair here (repair_long_nets): in K14 it buffered 11
+  # nets alone and 9 at macro pins after the whole route, among them
+  # u_depuncture/u_combine's carry nets, and the reroute that followed
+  # ended with 66 shorts in the 100 um window where those nets meet
+  # about 350 antenna diodes; a whole detailed route of that database
+  # ended with 69 (runs/route.rst, section 32). K12's second and
+  # third repairs, without it, rerouted clean. It stays in the first
+  # repairs, which a whole route follows.
   routed_repair_step "$tag $stage" repair_design -slew_margin 10 -cap_margin 10
-  routed_repair_step "$tag $stage" repair_long_nets "$tag $stage" \
-    $::env(REPORTS_DIR)/[string tolower $tag]_${stage}_long_nets.rpt
   set setup_args [list -setup -setup_margin $setup_margin -skip_buffer_removal]
   if {!$buffering} {
     lappend setup_args -skip_buffering

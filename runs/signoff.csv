@@ -2,16 +2,16 @@ name,figure,value
 cdec,bench_block_latency_cycles,761
 cdec,bench_cycles,116441
 cdec,bench_timeslot_latency_cycles,2032
-cdec,cell_area_um2,485658
+cdec,cell_area_um2,485597
 cdec,core_area_um2,6.63318e+06
 cdec,die_area_um2,6.7488e+06
-cdec,excepted_endpoints,10126
+cdec,excepted_endpoints,10124
 cdec,exceptions,11
-cdec,hold_slack_ns,0.043736
+cdec,hold_slack_ns,0.037195
 cdec,max_delays_ns,12
 cdec,period_ns,12.82
-cdec,power_mw,142.621
-cdec,setup_slack_ns,-0.205723
+cdec,power_mw,142.497
+cdec,setup_slack_ns,-0.72524
 cdec,synth_cells,50250
-cdec,timed_endpoints,30702
-cdec,wire_length_um,3.25099e+06
+cdec,timed_endpoints,30701
+cdec,wire_length_um,3.25823e+06

@@ -441,3 +441,120 @@ Own checks on K12's final database, run one by one in the same copy:
   2470081 um2 over 6400639 um2), limit 47.0%``. The limit is the one the
   check holds the placed database to (46% at RTL freeze, specification,
   section 7.1); the closure stage's repair cells and diodes add the rest.
+
+7. S05: whole sign-off run on K15
+=================================
+
+S05 is ``signoff run signoff/cdec.toml -j 14 --record --out
+build/signoff/full`` (signoff 1.6d), the first step of ``make signoff``,
+run by itself on K15's final database, netlist, extraction and GDS
+(runs/route.rst, section 33): commit ee55eda's flow from synthesis in an
+empty build folder. It ran from a copy of the project with no lock folder
+beside it, so lock had nothing to compare (CI runs lock). It took 25
+minutes, the KLayout deck most of it. The own checks below were run one
+by one after it on the same database, and the ECO round (E16,
+runs/eco.rst) from its parasitics. The tool's lines, without the
+notes::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        14 of 14 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  equiv        6 of 6 items passed, 57 s
+   PASS  crossings    8 of 8 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 120 s
+   PASS  gatesim      20 of 20 items passed, 145 s
+   PASS  grid         7 of 7 items passed, 150 s
+   PASS  antenna      1 of 1 items passed, 169 s
+   PASS  placement    4 of 4 items passed, 203 s
+   PASS  parasitics   3 of 3 items passed, 241 s
+   OPEN  electrical   7 of 19 items passed, 242 s
+   PASS  corners      12 of 12 items passed, 242 s
+   OPEN  slack        44 of 45 items passed, 242 s
+   PASS  macros       11 of 11 items passed, 245 s
+   PASS  power        4 of 4 items passed, 270 s
+   PASS  mutants      2 of 2 items passed, 283 s
+   OPEN  clocks       13 of 16 items passed, 362 s
+   PASS  constrained  19 of 19 items passed, 362 s
+   PASS  exceptions   3 of 3 items passed, 362 s
+   PASS  sdc          23 of 23 items passed, 363 s
+   PASS  ir           2 of 2 items passed, 410 s
+   PASS  routing      6 of 6 items passed, 447 s
+   PASS  rtl          7 of 7 items passed, 560 s
+   PASS  lvs          11 of 11 items passed, 864 s
+   PASS  drc          3 of 3 items passed, 1529 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cdec (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every miss stands under a pending row, so the verdict is OPEN. What stays
+open, against S04 on K12:
+
+=============  =================================================================
+Check          What failed (S05), against S04 on K12
+=============  =================================================================
+slack          setup -0.7252 ns at ss in func mode, 12 of 14,431 endpoints,
+               TNS -4.686 ns (S04: -0.2057 ns, 1), from
+               ``u_depuncture/release_ctx[0]`` to
+               ``u_depuncture/fetch_word[4]``, through the first repair's
+               long-net buffers on ``u_depuncture/net7109`` (a ``clkbuf_1``
+               among them, runs/route.rst, section 33); next
+               ``u_viterbi/u_acs/g_unit[12].predecessor_metric[25]`` at
+               -0.6017 ns and ``u_depuncture/fetch_word[0]``, ``[3]`` and
+               ``[2]`` at -0.43 ns. The stage's own extraction read
+               -0.715 ns. Hold passes in both modes at every corner, worst
+               +0.037 ns.
+electrical     slew over 1.5 ns on 130 pins at ss, 33 at typical and 3 at ff,
+               in both modes (S04: 168, 94, 37), worst
+               ``u_depuncture/u_combine/_1043_/A`` at 3.94 ns (S04: 4.853 ns),
+               then ``u_viterbi/u_acs/g_half_array.hold_metric[94]/D`` at
+               2.78 ns and the diodes ``ANTENNA_2366`` to ``ANTENNA_2376`` at
+               2.56 ns; capacitance on 9 pins at ss, 8 at typical and 7 at ff
+               (S04: 11, 11, 10), worst the SRAM read-data pins
+               ``u_dec0/u_macro/dout1[13]``, 70.28 fF, and
+               ``u_dec3/u_macro/dout1[26]``, 65.79 fF, against the macro's
+               27.56
+clocks         port registers up to 0.681 ns from the clk mean at ss, 3 of 274
+               (S04: 0.787 ns, 3), worst ``u_regport/event_crc_fail`` at
+               5.296 ns against a mean of 4.616; clock-pin slew 202.68 ps at
+               typical on 39 of 5,831 pins (S04: 217.19 ps, 54), worst
+               ``u_viterbi/u_branch_metric/branch_metric_cs[37]/CLK``
+=============  =================================================================
+
+The figures (S05's ``--record``, in runs/signoff.csv): cell area
+485,597 um2, wire 3,258,226 um, power 142.50 mW, setup -0.7252 ns, hold
++0.0372 ns, block latency 761 and timeslot latency 2,032 cycles, die area
+6,748,800 um2. IR drop 0.815% on VSS and 0.788% on VDD, both at
+``u_ir0/u_macro``.
+
+Own checks on K15's final database, run one by one in the same copy
+(``CHECK_ODB`` and ``CLOCK_ODB`` its ``6_final.odb``, ``CLOCK_SPEF``
+S05's parasitics):
+
+- ``make clock-tree``: fails at ss, passes at typical and ff; the latest
+  sink is ``u_dec1/read_valid1/CLK`` at every corner::
+
+     corner slow, wires extracted (.../parasitics/ss_100C_1v60.spef)
+     clk: 5805 sinks, insertion 4.311 to 5.981 ns, mean 4.848, skew 1.669, SRAMs 4.541 to 5.825
+     FAIL clk spread                 0.537 below and 1.133 above the mean, limit 1.00
+     corner typical ...
+     PASS clk spread                 0.297 below and 0.666 above the mean, limit 1.00
+     corner fast ...
+     PASS clk spread                 0.214 below and 0.416 above the mean, limit 1.00
+
+  (S04 on K12: 1.091 ns above the mean at ss.)
+- ``make check-floorplan``: every rule passes but utilization,
+  ``FAIL utilization 47.2% (cells 485597, taps 65211, macros 2470081 um2
+  over 6400639 um2), limit 47.0%``, as on K12; the scan rules pass
+  (``SCAN PASS``).
+- ``make scan-shift``: ``chains failed: 0``, ``SCAN SHIFT PASS``.
+- ``make shift-exceptions``: ``pins named: 8149, in 1 exceptions``,
+  ``SHIFT EXCEPTIONS PASS``.
+- ``make removed-registers``: ``28 of 28 proved``, ``REMOVED REGISTERS
+  PASS``; ``make xcheck``: ``XCHECK PASS``.

@@ -12,7 +12,7 @@ hooks.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed and closed block before fill (run K12, netlist R13, `make picture` on its `5_2_closure.odb`): SRAM
+The picture shows the routed and closed block before fill (run K15, netlist R13, `make picture` on its `5_2_closure.odb`): SRAM
 macros in green, the ACS array and branch metrics fenced in orange under
 the decision banks, other cells in blue, the fuse-bank keep-out and the
 blocked channels between macros in purple, and the pins in yellow. The
@@ -21,70 +21,71 @@ placed block after its clock tree (run C05) is in runs/place.png.
 ## Status
 
 The block is **not signed off**, and neither is its ECO revision, which
-has no routed result yet. The last whole sign-off run, S04, was made on
-K12: commit 5f16389's flow from synthesis in an empty build folder, with
-commit 5fccb9d's closure procedures (runs/signoff.rst, section 6). Its
-verdict is SIGNOFF FAIL only because two pending rows had nothing left to
-cover (antenna and the port buffer of `scan_out[7]` now pass); with those
-rows removed, as they are now, the same items read OPEN. The bench,
-coverage, mutants, gate-level simulation, equivalence, the comparison with
-the RTL, drc, lvs, routing, antennas, IR drop (0.82% VSS, 0.79% VDD at
-142.6 mW), power, grid, placement, macros, crossings, the constraint
-checks and the goals pass. Open, each in signoff/pending with its cause
-and attempts:
+has no signed-off result yet. The last whole sign-off run, S05, was made on
+K15: commit ee55eda's flow from synthesis in an empty build folder
+(runs/signoff.rst, section 7). Its verdict is SIGNOFF OPEN: every miss
+stands under a row of signoff/pending. The bench, coverage, mutants,
+gate-level simulation, equivalence, the comparison with the RTL, drc, lvs,
+routing, antennas, IR drop (0.815% VSS, 0.788% VDD at 142.5 mW), power,
+grid, placement, macros, crossings, the constraint checks and the goals
+pass. Open, each in signoff/pending with its cause and attempts:
 
-- setup -0.206 ns at ss on one endpoint of the ACS array (S03 on D07:
-  -1.435 ns, 79 endpoints); hold passes everywhere (+0.044 ns);
-- slew over 1.5 ns on 168 pins at ss, 94 at typical and 37 at ff, and
-  capacitance on 11 pins: 15 long routed nets behind strong drivers, most
-  with many diodes, whose wire is several times their extent (the worst,
-  4,074 um across 666 um), which the resizer, judging on Steiner trees,
-  leaves as they are (runs/route.rst, section 29);
-- port registers up to 0.787 ns from the clk mean (limit 0.5; 3 of 274)
-  and clock-pin slew of 217 ps at typical on 54 pins (limit 150);
-- of the project's own checks on K12's final database, the clock tree
-  fails at ss (clk 1.091 ns above its mean, limit 1.0; latest sink the SRAM
-  clock pin `u_ir1/u_macro/clk0`) and passes at typical and ff, and the
-  floorplan check fails on utilization (47.2% of the core less the
-  keep-out, against the 47.0% it holds the placed database to); scan
-  shift, the shift-mode exception, the removed registers, the four-state
-  reset and the scan rules pass.
+- setup -0.725 ns at ss on 12 endpoints, TNS -4.69 ns, worst into
+  `u_depuncture/fetch_word[4]` through the buffers that the closure
+  stage's first repair put on a long net (a `clkbuf_1` among them);
+  S04 on K12 read -0.206 ns on one endpoint; hold passes everywhere
+  (+0.037 ns);
+- slew over 1.5 ns on 130 pins at ss, 33 at typical and 3 at ff, and
+  capacitance on 9, 8 and 7 pins (S04: 168, 94, 37 and 11, 11, 10): long
+  routed nets behind strong drivers, most with many diodes, whose wire is
+  several times their extent, which the resizer, judging on Steiner trees,
+  leaves as they are (runs/route.rst, sections 29 and 33);
+- port registers up to 0.681 ns from the clk mean (limit 0.5; 3 of 274)
+  and clock-pin slew of 202.68 ps at typical on 39 pins (limit 150);
+- of the project's own checks on K15's final database, the clock tree
+  fails at ss (clk 1.133 ns above its mean, limit 1.0; latest sink
+  `u_dec1/read_valid1`) and passes at typical and ff, and the floorplan
+  check fails on utilization (47.2% of the core less the keep-out,
+  against the 47.0% it holds the placed database to); scan shift, the
+  shift-mode exception, the removed registers, the four-state reset and
+  the scan rules pass.
+
+K12's database, whose S04 read better setup, went with its machine, so
+K15 is the base that exists, and the figures below are S05's unless they
+name another run.
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
-extracted detailed routes, routes the design again globally and in
-detail with diodes put on first, puts diodes on the nets still over the
-antenna ratio and reroutes them alone, then splits the routed tree's
-slowest trunk nets and repairs twice more, rerouting only what each
-repair touches. On this machine's OpenROAD its procedures needed four
+extracted detailed routes, each net still over its slew or load limit
+repaired alone with a wire length limit of its own and SRAM outputs
+buffered at the pin, routes the design again globally and in detail with
+diodes put on first, puts diodes on the nets still over the antenna ratio
+and reroutes them alone, then splits the routed tree's slowest trunk nets
+and repairs twice more without the long-net repair, rerouting only what
+each repair touches. On this machine's OpenROAD its procedures needed four
 changes, found by running them on the flow's example design
-(`make closure-smoke`, which CI runs; runs/route.rst, section 28). K12
-took 1 h 35 min on 14 threads; every detailed route ended clean, and
-the last antenna round left no net over the ratio. K13 buffered every
-net over 500 um in the stage's repairs, against the slew and capacitance
-misses: its global routes overflowed six times as much as K12's, and its
-detailed route did not converge (runs/route.rst, section 30), so that
-change was taken out. The closure stage now repairs each net still over
-its slew or load limit alone, with a wire length limit scaled to its
-extent and excess, and buffers SRAM outputs at the pin (section 31).
-K14, the flow with that change from synthesis on a new machine, halved
-the violators after each repair (82 and 69, against K12's 189 and 180),
-but the reroute after its second repair left 66 shorts in one 100 um
-window crowded with about 350 antenna diodes; its whole detailed route
-after that ended with 69 violations, and so did the next antenna round's
-reroute, so K14 has no final database or sign-off, and the flow of this
-commit is not known to route clean (section 32). The figures above
-remain K12's and S04's.
+(`make closure-smoke`, which CI runs; runs/route.rst, section 28). K13
+buffered every net over 500 um in the stage's repairs: its global routes
+overflowed six times as much as K12's, and its detailed route did not
+converge (section 30). K14 repaired the long nets alone in all three
+repairs: the violators after each repair halved, but the reroute after
+its second repair left 66 shorts in one window crowded with antenna
+diodes (section 32). K15, with the long-net repair only in the first
+repair, routed clean at every step in 1 h 54 min on 14 threads, with 208
+slew and load violators on the stage's own extraction at its end (K12:
+250); its setup fell from +0.051 to -0.715 ns in the third repair's
+reroute, on paths through the first repair's weakest buffers (section
+33).
 
 Since S03:
 
 - The clock tree of C15 (SRAM clock pins on leaf buffers of their own,
-  registers off last-level nets) is routed and checked by sign-off in S04: clock-pin
+  registers off last-level nets) was routed and checked by sign-off in S04: clock-pin
   slew 217 ps on 54 pins (S03: 390 ps on 39), port registers 3 over
   (S03: 12), spread 1.091 ns at ss (S03: 1.455).
 - Shift mode is stated and constrained as one tester clock on both clock
   pins, with hold into held scan inputs not checked
   (`make shift-exceptions` proves the exception on the netlist; it passes
-  on K12's).
+  on K12's and on K15's).
 - G18 (runs/diagnosis.rst) measured why the first routed database missed:
   the ACS region's horizontal tracks, detours to the die's south edge and
   the antenna round. Two taller ACS regions and one wider region overflowed
@@ -122,20 +123,20 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup after routing, sign-off, worst mode and corner | 0 | -0.206 ns at ss, 1 endpoint, TNS -0.21 ns (K12) | S04 (runs/signoff.rst) |
-| Hold after routing, sign-off, func and shift | 0 | met, worst +0.044 ns (K12) | S04 |
-| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 168 and 11 pins over at ss (K12) | S04 |
-| Antenna ratio, routed | 0 nets over | 0 (K12) | S04 |
-| DRC (KLayout deck), LVS, routing check | clean | clean (K12) | S04 |
+| Setup after routing, sign-off, worst mode and corner | 0 | -0.725 ns at ss, 12 endpoints, TNS -4.69 ns (K15); S04 on K12: -0.206 ns, 1 endpoint | S05 (runs/signoff.rst) |
+| Hold after routing, sign-off, func and shift | 0 | met, worst +0.037 ns (K15) | S05 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 130 and 9 pins over at ss (K15) | S05 |
+| Antenna ratio, routed | 0 nets over | 0 (K15) | S05 |
+| DRC (KLayout deck), LVS, routing check | clean | clean (K15) | S05 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
 | Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes; after the closure stage's repair 24 at the pass limit (touched nets), 0 after 14 passes (whole design, fresh global route) | D07; K04, K06 (runs/route.rst) |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
-| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.091 ns above at ss, 0.609 at typical, 0.398 at ff (K12) | C05; `make clock-tree` on S04's parasitics (runs/signoff.rst, section 6) |
-| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K12's final database without fill | P05, P08; `make check-floorplan` on K12 |
-| Static IR drop per rail | 3% | 0.82% VSS, 0.79% VDD at 142.6 mW (K12) | S04 |
+| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.133 ns above at ss, 0.666 at typical, 0.416 at ff (K15) | C05; `make clock-tree` on S05's parasitics (runs/signoff.rst, section 7) |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K15's final database without fill | P05, P08; `make check-floorplan` on K15 |
+| Static IR drop per rail | 3% | 0.815% VSS, 0.788% VDD at 142.5 mW (K15) | S05 |
 | Block latency without contention, 32 states per cycle | 800 cycles | 761 | B03 (runs/bench.rst) |
 | Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B03 |
 | Line and branch coverage of the bench | 90% each | 95.5%, 94.8% | `make coverage` at freeze |

@@ -104,3 +104,40 @@ The early arrivals, which the check reports but does not judge, agree to
 one path. An output whose early path differs from its late one would
 still get its early arc from the late table, scaled by the chip's early
 derate.
+
+3. H03: views of K15
+====================
+
+H03 is ``make handoff HANDOFF_THREADS=1`` with ``HANDOFF_ODB`` set to
+K15's ``6_final.odb`` and ``HANDOFF_SPEF_DIR`` to S05's parasitics
+(runs/signoff.rst, section 7), commit ee55eda's scripts, which write the
+views as H02 did. It wrote every view in 12 minutes, one at a time, and
+every check passes. The abstract's lines::
+
+   outline    2962.000 x 2278.460 um, class BLOCK
+   pins       231 in the abstract, 231 ports compared
+   keep-out   2468.333 1784.793 2962.000 2278.460
+     met1      100 obstruction boxes, keep-out covered
+     met2     2897 obstruction boxes, keep-out covered
+     met3      345 obstruction boxes, keep-out covered
+     met4      204 obstruction boxes, keep-out covered
+     met5        5 obstruction boxes, keep-out covered
+   antenna    123 input pins carry a gate area, 123 inputs reach a gate
+   HANDOFF LEF PASS
+
+The models against flat timing of K15, late arcs, with the block's
+derates applied at the top, are given in the table below.
+
+===========  ==========================  ==========================  ==========================
+Corner       clk to dec_valid, late      clk to eq0_ready, late      reg_clk to reg_ack, late
+             (rise, fall)                (rise, fall)                (rise, fall)
+===========  ==========================  ==========================  ==========================
+ss           -0.0002, -0.0001 ns         -0.0005, -0.0006 ns         +0.0002, +0.0002 ns
+tt           +0.0001, +0.0001 ns         -0.0003, -0.0002 ns         -0.0003, -0.0004 ns
+ff           -0.0001, -0.0000 ns         -0.0001, -0.0001 ns         -0.0002, -0.0003 ns
+===========  ==========================  ==========================  ==========================
+
+Flat late clock-to-output at ss is 6.7385 ns to dec_valid, 6.0094 ns to
+eq0_ready and 2.8019 ns to reg_ack (rise; D07 in H02: 6.8317, 6.3497 and
+2.7898 ns). K15 is not signed off (S05 is OPEN), so these views are those
+of the best routed base, not of a signed-off revision.

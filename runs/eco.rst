@@ -457,13 +457,77 @@ diodes. The machine was then stopped, with every run on it, before the
 round's second repair; its work folder went with the machine, so E15
 has no result beyond these log lines, which were read while it ran.
 
-11. Not run or not checked
+11. E16: the round on K15
+=========================
+
+E16 is ``make eco`` of commit ee55eda (eco/cdec_eco.tcl with the
+closure stage's procedures: repair on sign-off's parasitics with every
+wire destroyed first and each net still over a limit repaired alone,
+then the whole route and two repairs on the round's own extraction) on
+K15's final database with S05's parasitics, in the copy of the project
+that built K15, with 14 threads. It started at 06:05. Its lines up to
+the whole route::
+
+   ECO base         slow  setup   -0.725  tns      -4.69  hold    0.221  tns     0.00
+   ECO base         fast  setup    4.189  tns       0.00  hold    0.017  tns     0.00
+   ECO base slew and capacitance violators 6229, 06:06:02
+   reroute: wires of 54664 further nets destroyed
+   ECO clock tree held: 1654 nets and drivers
+   ECO long nets: 64 repaired alone, 9 buffered at a macro pin
+   ECO design       slow  setup   -0.461  tns      -0.77  hold    0.119  tns     0.00
+   ECO design slew and capacitance violators 99, 06:06:57
+   ECO setup        slow  setup    0.056  tns       0.00  hold    0.119  tns     0.00
+   ECO hold         slow  setup    0.056  tns       0.00  hold    0.325  tns     0.00
+   ECO hold         fast  setup    4.187  tns       0.00  hold    0.051  tns     0.00
+   ECO hold slew and capacitance violators 99, 06:07:06
+   reroute: cells 338 added, 1106 resized, 610 moved, 2677 reconnected of 117237; 6123 nets touched
+
+On the unchanged base the ECO's values read setup -0.725 ns (as S05),
+hold +0.017 ns at ff with the ECO's 60 ps of hold uncertainty, and
+6,229 pins over the 1.0 ns transition limit or their load limit. The
+first repair left 99 of them (E14 on K12: 493), met setup (+0.056 ns)
+and hold (+0.051 ns at ff) on its estimates. The whole route's global
+routes ended with an overflow of 468 (E14: 280), its detailed route
+converged to 0 violations in 30 passes at 07:14, and its diode rounds
+then ran::
+
+   ECO antenna nets after routing 90
+   ECO antenna round 1:: 162 diodes added to 53 nets that had diodes
+   ECO antenna round 1: diodes: 96 on 59 nets, margin 10%
+   reroute: detailed route ends with 0 violations, 07:30:42
+   ECO antenna nets after round 1 6
+   ECO antenna round 2:: 34 diodes added to 3 nets that had diodes
+   [WARNING DPL-0011] Padding check failed (1).
+    u_dec1/u_macro_101
+   [ERROR DPL-0033] detailed placement checks failed.
+   Error: cdec_eco.tcl, 189 DPL-0033
+
+The round stopped at 07:31 in the placement check after the second
+diode round's legalization, which had moved only its 33 new cells. The
+failing cell is an unchanged one, ``u_dec1/u_macro_101``, which the
+legalization held locked: the diodes that the round puts beside each
+pin of a net still over the ratio are legalized around locked cells,
+and one came to stand within the padding of its neighbour, a tie cell
+(``sky130_fd_sc_hd__conb_1`` at (1,429.68, 930.24) um in K15's final
+database, which keeps one site free on each side, flow/padding.tcl). The
+closure stage stopped on the same check in K06 (``u_ring3/u_macro_142``,
+runs/route.rst, section 24), where the repair's own diodes were then
+legalized with the padding. The round's own diodes go through the
+general legalization, and the likeliest reading, not confirmed, is that
+it keeps no padding beside a locked neighbour. A tie
+cell left unlocked in that legalization, or a diode kept a site away
+from a tie cell when it is placed, would remove the cause; neither has
+been run. E16 has no result
+beyond these lines, and ``make eco-share`` and the ECO's sign-off were
+not run on it.
+
+12. Not run or not checked
 ==========================
 
-- No ECO round reached a routed database (E10 to E12; E14 stopped in
-  its first diode round), so sign-off (timing, electrical,
-  frozen, equiv, antenna, routing, ir, drc, lvs), the finish stage and the
-  GDS were not run on an ECO result.
+- No ECO round reached a finished database (E10 to E12; E14 stopped in
+  its first diode round, E16 in its second), so sign-off (timing,
+  electrical, frozen, equiv, antenna, routing, ir, drc, lvs), the finish
+  stage and the GDS were not run on an ECO result.
 - Shift mode is not repaired by the round and was timed only on the base.
   The script takes ``ECO_MODE=shift`` for a round of its own.
 - The antenna round after detailed routing (diodes only, every placed

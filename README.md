@@ -93,21 +93,21 @@ Since S03:
   with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
 - The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
   on the closure stage's procedures: it repairs on sign-off's parasitics,
-  routes the whole design again and repairs twice more. On K12 with S04's
-  parasitics (E14) its first repair took the 5,939 pins over the ECO's
-  1.0 ns transition or load limits to 493, with setup +0.079 ns and hold
-  +0.055 ns at ff (60 ps uncertainty) on its estimates, and its whole
-  route converged to 0 violations with 82 antenna nets left for its diode
-  rounds. E14 then stopped on an error in its first diode round (a diode
-  name that K12's database already held, now fixed), and E15, the same
-  round after the fix, went with its machine before its second repair,
-  so no ECO result is finished yet (runs/eco.rst, sections 9 and 10). Earlier forms on D07 overflowed their
-  global routes in a new session (E11, E12, E13).
-- The hand-off views (`make handoff`) were written from D07 and S03's
-  parasitics (H01, H02): the abstract's check passes, and the timing
-  models equal flat timing within 0.0003 ns at every corner once they are
-  written without the SDC's port loads and the block's derates are
-  applied at the top (H01's models lay up to 0.269 ns from it).
+  routes the whole design again and repairs twice more. On K15 with S05's
+  parasitics (E16) its first repair took the 6,229 pins over the ECO's
+  1.0 ns transition or load limits to 99, with setup +0.056 ns and hold
+  +0.051 ns at ff (60 ps uncertainty) on its estimates, and its whole
+  route converged to 0 violations. It then stopped on a placement check
+  (DPL-0033, padding beside a tie cell) after its second diode round, so
+  no ECO result is finished yet (runs/eco.rst, section 11). E14 on K12
+  stopped on a diode name (fixed since) and E15 went with its machine
+  (sections 9 and 10); earlier forms on D07 overflowed their global
+  routes in a new session (E11, E12, E13).
+- The hand-off views (`make handoff`) of K15 with S05's parasitics (H03)
+  pass every check: the abstract's, and the timing models within
+  0.0006 ns of flat timing at every corner with the block's derates
+  applied at the top (runs/handoff.rst, section 3). They are the views of
+  the best routed base, which is not signed off.
 
 ## RTL freeze
 

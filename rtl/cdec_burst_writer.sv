@@ -51,15 +51,14 @@ module cdec_burst_writer
   // ----------------------------------------------------------
   // The port side frames bursts at the equalizer handshake. Between bursts
   // eq_ready is low, so that a first beat is only shown until its burst has
-  // a free slot and reserved queue room. A first beat that cuts an open
-  // burst has already been taken, and it waits in the beat buffer instead.
+  // a free slot and reserved queue room. Inside a burst eq_ready falls at
+  // once for a first beat, which is then held and decided like any other.
   typedef enum logic [2:0] {
     PORT_HUNT,
     PORT_STRAY,
     PORT_DROP,
     PORT_SKIP,
     PORT_OPEN,
-    PORT_HELD,
     PORT_ENTER,
     PORT_BURST
   } port_state_t;
@@ -78,14 +77,17 @@ module cdec_burst_writer
 
   logic ready_q;
   logic ready_next;
+  logic inside_q;
   logic accept;
+  logic cut_shown;
   logic table_discard;
   logic capture;
-  logic held_last;
-  logic held_last_next;
 
-  assign eq_ready = ready_q;
-  assign accept   = eq_valid && ready_q;
+  // eq_ready follows eq_first within the cycle, a path from input to
+  // output that the port budgets leave 1.3 ns for
+  assign eq_ready  = ready_q && !(eq_first && inside_q);
+  assign accept    = eq_valid && eq_ready;
+  assign cut_shown = eq_valid && eq_first && ready_q;
 
   // Context table entry as the beat is taken
   assign table_discard = !scheme_valid(eq_cs) || !ctx_enable[eq_ctx] || (ctx_carrier[eq_ctx] != CARRIER);
@@ -107,18 +109,15 @@ module cdec_burst_writer
   // Beat buffer, two entries
   // ----------------------------------------------------------
   logic        fifo_push;
-  logic        fifo_push_drop;
   logic        fifo_pop;
   logic        head_valid;
   logic        tail_valid;
   logic [23:0] head_soft;
   logic        head_first;
   logic        head_last;
-  logic        head_drop;
   logic [23:0] tail_soft;
   logic        tail_first;
   logic        tail_last;
-  logic        tail_drop;
   logic        head_free;
   logic [1:0]  fifo_count;
   logic [1:0]  fifo_count_next;
@@ -147,19 +146,16 @@ module cdec_burst_writer
         head_soft  <= tail_soft;
         head_first <= tail_first;
         head_last  <= tail_last;
-        head_drop  <= tail_drop;
       end else begin
         head_soft  <= eq_soft;
         head_first <= eq_first;
         head_last  <= eq_last;
-        head_drop  <= fifo_push_drop;
       end
     end
     if (fifo_push && !(head_free && !tail_valid)) begin
       tail_soft  <= eq_soft;
       tail_first <= eq_first;
       tail_last  <= eq_last;
-      tail_drop  <= fifo_push_drop;
     end
   end
 
@@ -169,12 +165,10 @@ module cdec_burst_writer
   logic open_grant;
 
   always_comb begin
-    port_next      = port_state;
-    ready_next     = 1'b0;
-    capture        = 1'b0;
-    fifo_push      = 1'b0;
-    fifo_push_drop = 1'b0;
-    held_last_next = held_last;
+    port_next  = port_state;
+    ready_next = 1'b0;
+    capture    = 1'b0;
+    fifo_push  = 1'b0;
 
     case (port_state)
       PORT_HUNT: begin
@@ -208,13 +202,7 @@ module cdec_burst_writer
 
       PORT_SKIP: begin
         ready_next = 1'b1;
-        if (accept && eq_first && !table_discard) begin
-          capture        = 1'b1;
-          fifo_push      = 1'b1;
-          held_last_next = eq_last;
-          port_next      = PORT_HELD;
-          ready_next     = 1'b0;
-        end else if (accept && eq_last) begin
+        if (cut_shown || (accept && eq_last)) begin
           port_next  = PORT_HUNT;
           ready_next = 1'b0;
         end
@@ -224,15 +212,6 @@ module cdec_burst_writer
         if (open_grant) begin
           port_next  = PORT_ENTER;
           ready_next = 1'b1;
-        end
-      end
-
-      PORT_HELD: begin
-        if (open_grant) begin
-          port_next  = PORT_BURST;
-          ready_next = !held_last && fifo_room_next;
-          if (held_last)
-            port_next = PORT_HUNT;
         end
       end
 
@@ -249,24 +228,15 @@ module cdec_burst_writer
 
       default: begin
         ready_next = fifo_room_next;
-        if (accept) begin
+        if (cut_shown) begin
+          // The first beat is not taken. A marker with its first flag
+          // enters the buffer to end the burst being packed.
+          fifo_push  = 1'b1;
+          port_next  = PORT_HUNT;
+          ready_next = 1'b0;
+        end else if (accept) begin
           fifo_push = 1'b1;
-          if (eq_first) begin
-            // A first beat cuts the open burst. A discarded one enters the
-            // buffer only as a marker that ends the burst being packed.
-            fifo_push_drop = table_discard;
-            if (table_discard) begin
-              port_next  = PORT_SKIP;
-              ready_next = !eq_last;
-              if (eq_last)
-                port_next = PORT_HUNT;
-            end else begin
-              capture        = 1'b1;
-              held_last_next = eq_last;
-              port_next      = PORT_HELD;
-              ready_next     = 1'b0;
-            end
-          end else if (eq_last) begin
+          if (eq_last) begin
             port_next  = PORT_HUNT;
             ready_next = 1'b0;
           end
@@ -279,14 +249,13 @@ module cdec_burst_writer
     if (!rst_n) begin
       port_state <= PORT_HUNT;
       ready_q    <= 1'b0;
-      held_last  <= 1'b0;
+      inside_q   <= 1'b0;
       burst_drop <= 1'b0;
     end else begin
       port_state <= port_next;
       ready_q    <= ready_next;
-      held_last  <= held_last_next;
-      burst_drop <= accept && eq_first && (port_state == PORT_DROP ||
-                    ((port_state == PORT_SKIP || port_state == PORT_BURST) && table_discard));
+      inside_q   <= port_next == PORT_SKIP || port_next == PORT_BURST;
+      burst_drop <= accept && eq_first && port_state == PORT_DROP;
     end
   end
 
@@ -353,7 +322,7 @@ module cdec_burst_writer
   assign produce   = beat_used && (phase != 3'd0);
   assign can_write = !write_request || write_grant;
   assign beat_take   = (pack_state == PACK_RUN) && head_valid && !cut && (!produce || can_write);
-  assign fifo_pop  = beat_take || ((pack_state == PACK_RUN) && cut && head_drop);
+  assign fifo_pop  = beat_take || ((pack_state == PACK_RUN) && cut);
   assign need_end  = length_error || burst_ends_block;
 
   always_comb begin
@@ -498,7 +467,7 @@ module cdec_burst_writer
 
   assign request_free  = !record_request || record_grant;
   assign request_close = (pack_next == PACK_END) && !write_request_next;
-  assign request_open  = (port_next == PORT_OPEN || port_next == PORT_HELD) && (pack_next == PACK_IDLE);
+  assign request_open  = (port_next == PORT_OPEN) && (pack_next == PACK_IDLE);
   assign open_grant    = record_request && record_open && record_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -144,6 +144,10 @@ proc hold_clock_tree {objects held} {
 # Cells whose master and location are unchanged since the record
 # are locked, so that only new, resized and moved cells move. An
 # unlocked pass on a routed database moved cells all over the core.
+# Tie cells stay free, because the legalizer keeps no padding beside
+# a locked cell, and the padding check then failed on a diode placed
+# against u_dec1/u_macro_101 (E16) and u_ring3/u_macro_142 (K06). A
+# tie cell that moves is found by touched_nets.
 # A cell that a script moved (the driver of a split trunk net, which
 # goes to the centre of its sinks, clock_trunks.tcl) stands off the
 # site grid until legalization places it.
@@ -154,6 +158,7 @@ proc legalize_changed {record} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $record $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
         && [[$inst getMaster] getName] eq [lindex [dict get $record $name] 0]
         && [$inst getLocation] eq [lindex [dict get $record $name] 1]} {
       $inst setPlacementStatus LOCKED
@@ -516,7 +521,7 @@ proc give_diodes {tag margin antenna_report {prefix ""}} {
   global_route -start_incremental {*}$::reroute_args
   set added [add_diodes $tag $antenna_report $prefix]
   legalize_changed $record
-  destroy_wires $added
+  destroy_wires [dict merge $added [touched_nets $record]]
   global_route -end_incremental {*}$::reroute_args -verbose
   return [dict merge $added [place_diodes $tag $margin $prefix]]
 }

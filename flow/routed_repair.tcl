@@ -110,6 +110,10 @@ proc repair_long_nets {tag report} {
     }
   }
 
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   set buffered 0
   set repaired 0
   dict for {key entry} $worst {
@@ -156,6 +160,21 @@ proc repair_long_nets {tag report} {
       $tag $key $ratio $extent $length]
   }
   puts "$tag long nets: $repaired repaired alone, $buffered buffered at a macro pin"
+
+  # The net repair sizes its buffers on Steiner estimates, and K15's
+  # worst setup paths ran through its clkbuf_1 buffers on long routed
+  # wires, which no later repair resized (runs/route.rst, section 33).
+  # Each of its buffers weaker than buf_4 becomes a buf_4.
+  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]
+        && [regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} [[$inst getMaster] getName]]} {
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
+  puts "$tag long nets: $upsized buffers made buf_4"
   return [expr {$repaired + $buffered}]
 }
 

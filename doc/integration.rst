@@ -155,8 +155,9 @@ both       40 ns     shift      one tester clock on both pins, edges
 
 In func mode ``clk`` and ``reg_clk`` are asynchronous. Every crossing is a
 synchronized handshake or data held stable under it, bounded to 12 ns inside
-the block, so the chip needs no relation between the two clocks and should
-treat them as asynchronous. The block was closed with 0.40 ns of setup and
+the block, so the chip needs no relation between the two clocks within the
+period limits of the register-port guard (specification, section 6.2) and
+should treat them as asynchronous. The block was closed with 0.40 ns of setup and
 0.04 ns of hold uncertainty on both.
 
 The insertion delay to the block's registers is given below as the mean,
@@ -187,6 +188,9 @@ models at typical the clock pins load the chip with 9.4 fF (clk) and
 active low and asynchronous. Each reaches only a two-stage synchronizer in
 its own domain, which asserts and releases the domain's internal reset on
 that domain's clock, and the clock must run for three cycles of a reset.
+Both clocks must run during the power-up reset, because a register side that
+has not been reset can hold a request of random content, which the core
+performs.
 The path from each pin to its synchronizer is bounded to 12 ns and has no
 hold check. What a reset of one domain alone does to the other is given in
 the specification, section 6.2.

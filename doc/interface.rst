@@ -87,8 +87,7 @@ A burst is discarded whole, its beats accepted and counted once in
 BURST_DROPS, when its coding-scheme code is 13 to 15, when its context is
 disabled in the context table, or when the context is bound to the other
 carrier. A discarded burst changes no burst record. The context table entry
-is taken while the burst's first beat is presented, up to about five cycles
-before the beat is accepted.
+is taken while the burst's first beat is presented, before it is accepted.
 
 2.3 Burst records
 -----------------
@@ -107,8 +106,8 @@ At its last beat, a length error breaks the context's open radio block. A
 burst that completes RLC blocks (section 2.1) then queues them for decoding if
 the radio block is not broken. A burst with index 3 closes the radio block,
 and a broken one is dropped. Each dropped radio block gives one output block
-of a header and a status word, with the length-error flag if a length error
-broke it, and counts once in RADIO_DROPS. A missing burst, a repeated burst
+of a header and a status word, with the length-error flag if any of its
+bursts had a length error, and counts once in RADIO_DROPS. A missing burst, a repeated burst
 and a burst out of order thus each drop the radio block.
 
 For MCS-8 and MCS-9 the first RLC block is queued at the last beat of burst 1
@@ -125,7 +124,8 @@ in burst 0 or 1 queues nothing and gives one dropped output block.
 ``eqP_ready`` is low while the core is in reset. Besides that, a writer holds
 ``eqP_ready`` low at the first beat of a recorded burst until the burst's
 slot is free and the block queue has room for every entry that the burst can
-add, which are then reserved. A reservation is returned at the burst's last
+add, which are then reserved. A first beat is also held while the writer
+closes the previous burst, for at most 20 cycles. A reservation is returned at the burst's last
 beat, whether or not an entry is added. A ring slot, or a landing slot, is
 owned by the RLC block whose bursts it holds, from the moment that block is
 queued until the depuncture unit has read the last word of each of them. The
@@ -144,8 +144,12 @@ full.
 ---------
 
 Blocks leave in queue order, and the words of one block leave without another
-block's words between them. Queue order is the order in which RLC blocks are
-queued and radio blocks dropped, carrier 0 first within one cycle. The first
+block's words between them. Queue order is the order in which the bank
+scheduler takes the events that queue RLC blocks and drop radio blocks,
+carrier 0 first within one cycle. It takes each event between the cycle
+before its deciding beat (section 2.3) is accepted and 20 cycles after it,
+so blocks of the two carriers decided less than 20 cycles apart may leave in
+either order. The first
 RLC block of a radio block leaves before the second, and for MCS-8 and MCS-9
 it may leave before bursts 2 and 3 arrive. ``dec_valid`` may fall between
 words of a block.
@@ -171,7 +175,8 @@ Bits    Field
 ======  ==================================================================
 
 For a dropped radio block the header gives the scheme, context and carrier
-of the dropped radio block, and the other fields are zero.
+of the dropped radio block, and the other fields are zero. When a context is
+moved to the other carrier within a radio block, the carrier field is free.
 
 3.3 Data words
 --------------
@@ -204,11 +209,14 @@ The register port is a four-phase request and acknowledge on ``reg_clk``.
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and
 ``reg_ack`` falls in response. ``reg_rdata`` is valid while ``reg_ack`` is
-high after a read. A new request may be raised once ``reg_ack`` is low. An
-access to an idle port takes about 5 reg_clk cycles from request to
-acknowledge. After each access the port waits for the core's acknowledge to
-stay low (specification, section 6.2), so a request raised as soon as
-``reg_ack`` falls takes 9 to 13 cycles. Every address is acknowledged.
+high after a read. A new request may be raised once ``reg_ack`` is low.
+Cycles are counted from the reg_clk edge that first samples ``reg_req`` high
+to the edge that first samples ``reg_ack`` high. An access to an idle port
+takes 5 or 6 cycles. After each access the port waits for the core's
+acknowledge to stay low (specification, section 6.2), so ``reg_ack`` rises no
+sooner than 12 cycles after it last rose, and a request raised as soon as
+``reg_ack`` falls takes 9 to 13 cycles if ``reg_req`` fell in the cycle in
+which ``reg_ack`` was first seen high. Every address is acknowledged.
 Unmapped addresses read zero and ignore writes.
 
 4.2 Registers

@@ -434,7 +434,8 @@ status word is accepted (``dec_valid`` and ``dec_ready`` high with
 ``dec_last``). The own last burst is burst 1 for the first RLC block of
 MCS-8 and MCS-9 and burst 3 for every other block. A block is without
 contention when the decoder is idle and no block is queued ahead of it as
-that beat is accepted. The second RLC block of MCS-7 is never without
+that beat is accepted, and bursts arrive on at most one carrier while it is
+decoded. The second RLC block of MCS-7 is never without
 contention. The latency of a timeslot counts from the last of the beats in
 the timeslot that complete RLC blocks, on either carrier, to the status word
 of the last of those blocks.
@@ -477,8 +478,9 @@ ends with burst 1, a timeslot completes at most two 612-step blocks or four
 blocks leave after about 20 + 4 x 468 + 130 + 3 = 2,025 cycles, against
 3,000. The workload run measures 761 and 2,032 cycles (runs/bench.rst, run
 B03). The depuncture unit reads the words of each burst in order and keeps
-a window of two words for each bank, so that ring reads limit no scheme,
-MCS-5 and MCS-6 with their 1,248 values included.
+a window of two words for each bank, so that ring reads limit no scheme
+while at most one carrier writes the rings, MCS-5 and MCS-6 with their 1,248
+values included.
 
 6. Clocks, resets and test
 ==========================
@@ -499,7 +501,8 @@ by a four-phase handshake. The register side holds the request fields
 (write enable, address, write data) stable while its request is high, so the
 core reads them as a qualified crossing behind the synchronized request. The
 core returns the acknowledge with its read data held in a register, and the
-register side captures that data behind the synchronized acknowledge. Each
+register side captures that data behind the synchronized acknowledge, and
+lowers its request in the same cycle. Each
 crossing has a two-stage synchronizer, and every path between the domains is
 bounded to 12 ns by a maximum-delay constraint.
 
@@ -523,8 +526,10 @@ the insertion delay moves them but costs no slack.
 
 Each raw reset reaches only a two-stage synchronizer in its own domain, which
 asserts and releases the domain's internal reset on that domain's clock
-edges. The clock must run for three cycles of a reset. The holding registers
-of the crossing (request fields and read data) have no reset.
+edges. The clock must run for three cycles of a reset. Both clocks must run
+during the power-up reset, because a register side that has not been reset
+can hold a request of random content, which the core performs. The holding
+registers of the crossing (request fields and read data) have no reset.
 
 After every access, and after a register-port reset, the register side
 passes no new request to the core until its own request is low and the
@@ -536,7 +541,8 @@ cycles later and drops it one cycle after that, so the acknowledge ends at
 most 51 ns after the request fell. With 12 ns back, the register side's first
 synchronizer stage catches it no later than the second reg_clk edge after
 the request fell, and the guard sees it at the fourth. Four cycles leave one
-reg_clk cycle of margin.
+reg_clk cycle of margin. The guard holds for a clk period of at most
+12.82 ns and a reg_clk period of at least 25.0 ns.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) does the following.
 
@@ -547,8 +553,10 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) does the following.
   reset starts with ``dec_first``.
 - The context table, the IR flags (all empty) and the counters are cleared.
   The IR memory keeps its content.
-- A register request waits without ``reg_ack`` until the core is out of
-  reset and then completes. If the request is still high when the core
+- A request that the core acknowledged before its reset can complete while
+  the reset lasts, and a write among them is cleared by the reset. Every
+  other request waits without ``reg_ack`` until the core is out of reset and
+  then completes. If the request is still high when the core
   leaves reset, the core performs the access again, even one that it had
   acknowledged before the reset and whose acknowledge the register side has
   caught. The access completes with the read data of the first acknowledge
@@ -563,7 +571,9 @@ following.
 - The core completes an access whose request it had already caught, with the
   request fields as they were held, and drops one it had not caught.
 - After the release, the guard applies as after an access, so that an
-  acknowledge of the abandoned access never completes a new request.
+  acknowledge of the abandoned access never completes a new request. A
+  request that the master still holds after the release is taken as a new
+  access once the guard has passed.
 
 6.3 Scan
 --------

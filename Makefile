@@ -28,7 +28,8 @@ RTL         := $(if $(RTL),$(RTL),build/flow-scratch/cdec_scratch.sv)
 SDC         := constraints/cdec.sdc
 SRAM_VIEWS  := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef $(VIEWS)/$(sram)_TT_1p8V_25C.lib)
 FLOORPLAN   := flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl
-PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl
+PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
+               flow/port_gates.tcl
 CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/clock_leaves.tcl flow/post_cts.tcl
 
 .PHONY: all synth cells floorplan place cts route closure final gds closure-smoke check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE

@@ -78,15 +78,19 @@ module cdec_burst_writer
   logic ready_q;
   logic ready_next;
   logic inside_q;
+  logic ready_port_q;
+  logic inside_port_q;
   logic accept;
   logic cut_shown;
   logic table_discard;
   logic capture;
 
-  // eq_ready follows eq_first within the cycle, a path from input to
-  // output that the port budgets leave 1.3 ns for
-  assign eq_ready  = ready_q && !(eq_first && inside_q);
-  assign accept    = eq_valid && eq_ready;
+  // eq_ready follows eq_first within the cycle, and the port budgets
+  // leave that path under 1 ns at ss. Copies of ready_q and inside_q
+  // drive eq_ready alone, so that it is one gate, which the flow
+  // places at the pins without a port buffer.
+  assign eq_ready  = ready_port_q && !(eq_first && inside_port_q);
+  assign accept    = eq_valid && ready_q && !(eq_first && inside_q);
   assign cut_shown = eq_valid && eq_first && ready_q;
 
   // Context table entry as the beat is taken
@@ -247,15 +251,19 @@ module cdec_burst_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_state <= PORT_HUNT;
-      ready_q    <= 1'b0;
-      inside_q   <= 1'b0;
-      burst_drop <= 1'b0;
+      port_state    <= PORT_HUNT;
+      ready_q       <= 1'b0;
+      inside_q      <= 1'b0;
+      ready_port_q  <= 1'b0;
+      inside_port_q <= 1'b0;
+      burst_drop    <= 1'b0;
     end else begin
-      port_state <= port_next;
-      ready_q    <= ready_next;
-      inside_q   <= port_next == PORT_SKIP || port_next == PORT_BURST;
-      burst_drop <= accept && eq_first && port_state == PORT_DROP;
+      port_state    <= port_next;
+      ready_q       <= ready_next;
+      inside_q      <= port_next == PORT_SKIP || port_next == PORT_BURST;
+      ready_port_q  <= ready_next;
+      inside_port_q <= port_next == PORT_SKIP || port_next == PORT_BURST;
+      burst_drop    <= accept && eq_first && port_state == PORT_DROP;
     end
   end
 

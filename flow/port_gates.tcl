@@ -1,0 +1,35 @@
+# ============================================================
+# port_gates.tcl  Equalizer ready gates beside their pins
+# ============================================================
+
+# The path from eqP_first to eqP_ready has under 1 ns at ss. Global
+# placement drew eq0's port buffers and ready gate 250 um into the
+# core, 0.28 ns over after clock tree synthesis, so the output buffer
+# is removed and the gate and the input buffer of eqP_first are placed
+# at the pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach carrier {0 1} {
+  set ready [$block findBTerm eq${carrier}_ready]
+  set buffer [[[$ready getNet] getFirstOutput] getInst]
+  if {![string match "sky130_fd_sc_hd__buf_*" [[$buffer getMaster] getName]]} {
+    error "port_gates: eq${carrier}_ready is not driven by a port buffer"
+  }
+  remove_buffers [get_cells [$buffer getName]]
+  set gate [[[$ready getNet] getFirstOutput] getInst]
+
+  set first [$block findBTerm eq${carrier}_first]
+  set loads [[$first getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "port_gates: eq${carrier}_first has [llength $loads] loads, not its port buffer alone"
+  }
+  set input [[lindex $loads 0] getInst]
+
+  set x [$core xMin]
+  set y [[$ready getBBox] yMin]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $input setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $input setPlacementStatus PLACED
+  puts "port_gates: [$gate getName] ([[$gate getMaster] getName]) and [$input getName] at eq${carrier}_ready"
+}

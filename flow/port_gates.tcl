@@ -15,8 +15,20 @@ foreach carrier {0 1} {
   if {![string match "sky130_fd_sc_hd__buf_*" [[$buffer getMaster] getName]]} {
     error "port_gates: eq${carrier}_ready is not driven by a port buffer"
   }
-  remove_buffers [get_cells [$buffer getName]]
-  set gate [[[$ready getNet] getFirstOutput] getInst]
+  set inner [[$buffer findITerm A] getNet]
+  set outputs [$inner getITerms]
+  if {[llength $outputs] != 2} {
+    error "port_gates: the gate of eq${carrier}_ready has other loads"
+  }
+  set driver [$inner getFirstOutput]
+  set gate [$driver getInst]
+
+  # The resizer's remove_buffers stops here on the placement
+  # parasitics (EST-0104), so the buffer is taken out in the database.
+  odb::dbInst_destroy $buffer
+  $driver disconnect
+  $driver connect [$ready getNet]
+  odb::dbNet_destroy $inner
 
   set first [$block findBTerm eq${carrier}_first]
   set loads [[$first getNet] getITerms]

@@ -43,5 +43,12 @@ foreach carrier {0 1} {
   $gate setPlacementStatus PLACED
   $input setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
   $input setPlacementStatus PLACED
+
+  # Hold repair after clock tree synthesis made this buffer a
+  # clkdlybuf4s15_1 for the registers behind it, 0.44 ns on the path
+  # to eqP_ready. As a fixed buf_4 it keeps its delay, and hold
+  # buffers go on the branches to those registers instead.
+  $input swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  $input setDoNotTouch 1
   puts "port_gates: [$gate getName] ([[$gate getMaster] getName]) and [$input getName] at eq${carrier}_ready"
 }

@@ -221,7 +221,10 @@ every port, shift mode              one clock  16.0 ns          16.0 ns
 ==================================  =========  ===============  ===============
 
 Every input is constrained as driven by a sky130_fd_sc_hd__buf_2 and every
-output as loaded with 20 fF. The block holds transitions to 1.5 ns. Sign-off
+output as loaded with 20 fF. ``eqP_ready`` falls in the cycle in which a
+first beat is shown inside an open burst, so the path from ``eqP_first`` to
+``eqP_ready`` is combinational and takes both budgets. It runs through one
+input buffer and one gate placed at the pins. The block holds transitions to 1.5 ns. Sign-off
 asks the port registers of clk to lie within 0.5 ns of the mean arrival, and
 those of reg_clk within 0.75 ns.
 

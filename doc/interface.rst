@@ -135,7 +135,8 @@ and 1, and the second those of burst 2 and the landing slot. A radio block
 that is dropped owns no slot, so the slots written by its bursts are free
 again at once. The queue holds eight entries. Within a burst a writer takes
 up to one beat a cycle and holds ``eqP_ready`` low only while its buffer is
-full.
+full. A first beat shown while a burst is open sees ``eqP_ready`` low in the
+same cycle, so it is held and decided like any other first beat.
 
 3. Output stream
 ================

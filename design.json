@@ -72,7 +72,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=ack_reset"
+      "+test=ack_reset",
+      "+test=cuts",
+      "+test=stalled_drops"
     ]
   },
   "spec": "doc/specification.rst",

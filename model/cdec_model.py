@@ -466,6 +466,12 @@ class RegisterReset:
     length: int
 
 
+@dataclass
+class OutputHold:
+    start: int
+    length: int
+
+
 # ============================================================
 # Timing profile of the estimate
 # ============================================================
@@ -482,13 +488,14 @@ class Profile:
     flush: int = 10
     beat_gap: float = 0.0
     seed: int = 1
+    held_blocks: int = 4
 
 
 NOMINAL = Profile("nominal")
 PROFILES = (
     NOMINAL,
-    Profile("fast", decode_scale=0.75, register_perform=4, register_access=18, flush=4),
-    Profile("slow", decode_scale=1.6, register_perform=12, register_access=40, flush=24),
+    Profile("fast", decode_scale=0.75, register_perform=4, register_access=18, flush=4, held_blocks=6),
+    Profile("slow", decode_scale=1.6, register_perform=12, register_access=40, flush=24, held_blocks=2),
 )
 
 
@@ -536,6 +543,7 @@ class Entry:
     uncontended: bool = False
     blocks: list = field(default_factory=list)
     part: object = None
+    decided: tuple = (0, 0, 0)
 
     def rlc_blocks(self):
         # RLC blocks decoded for the entry; a dropped one gives one output block
@@ -596,10 +604,14 @@ class Chip:
         self.event_count = 0
         self.core_reset_until = -1
         self.register_blocked_until = 0
+        self.hold_until = -1
 
         self.stream = []
         self.queue_times = []
         self.first_beats = []
+
+        # carrier, number of the burst on its carrier, last beat (1) or first (0)
+        self.deciding = (0, 0, 0)
 
     # --------------------------------------------------------
     # Registers
@@ -664,7 +676,7 @@ class Chip:
         return discarded, follows, adds
 
     def _slot(self, carrier, ctx, index):
-        return ("landing", carrier) if index == 3 else ("ring", ctx, index)
+        return ("landing", (ctx + 3) % 4, carrier) if index == 3 else ("ring", ctx, index)
 
     def can_take_first(self, carrier, burst, t):
         discarded, _, adds = self._classify(carrier, burst, t)
@@ -674,10 +686,11 @@ class Chip:
             return False
         return len(self.queue) + sum(self.reserved) + adds <= QUEUE_ENTRIES
 
-    def beat(self, carrier, word, burst, t):
+    def beat(self, carrier, word, burst, t, number=0):
         first = word >> 24 & 1
         last = word >> 25 & 1
         current = self.open_bursts[carrier]
+        self.deciding = (carrier, number, 0)
         if first:
             if current:
                 self._end_burst(carrier, current, t, cut=True)
@@ -687,6 +700,7 @@ class Chip:
         current.beats += 1
         current.values.extend(beat_values(word))
         if last:
+            self.deciding = (carrier, number, 1)
             self._end_burst(carrier, current, t, cut=False)
 
     def _open_burst(self, carrier, burst, t):
@@ -748,7 +762,7 @@ class Chip:
                       cs=record.cs, ctx=ctx, carrier=reported, rlc=record.rlc,
                       bursts=None if dropped else list(record.bursts), queued=t,
                       available=t + self.profile.flush, timeslot=timeslot, uncontended=idle,
-                      part=None if dropped else part)
+                      part=None if dropped else part, decided=self.deciding)
         self.queue.append(entry)
         self.stream.append(entry)
         self.queue_times.append((t, carrier))
@@ -776,6 +790,8 @@ class Chip:
 
     def decoder_cycle(self, t):
         if t < self.depuncture_free:
+            return
+        if t < self.hold_until and self._blocks_inside(t) >= self.profile.held_blocks:
             return
         if not self.jobs and self.queue and self.queue[0].available <= t:
             entry = self.queue.popleft()
@@ -889,6 +905,29 @@ class Chip:
         return bool(self.queue or self.jobs or self.events)
 
     # --------------------------------------------------------
+    # Output held by dec_ready
+    # --------------------------------------------------------
+    def _blocks_inside(self, t):
+        return sum(1 for when, _, kind, _ in self.events if kind == "done" and when > t)
+
+    def output_hold(self, t, length):
+        # Blocks due during the hold leave after it, in order, and the
+        # units behind the queue take in only a few more meanwhile.
+        self.hold_until = max(self.hold_until, t + length)
+        free = self.hold_until
+        events = []
+        for when, count, kind, arguments in sorted(self.events):
+            if kind == "done" and when > t:
+                block = arguments[0]
+                block.done = max(when, free + len(block.words))
+                free = block.done
+                when = block.done
+            events.append((when, count, kind, arguments))
+        heapq.heapify(events)
+        self.events = events
+        self.output_free = max(self.output_free, free)
+
+    # --------------------------------------------------------
     # Resets
     # --------------------------------------------------------
     def core_reset(self, t, length):
@@ -939,14 +978,20 @@ class Chip:
     def run(self, records, limit=400000):
         ports = {0: deque(), 1: deque(), "reg": deque()}
         resets = []
+        holds = []
+        numbers = {}
         for record in records:
             if isinstance(record, Burst):
+                numbers[id(record)] = len(ports[record.carrier])
                 ports[record.carrier].append(record)
             elif isinstance(record, (RegisterWrite, RegisterRead)):
                 ports["reg"].append(record)
+            elif isinstance(record, OutputHold):
+                holds.append(record)
             else:
                 resets.append(record)
         resets.sort(key=lambda reset: reset.start)
+        holds.sort(key=lambda hold: hold.start)
         self.reads = []
         self.writes = []
         self.reset_times = []
@@ -957,6 +1002,9 @@ class Chip:
 
         t = 0
         while True:
+            while holds and holds[0].start <= t:
+                hold = holds.pop(0)
+                self.output_hold(t, hold.length)
             self.event_cycle(t)
 
             # resets
@@ -996,7 +1044,7 @@ class Chip:
                 word = burst.beats[beat_index[carrier]]
                 if word >> 24 & 1 and not self.can_take_first(carrier, burst, t):
                     continue
-                self.beat(carrier, word, burst, t)
+                self.beat(carrier, word, burst, t, numbers[id(burst)])
                 beat_index[carrier] += 1
                 next_beat[carrier] = t + 1
                 while self.profile.beat_gap and self.gap_rng.random() < self.profile.beat_gap:
@@ -1021,7 +1069,8 @@ class Chip:
 
             self.decoder_cycle(t)
 
-            idle = not (ports[0] or ports[1] or ports["reg"] or current[0] or current[1] or access or resets)
+            idle = not (ports[0] or ports[1] or ports["reg"] or current[0] or current[1] or access or resets
+                        or holds or t < self.hold_until)
             if idle and not self.busy():
                 self.end = t
                 return self

@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cdec_model import (  # noqa: E402
     NOMINAL, PROFILES, REG_BLOCKS, REG_BURST_DROPS, REG_CONFIG, REG_CRC_FAILS, REG_CTX, REG_ID,
     REG_IR_FLAGS, REG_RADIO_DROPS, SCHEMES, SEGMENT_WORDS, TRELLIS, WARMUP_WORDS, Burst, Chip,
-    CoreReset, ModelError, Profile, RegisterRead, RegisterReset, RegisterWrite, beat_words,
+    CoreReset, ModelError, OutputHold, Profile, RegisterRead, RegisterReset, RegisterWrite, beat_words,
     branch_metrics, check_bits, input_bits, interleave, mother_codeword, mother_values, quantize,
     saturate, scheme, states_per_cycle, step_values, survivor, traceback, transmitted_positions,
     viterbi,
@@ -80,6 +80,10 @@ class Case:
     def register_reset(self, start, length=1):
         self.records.append(RegisterReset(start, length))
 
+    def hold_output(self, start, length):
+        self.records.append(OutputHold(start, length))
+        return start + length
+
     # --------------------------------------------------------
     # Equalizer streams
     # --------------------------------------------------------
@@ -138,6 +142,12 @@ class Case:
         return Chip(self.profiles[-1]).run([r for r in self.records if r.start is not None]).end + 300
 
     def run(self):
+        # Bursts are numbered on each carrier in file order, which the
+        # model must see too.
+        for carrier in (0, 1):
+            starts = [r.start for r in self.records if isinstance(r, Burst) and r.carrier == carrier]
+            if starts != sorted(starts):
+                raise ModelError(f"{self.name}: bursts of carrier {carrier} are not listed in start order")
         late = [record for record in self.records if record.start is None]
         if late:
             settled = self.settled()
@@ -156,7 +166,7 @@ class Case:
         masks = {id(record): 0xFFFFFFFF for record, _, _, _ in nominal.reads}
         for chip in results:
             self._check_timing(chip)
-            if stream_words(chip) != stream_words(nominal):
+            if stream_words(chip) != stream_words(nominal) or deciders(chip) != deciders(nominal):
                 raise ModelError(f"{self.name}: output differs under the {chip.profile.name} profile")
             if [id(r) for r, _, _, _ in chip.reads] != list(masks):
                 raise ModelError(f"{self.name}: reads differ under the {chip.profile.name} profile")
@@ -217,10 +227,20 @@ class Case:
                 expected.append(f"// block {number}: {describe(block)}")
                 for n, word in enumerate(block.words):
                     tag = (number & 0xFFFF) << 16 | int(n == 0) | int(n == len(block.words) - 1) << 1
+                    if n == 0:
+                        tag |= deciding_field(item.decided)
                     expected.append(f"{tag:08x} {word:08x}")
                 number += 1
         expected.append("ffffffff 00000000")
         (folder / f"{self.name}.expect.hex").write_text("\n".join(expected) + "\n")
+
+
+def deciding_field(decided):
+    # header tag bits 15 to 2: carrier, last beat, number of the burst on its carrier
+    carrier, number, last = decided
+    if number >= 1 << 12:
+        raise ModelError(f"burst {number} of carrier {carrier} decides a block, beyond the tag's 12 bits")
+    return carrier << 15 | last << 14 | number << 2
 
 
 def stream_words(chip):
@@ -228,6 +248,10 @@ def stream_words(chip):
     for item in chip.stream:
         words.append(item if item == "reset" else [block.words for block in item.blocks])
     return words
+
+
+def deciders(chip):
+    return [item.decided for item in chip.stream if item != "reset"]
 
 
 def describe(block):
@@ -266,6 +290,8 @@ def record_lines(record):
                 f"30000000 {record.start:08x} {record.address:08x} {record.expected:08x} {record.mask:08x}"]
     if isinstance(record, CoreReset):
         return ["// core reset", f"40000000 {record.start:08x} {record.length:08x}"]
+    if isinstance(record, OutputHold):
+        return ["// dec_ready held low", f"50000000 {record.start:08x} {record.length:08x}"]
     return ["// register-port reset", f"40000001 {record.start:08x} {record.length:08x}"]
 
 
@@ -926,6 +952,96 @@ def case_registers():
     return case
 
 
+def case_cuts():
+    case = Case("cuts", 111, "a first beat right after a burst without its last beat, for a slot still owned")
+    t = case.program(20, {ctx: (ctx // 8, 0) for ctx in range(16)}) + 100
+
+    def bursts_of(name):
+        code_scheme = scheme(name)
+        data = [case.data(name) for _ in range(code_scheme.blocks)]
+        return interleave(code_scheme, [case.transmission(name, block, 0) for block in data])
+
+    def send(start, ctx, name, bursts, indices):
+        for index in indices:
+            start = case.burst(0, start, ctx, index, scheme(name).code, bursts[index])
+        return start
+
+    def busy(start):
+        # three MCS-6 radio blocks on carrier 1 keep the decoder busy, and a
+        # CS-4 radio block of context 1 waits behind them with its four slots
+        for ctx in (12, 13, 14):
+            start, _ = case.radio_block(1, start, ctx, "MCS-6")
+        return case.radio_block(0, start + 300, 1, "CS-4")[0]
+
+    # discarded burst, then burst 0 of context 1
+    t = busy(t)
+    bursts = bursts_of("MCS-1")
+    t = case.burst(0, t, 1, 3, 14, bursts[3], beats=5, last=False, note="no last beat")
+    t = send(t, 1, "MCS-1", bursts, (0, 1, 2, 3))
+    t = case.settled()
+
+    # recorded burst of context 7, then burst 0 of context 1
+    t = busy(t)
+    cut = bursts_of("MCS-1")
+    bursts = bursts_of("MCS-1")
+    t = case.burst(0, t, 7, 0, 4, cut[0], beats=5, last=False, note="no last beat")
+    t = send(t, 1, "MCS-1", bursts, (0, 1, 2, 3))
+    t, _ = case.radio_block(0, t + 20, 7, "MCS-1")
+    t = case.settled()
+
+    # bursts 0 to 2 of context 5, discarded burst, then burst 3 of context 5
+    # for the landing slot of bank 0
+    bursts = bursts_of("MCS-2")
+    t = send(t, 5, "MCS-2", bursts, (0, 1, 2))
+    t = busy(t + 20)
+    t = case.burst(0, t, 9, 0, 4, bursts[0], beats=5, last=False, note="other carrier, no last beat")
+    send(t, 5, "MCS-2", bursts, (3,))
+
+    case.read_counters(None)
+    return case
+
+
+def case_stalled_drops():
+    case = Case("stalled_drops", 112, "radio blocks dropped at a held first beat while dec_ready is low")
+    t = case.program(20, {ctx: (ctx // 8, 0) for ctx in range(16)}) + 100
+    case.hold_output(t, 3000)
+
+    # Seven blocks go ahead, on contexts with ring and landing slots of their
+    # own. The units behind the queue take in two to six of them while
+    # dec_ready is low, so the first RLC blocks below stay queued and own
+    # their slots, and the queue keeps room for carrier 1's block.
+    t1 = t + 50
+    for ctx in (8, 9, 10, 11):
+        t1, _ = case.radio_block(1, t1, ctx, "CS-1")
+    t0 = t + 600
+    for ctx in (4, 5, 6):
+        t0, _ = case.radio_block(0, t0, ctx, "CS-1")
+
+    # first RLC blocks of MCS-9 and MCS-8, which own the ring slots of bursts 0 and 1
+    opened = {}
+    for ctx, name in ((0, "MCS-9"), (1, "MCS-8")):
+        bursts = interleave(scheme(name), [case.transmission(name, case.data(name), 0) for _ in range(2)])
+        for index in (0, 1):
+            t0 = case.burst(0, t0, ctx, index, scheme(name).code, bursts[index])
+        opened[ctx] = (name, bursts)
+
+    # a discarded burst without a last beat, then a one-beat burst 0 that
+    # drops the radio block and waits for its ring slot
+    for ctx, (name, bursts) in opened.items():
+        t0 = case.burst(0, t0, 2, 0, 14, bursts[2], beats=5, last=False, note="no last beat")
+        t0 = case.burst(0, t0, ctx, 0, scheme(name).code, bursts[0], beats=1, note="one beat")
+
+    # carrier 1 queues a block meanwhile
+    name = "MCS-9"
+    bursts = interleave(scheme(name), [case.transmission(name, case.data(name), 0) for _ in range(2)])
+    t1 = max(t0, t1) + 300
+    for index in (0, 1):
+        t1 = case.burst(1, t1, 12, index, scheme(name).code, bursts[index])
+
+    case.read_counters(None)
+    return case
+
+
 def case_ack_reset():
     # The three-cycle core resets around the acknowledge are placed by the
     # bench after these reads, to the phase of both clocks.
@@ -938,7 +1054,8 @@ def case_ack_reset():
 
 
 CASE_BUILDERS = [case_workload, case_schemes, case_ir, case_noise, case_drops, case_backpressure,
-                 case_core_reset, case_reg_reset, case_registers, case_ack_reset]
+                 case_core_reset, case_reg_reset, case_registers, case_ack_reset, case_cuts,
+                 case_stalled_drops]
 
 
 # ============================================================

@@ -211,6 +211,40 @@ def test_discarded_burst_keeps_the_record():
     assert chip.counters[model.REG_BURST_DROPS] == 1
 
 
+def test_landing_slot_belongs_to_its_bank():
+    # Burst 3 of context 6 lands in bank 1, that of context 5 in bank 0,
+    # which the queued CS-1 block of context 1 still owns.
+    for ctx, held in ((6, False), (5, True)):
+        case = make_cases.Case("landing", 12, "landing")
+        t = case.program(20, {0: (0, 0), 1: (0, 0), ctx: (0, 0)}) + 100
+        t, _ = case.radio_block(0, t, 0, "CS-1")
+        t, _ = case.radio_block(0, t, 1, "CS-1")
+        bursts = model.interleave(model.scheme("MCS-1"), [[3] * 372])
+        for index in range(4):
+            t = case.burst(0, t, ctx, index, 4, bursts[index])
+        chip = model.Chip().run(case.records)
+        waited = chip.stream[-1].queued - (t - 1)
+        assert (waited > 100) == held, (ctx, waited)
+
+
+def test_drop_is_decided_by_the_held_first_beat():
+    # The one-beat burst 0 waits for the ring slot of the queued first RLC
+    # block, and its first beat, once taken, drops the radio block.
+    case = make_cases.Case("held", 13, "held")
+    t = case.program(20, {0: (0, 0)}) + 100
+    hold_end = case.hold_output(t, 2000)
+    bursts = model.interleave(model.scheme("MCS-9"), [[3] * 612, [3] * 612])
+    for index in (0, 1):
+        t = case.burst(0, t, 0, index, 12, bursts[index])
+    case.burst(0, t, 0, 3, 14, bursts[2], beats=5, last=False)
+    case.burst(0, t + 5, 0, 0, 12, bursts[0], beats=1)
+    chip = model.Chip(model.Profile("stopped", held_blocks=0)).run(case.records)
+    first, dropped = chip.stream
+    assert first.decided == (0, 1, 1) and dropped.decided == (0, 3, 0)
+    assert dropped.dropped and dropped.queued > hold_end, dropped.queued
+    assert first.blocks[0].done > hold_end
+
+
 # ------------------------------------------------------------
 # MCS-8 and MCS-9 placement
 # ------------------------------------------------------------

@@ -18,6 +18,8 @@ module cdec_tb;
   localparam int          INITIAL_CYCLES  = 16;
   localparam int          INITIAL_REG     = 8;
   localparam int          DRAIN_CYCLES    = 1000;
+  localparam int          INSIDE_WAIT_MAX = 4;
+  localparam int          ORDER_SLACK     = 21;
 
   localparam logic [31:0] TAG_BURST0      = 32'h1000_0000;
   localparam logic [31:0] TAG_BURST1      = 32'h1000_0001;
@@ -25,6 +27,7 @@ module cdec_tb;
   localparam logic [31:0] TAG_READ        = 32'h3000_0000;
   localparam logic [31:0] TAG_CORE_RESET  = 32'h4000_0000;
   localparam logic [31:0] TAG_REG_RESET   = 32'h4000_0001;
+  localparam logic [31:0] TAG_HOLD        = 32'h5000_0000;
   localparam logic [31:0] TAG_STIM_END    = 32'hF000_0000;
   localparam logic [31:0] TAG_MARKER      = 32'hEEEE_EEEE;
   localparam logic [31:0] TAG_LIST_END    = 32'hFFFF_FFFF;
@@ -164,6 +167,8 @@ module cdec_tb;
   int          register_records [$];
   int          core_reset_records [$];
   int          reg_reset_records [$];
+  int          hold_records [$];
+  longint      hold_cycles;
   longint      last_start;
   longint      total_beats;
 
@@ -172,6 +177,7 @@ module cdec_tb;
   int          block_number [$];
   bit          block_carrier [$];
   bit          block_matched [$];
+  logic [13:0] block_decider [$];
   int          segment_first [$];
   int          marker_count;
   int          expected_words_total;
@@ -199,7 +205,7 @@ module cdec_tb;
         break;
       if (tag != TAG_WRITE && tag != TAG_READ && tag != TAG_STIM_END
           && tag != TAG_BURST0 && tag != TAG_BURST1
-          && tag != TAG_CORE_RESET && tag != TAG_REG_RESET)
+          && tag != TAG_CORE_RESET && tag != TAG_REG_RESET && tag != TAG_HOLD)
         abort_run($sformatf("stimulus %s word %0d: unknown tag 0x%08h", name, position, tag));
       if (longint'(stim[position + 1]) > last_start)
         last_start = longint'(stim[position + 1]);
@@ -222,6 +228,11 @@ module cdec_tb;
         end
         TAG_CORE_RESET: begin
           core_reset_records.push_back(position);
+          position += 3;
+        end
+        TAG_HOLD: begin
+          hold_records.push_back(position);
+          hold_cycles += longint'(stim[position + 2]);
           position += 3;
         end
         default: begin
@@ -263,7 +274,7 @@ module cdec_tb;
         marker_count++;
         segment_first.push_back(block_start.size());
       end else begin
-        if (tag[15:2] != 0)
+        if (tag[15:2] != 0 && !tag[0])
           abort_run($sformatf("expected output %s pair %0d: malformed tag 0x%08h", name, pair, tag));
         if (tag[0]) begin
           if (open_block >= 0)
@@ -274,6 +285,7 @@ module cdec_tb;
           block_number.push_back(int'(tag[31:16]));
           block_carrier.push_back(word[8]);
           block_matched.push_back(1'b0);
+          block_decider.push_back(tag[15:2]);
         end else if (open_block < 0 || int'(tag[31:16]) != block_number[open_block]) begin
           abort_run($sformatf("expected output %s pair %0d: word outside a block", name, pair));
         end
@@ -372,6 +384,16 @@ module cdec_tb;
   longint      timeslot_last_status [longint];
   int          timeslot_pending     [longint];
 
+  // Deciding beats: the cycle in which the first and the last beat of each
+  // burst record was accepted, and the latest decision of a block that left
+  longint      first_taken [2][$];
+  longint      last_taken  [2][$];
+  int          driven_record [2];
+  int          driven_beat   [2];
+  int          driven_count  [2];
+  longint      latest_decided;
+  int          latest_block;
+
   // Burst tags as accepted, per carrier
   logic [1:0]  open_index    [2];
   logic [3:0]  open_ctx      [2];
@@ -379,6 +401,12 @@ module cdec_tb;
   logic [31:0] open_timeslot [2];
   int          open_resets   [2];
   logic [31:0] driven_timeslot [2];
+
+  // Open bursts as accepted, and the wait of the beat shown inside one
+  bit          inside_burst  [2];
+  int          inside_beats  [2];
+  int          inside_wait   [2];
+  int          inside_longest;
 
   // ----------------------------------------------------------
   // Expected stream comparison
@@ -413,6 +441,7 @@ module cdec_tb;
         return;
       end
       block_matched[current_block] = 1'b1;
+      check_decision(current_block);
     end
     if (current_block < 0)
       return;
@@ -433,6 +462,37 @@ module cdec_tb;
     word_in_block++;
     if (last)
       current_block = -1;
+  endfunction
+
+  // Queue order follows the cycles in which the deciding beats are
+  // accepted, within the scheduler's slack
+  function automatic void check_decision(input int block);
+    logic [13:0] decider;
+    int          carrier;
+    int          number;
+    longint      decided;
+    string       beat;
+
+    decider = block_decider[block];
+    carrier = int'(decider[13]);
+    number  = int'(decider[11:0]);
+    beat    = $sformatf("%s beat of burst record %0d of carrier %0d", decider[12] ? "last" : "first", number, carrier);
+    if (number >= first_taken[carrier].size()) begin
+      mismatch($sformatf("block %0d: deciding %s is not in the stimulus", block_number[block], beat));
+      return;
+    end
+    decided = decider[12] ? last_taken[carrier][number] : first_taken[carrier][number];
+    if (decided < 0) begin
+      mismatch($sformatf("block %0d leaves in cycle %0d, before its deciding %s is accepted", block_number[block], cycle, beat));
+      return;
+    end
+    if (decided + ORDER_SLACK < latest_decided)
+      mismatch($sformatf("block %0d, decided by the %s in cycle %0d, leaves after block %0d, decided in cycle %0d",
+                         block_number[block], beat, decided, latest_block, latest_decided));
+    if (decided > latest_decided) begin
+      latest_decided = decided;
+      latest_block   = block_number[block];
+    end
   endfunction
 
   function automatic bit expected_complete();
@@ -611,6 +671,7 @@ module cdec_tb;
     latency_valid       = 1'b0;
     headers_since_reset = 0;
     done_since_reset    = 0;
+    latest_decided      = -1;
     if (compare_enabled) begin
       if (segment >= marker_count) begin
         mismatch("core reset with no reset marker left in the expected output");
@@ -693,8 +754,39 @@ module cdec_tb;
         end
       end
 
+      // Beats inside a burst wait only while the writer's buffer is full,
+      // which a ring write frees within a few cycles
+      for (int p = 0; p < 2; p++) begin
+        if (in_reset) begin
+          inside_burst[p] = 1'b0;
+          inside_wait[p]  = 0;
+        end else if (eq_valid[p] && !eq_ready[p] && !eq_first[p] && inside_burst[p]) begin
+          inside_wait[p]++;
+          if (inside_wait[p] > inside_longest)
+            inside_longest = inside_wait[p];
+          if (inside_wait[p] == INSIDE_WAIT_MAX + 1)
+            mismatch($sformatf("cycle %0d: eq%0d_ready low for more than %0d cycles at beat %0d of a burst of context %0d",
+                               cycle, p, INSIDE_WAIT_MAX, inside_beats[p], open_ctx[p]));
+        end else begin
+          inside_wait[p] = 0;
+        end
+      end
+
       // Accepted input beats, carrier 0 first
       for (int p = 0; p < 2; p++) begin
+        if (eq_valid[p] && eq_ready[p] && !in_reset) begin
+          inside_beats[p]++;
+          if (eq_first[p]) begin
+            inside_burst[p] = !eq_last[p];
+            inside_beats[p] = 1;
+          end else if (eq_last[p]) begin
+            inside_burst[p] = 1'b0;
+          end
+          if (driven_record[p] >= 0 && driven_beat[p] == 0)
+            first_taken[p][driven_record[p]] = cycle;
+          if (driven_record[p] >= 0 && driven_beat[p] == driven_count[p] - 1)
+            last_taken[p][driven_record[p]] = cycle;
+        end
         if (eq_valid[p] && eq_ready[p]) begin
           if (eq_first[p]) begin
             open_index[p]    = eq_burst[p];
@@ -890,6 +982,7 @@ module cdec_tb;
     int taken;
     taken = 0;
     driven_timeslot[carrier] = timeslot;
+    driven_count[carrier] = beats.size();
     for (int b = 0; b < beats.size(); b++) begin
       if (stalls_enabled && $urandom_range(3) == 0) begin
         idle_carrier(carrier);
@@ -897,6 +990,7 @@ module cdec_tb;
           @(negedge clk);
       end
 
+      driven_beat[carrier] = b;
       eq_valid[carrier] = 1'b1;
       eq_soft[carrier]  = beats[b][23:0];
       eq_first[carrier] = beats[b][24];
@@ -948,9 +1042,11 @@ module cdec_tb;
       for (int b = 0; b < int'(stim[position + 7]); b++)
         beats.push_back(stim[position + 8 + b]);
       wait_cycle(longint'(stim[position + 1]));
+      driven_record[carrier] = n;
       send_burst(carrier, stim[position + 2][3:0], stim[position + 3][1:0], stim[position + 4][3:0],
                  stim[position + 5][9:0], stim[position + 6], beats);
     end
+    driven_record[carrier] = -1;
     carrier_done[carrier] = 1'b1;
   endtask
 
@@ -1014,6 +1110,9 @@ module cdec_tb;
   // ----------------------------------------------------------
   int          ready_mode;
 
+  bit          output_held;
+  bit          holds_done;
+
   task automatic drive_ready();
     bit ready_state;
     int run_left;
@@ -1028,13 +1127,26 @@ module cdec_tb;
             run_left    = ready_state ? $urandom_range(12, 1) : $urandom_range(8, 1);
           end
           run_left--;
-          dec_ready = ready_state;
+          dec_ready = ready_state && !output_held;
         end
         READY_SWEEP: ;
         default:
-          dec_ready = 1'b1;
+          dec_ready = !output_held;
       endcase
     end
+  endtask
+
+  task automatic drive_holds();
+    int position;
+    foreach (hold_records[n]) begin
+      position = hold_records[n];
+      wait_cycle(longint'(stim[position + 1]));
+      output_held = 1'b1;
+      repeat (int'(stim[position + 2]))
+        @(negedge clk);
+      output_held = 1'b0;
+    end
+    holds_done = 1'b1;
   endtask
 
   // ----------------------------------------------------------
@@ -1322,6 +1434,12 @@ module cdec_tb;
       open_timeslot[p]   = NO_TIMESLOT;
       open_resets[p]     = 0;
       driven_timeslot[p] = NO_TIMESLOT;
+      inside_burst[p]    = 1'b0;
+      inside_beats[p]    = 0;
+      inside_wait[p]     = 0;
+      driven_record[p]   = -1;
+      driven_beat[p]     = 0;
+      driven_count[p]    = 0;
     end
     dec_ready = 1'b1;
     reg_req = 1'b0;
@@ -1343,6 +1461,9 @@ module cdec_tb;
     core_reset_rise_time = 0;
     failures = 0;
     first_failure = "";
+    inside_longest = 0;
+    latest_decided = -1;
+    latest_block = 0;
     last_start = 0;
     total_beats = 0;
     marker_count = 0;
@@ -1386,6 +1507,9 @@ module cdec_tb;
     reset_after_beats = -1;
     reset_length = 4;
     ready_mode = READY_ALWAYS;
+    output_held = 1'b0;
+    holds_done = 1'b0;
+    hold_cycles = 0;
     watchdog_cycles = 64'h7FFF_FFFF_FFFF_FFFF;
 
     // Plusargs
@@ -1409,11 +1533,16 @@ module cdec_tb;
     // Case
     load_stimulus({case_dir, "/", test_name, ".stim.hex"});
     load_expected({case_dir, "/", test_name, ".expect.hex"});
+    for (int p = 0; p < 2; p++)
+      foreach (burst_records[p][n]) begin
+        first_taken[p].push_back(-1);
+        last_taken[p].push_back(-1);
+      end
     if (core_reset_records.size() != marker_count)
       abort_run($sformatf("case %s: %0d core resets in the stimulus against %0d reset markers in the expected output",
                           test_name, core_reset_records.size(), marker_count));
     if (!$value$plusargs("max_cycles=%d", watchdog_cycles)) begin
-      watchdog_cycles = last_start + 2 * total_beats + 4 * expected_words_total + 1500 * block_start.size() + 20000;
+      watchdog_cycles = last_start + 2 * total_beats + 4 * expected_words_total + 1500 * block_start.size() + hold_cycles + 20000;
       if (stalls_enabled)
         watchdog_cycles = 3 * watchdog_cycles;
       if (sweep_enabled)
@@ -1447,10 +1576,11 @@ module cdec_tb;
       drive_registers();
       drive_core_resets();
       drive_reg_resets();
+      drive_holds();
       drive_ready();
       serve_injections();
     join_none
-    wait (carrier_done[0] && carrier_done[1] && register_done && resets_done[0] && resets_done[1]);
+    wait (carrier_done[0] && carrier_done[1] && register_done && resets_done[0] && resets_done[1] && holds_done);
     // Polled, since Verilator cannot wait on a function call
     while (!expected_complete())
       @(negedge clk);
@@ -1505,6 +1635,7 @@ module cdec_tb;
     end
 
     // Verdict
+    $display("case %s: longest wait of a beat inside a burst %0d cycles", test_name, inside_longest);
     $display("FIGURE cycles %0d", cycle);
     if (failures != 0)
       abort_run($sformatf("%0d mismatches, the first: %s", failures, first_failure));

@@ -150,10 +150,11 @@ scheduler takes the events that queue RLC blocks and drop radio blocks,
 carrier 0 first within one cycle. It takes each event between the cycle
 before its deciding beat (section 2.3) is accepted and 20 cycles after it,
 so blocks of the two carriers decided less than 20 cycles apart may leave in
-either order. The first
-RLC block of a radio block leaves before the second, and for MCS-8 and MCS-9
-it may leave before bursts 2 and 3 arrive. ``dec_valid`` may fall between
-words of a block.
+either order. The event that ends a burst cut by a first beat (section 2.1)
+is taken within 20 cycles after that first beat is shown, even while the
+beat is then held for its slot or queue room. The first RLC block of a radio
+block leaves before the second, and for MCS-8 and MCS-9 it may leave before
+bursts 2 and 3 arrive. ``dec_valid`` may fall between words of a block.
 
 3.2 Header word
 ---------------

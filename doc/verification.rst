@@ -28,10 +28,17 @@ Queue order follows the deciding beats of the interface specification,
 section 2.3. The bank scheduler takes each event between the cycle before its
 deciding beat is accepted and 20 cycles after it (interface specification,
 section 3.1), so a block decided more than 21 cycles after another must
-leave after it. The expected output names the deciding beat of each block
-(section 3.2), and the testbench notes the cycle in which every beat is
-accepted. A block that leaves before its deciding beat is accepted, or after
-a block decided more than 21 cycles later, fails the run.
+leave after it. The close of a burst cut by a first beat is taken instead
+within 20 cycles after the cutting beat is first shown, however long that
+beat is then held for its slot or queue room. A block that such a close
+queues or drops is therefore decided when the cutting beat is first shown,
+and the model closes the cut burst in that cycle. The expected output names
+the deciding beat of each block and the moment that counts (section 3.2).
+The testbench notes the cycle in which the first beat of every burst record
+is first shown outside a core reset, and the cycles in which its first and
+last beats are accepted. A block that leaves before its deciding beat is
+shown or accepted, or after a block decided more than 21 cycles later, fails
+the run.
 
 2. Bench runs
 =============
@@ -62,7 +69,9 @@ ack_reset          three-cycle ``rst_n`` pulses around the acknowledge of a regi
                    read, at several phases of the two clocks, each followed at once
                    by a read of another register
 cuts               a first beat right after a discarded or recorded burst without
-                   ``eqP_last``, for a ring or landing slot that a queued block owns
+                   ``eqP_last``, for a ring or landing slot that a queued block owns,
+                   among them a burst 3 cut by such a beat while a block of
+                   carrier 1 is decided
 stalled_drops      ``dec_ready`` held low, one-beat bursts right after discarded
                    bursts without ``eqP_last`` that drop radio blocks while waiting
                    for their ring slots, a block of carrier 1 decided meanwhile
@@ -120,8 +129,9 @@ bits below. These bits are zero in every other tag.
 Tag bits   Deciding beat
 =========  ==============================================================
 15         carrier
-14         last beat of the burst (1) or its first beat (0)
-13:2       number of the burst among the carrier's burst records, from 0
+14:13      first beat as accepted (0), first beat as first shown (1),
+           last beat as accepted (2)
+12:2       number of the burst among the carrier's burst records, from 0
 =========  ==============================================================
 
 3.3 Generation

@@ -503,6 +503,11 @@ PROFILES = (
 # Block model
 # ============================================================
 
+# Moments of a deciding beat
+FIRST_TAKEN = 0
+LAST_TAKEN  = 1
+FIRST_SHOWN = 2
+
 @dataclass
 class Record:
     last: int
@@ -543,7 +548,7 @@ class Entry:
     uncontended: bool = False
     blocks: list = field(default_factory=list)
     part: object = None
-    decided: tuple = (0, 0, 0)
+    decided: tuple = (0, 0, FIRST_TAKEN)
 
     def rlc_blocks(self):
         # RLC blocks decoded for the entry; a dropped one gives one output block
@@ -610,8 +615,8 @@ class Chip:
         self.queue_times = []
         self.first_beats = []
 
-        # carrier, number of the burst on its carrier, last beat (1) or first (0)
-        self.deciding = (0, 0, 0)
+        # carrier, number of the burst on its carrier, and the beat's moment
+        self.deciding = (0, 0, FIRST_TAKEN)
 
     # --------------------------------------------------------
     # Registers
@@ -686,21 +691,29 @@ class Chip:
             return False
         return len(self.queue) + sum(self.reserved) + adds <= QUEUE_ENTRIES
 
+    def show_first(self, carrier, t, number=0):
+        # The writer closes a burst cut by a first beat as soon as that beat
+        # is shown, before the beat waits for its slot or queue room.
+        current = self.open_bursts[carrier]
+        if current:
+            self.deciding = (carrier, number, FIRST_SHOWN)
+            self._end_burst(carrier, current, t, cut=True)
+
     def beat(self, carrier, word, burst, t, number=0):
         first = word >> 24 & 1
         last = word >> 25 & 1
-        current = self.open_bursts[carrier]
-        self.deciding = (carrier, number, 0)
         if first:
-            if current:
-                self._end_burst(carrier, current, t, cut=True)
+            self.show_first(carrier, t, number)
+        current = self.open_bursts[carrier]
+        self.deciding = (carrier, number, FIRST_TAKEN)
+        if first:
             current = self._open_burst(carrier, burst, t)
         elif current is None:
             return
         current.beats += 1
         current.values.extend(beat_values(word))
         if last:
-            self.deciding = (carrier, number, 1)
+            self.deciding = (carrier, number, LAST_TAKEN)
             self._end_burst(carrier, current, t, cut=False)
 
     def _open_burst(self, carrier, burst, t):
@@ -1042,8 +1055,10 @@ class Chip:
                     continue
                 burst = current[carrier]
                 word = burst.beats[beat_index[carrier]]
-                if word >> 24 & 1 and not self.can_take_first(carrier, burst, t):
-                    continue
+                if word >> 24 & 1:
+                    self.show_first(carrier, t, numbers[id(burst)])
+                    if not self.can_take_first(carrier, burst, t):
+                        continue
                 self.beat(carrier, word, burst, t, numbers[id(burst)])
                 beat_index[carrier] += 1
                 next_beat[carrier] = t + 1

@@ -13,12 +13,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cdec_model import (  # noqa: E402
-    NOMINAL, PROFILES, REG_BLOCKS, REG_BURST_DROPS, REG_CONFIG, REG_CRC_FAILS, REG_CTX, REG_ID,
-    REG_IR_FLAGS, REG_RADIO_DROPS, SCHEMES, SEGMENT_WORDS, TRELLIS, WARMUP_WORDS, Burst, Chip,
-    CoreReset, ModelError, OutputHold, Profile, RegisterRead, RegisterReset, RegisterWrite, beat_words,
-    branch_metrics, check_bits, input_bits, interleave, mother_codeword, mother_values, quantize,
-    saturate, scheme, states_per_cycle, step_values, survivor, traceback, transmitted_positions,
-    viterbi,
+    FIRST_SHOWN, FIRST_TAKEN, LAST_TAKEN, NOMINAL, PROFILES, REG_BLOCKS, REG_BURST_DROPS, REG_CONFIG,
+    REG_CRC_FAILS, REG_CTX, REG_ID, REG_IR_FLAGS, REG_RADIO_DROPS, SCHEMES, SEGMENT_WORDS, TRELLIS,
+    WARMUP_WORDS, Burst, Chip, CoreReset, ModelError, OutputHold, Profile, RegisterRead, RegisterReset,
+    RegisterWrite, beat_words, branch_metrics, check_bits, input_bits, interleave, mother_codeword,
+    mother_values, quantize, saturate, scheme, states_per_cycle, step_values, survivor, traceback,
+    transmitted_positions, viterbi,
 )
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -198,7 +198,7 @@ class Case:
                     raise ModelError(f"{name}: write of 0x{record.address:02x} at {t} meets its use at {when}")
         events = sorted(chip.queue_times)
         for (t0, carrier0), (t1, carrier1) in zip(events, events[1:]):
-            if carrier0 != carrier1 and t1 - t0 < 16 and not (self.allow_ties and t1 == t0):
+            if carrier0 != carrier1 and t1 - t0 < 22 and not (self.allow_ties and t1 == t0):
                 raise ModelError(f"{name}: carriers queue blocks at {t0} and {t1}, too close to order")
         for begin, end in chip.reset_times:
             for t in [t for t, _ in chip.queue_times] + chip.first_beats:
@@ -235,12 +235,15 @@ class Case:
         (folder / f"{self.name}.expect.hex").write_text("\n".join(expected) + "\n")
 
 
+# Header tag bits 14 and 13 by the moment of the deciding beat
+MOMENT_BITS = {FIRST_TAKEN: 0, FIRST_SHOWN: 1, LAST_TAKEN: 2}
+
+
 def deciding_field(decided):
-    # header tag bits 15 to 2: carrier, last beat, number of the burst on its carrier
-    carrier, number, last = decided
-    if number >= 1 << 12:
-        raise ModelError(f"burst {number} of carrier {carrier} decides a block, beyond the tag's 12 bits")
-    return carrier << 15 | last << 14 | number << 2
+    carrier, number, moment = decided
+    if number >= 1 << 11:
+        raise ModelError(f"burst {number} of carrier {carrier} decides a block, beyond the tag's 11 bits")
+    return carrier << 15 | MOMENT_BITS[moment] << 13 | number << 2
 
 
 def stream_words(chip):
@@ -996,6 +999,17 @@ def case_cuts():
     t = busy(t + 20)
     t = case.burst(0, t, 9, 0, 4, bursts[0], beats=5, last=False, note="other carrier, no last beat")
     send(t, 5, "MCS-2", bursts, (3,))
+    t = case.settled()
+
+    # burst 3 of context 6 cut by burst 0 of context 1, which waits for its
+    # ring slot while carrier 1 queues a block of context 15
+    bursts = bursts_of("MCS-1")
+    following = bursts_of("MCS-1")
+    t = send(t, 6, "MCS-1", bursts, (0, 1, 2))
+    t = busy(t + 20)
+    t = case.burst(0, t, 6, 3, 4, bursts[3], beats=5, last=False, note="no last beat")
+    send(t, 1, "MCS-1", following, (0, 1, 2, 3))
+    case.radio_block(1, t + 100, 15, "CS-1")
 
     case.read_counters(None)
     return case

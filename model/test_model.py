@@ -240,9 +240,28 @@ def test_drop_is_decided_by_the_held_first_beat():
     case.burst(0, t + 5, 0, 0, 12, bursts[0], beats=1)
     chip = model.Chip(model.Profile("stopped", held_blocks=0)).run(case.records)
     first, dropped = chip.stream
-    assert first.decided == (0, 1, 1) and dropped.decided == (0, 3, 0)
+    assert first.decided == (0, 1, model.LAST_TAKEN) and dropped.decided == (0, 3, model.FIRST_TAKEN)
     assert dropped.dropped and dropped.queued > hold_end, dropped.queued
     assert first.blocks[0].done > hold_end
+
+
+def test_cut_burst_closes_when_the_first_beat_is_shown():
+    # Burst 3 of context 0 is cut by burst 0 of context 1, which waits for
+    # the ring slot of context 1's queued block until dec_ready rises.
+    case = make_cases.Case("shown", 14, "shown")
+    t = case.program(20, {0: (0, 0), 1: (0, 0)}) + 100
+    hold_end = case.hold_output(t, 2000)
+    t, _ = case.radio_block(0, t, 1, "CS-1")
+    bursts = model.interleave(model.scheme("MCS-1"), [[3] * 372])
+    for index in range(3):
+        t = case.burst(0, t, 0, index, 4, bursts[index])
+    t = case.burst(0, t, 0, 3, 4, bursts[3], beats=5, last=False)
+    case.burst(0, t, 1, 0, 4, bursts[0], beats=1)
+    chip = model.Chip(model.Profile("stopped", held_blocks=0)).run(case.records)
+    dropped = chip.stream[1]
+    assert dropped.dropped and dropped.length_error
+    assert dropped.decided == (0, 8, model.FIRST_SHOWN) and dropped.queued == t, dropped.queued
+    assert chip.first_beats[-1] > hold_end
 
 
 # ------------------------------------------------------------

@@ -39,6 +39,10 @@ module cdec_tb;
   localparam logic [7:0]  ADDR_CTX        = 8'h10;
   localparam logic [31:0] ID_VALUE        = 32'h4344_4543;
 
+  localparam logic [1:0]  DECIDED_FIRST   = 2'd0;
+  localparam logic [1:0]  DECIDED_SHOWN   = 2'd1;
+  localparam logic [1:0]  DECIDED_LAST    = 2'd2;
+
   localparam int          READY_ALWAYS    = 0;
   localparam int          READY_RANDOM    = 1;
   localparam int          READY_SWEEP     = 2;
@@ -274,7 +278,7 @@ module cdec_tb;
         marker_count++;
         segment_first.push_back(block_start.size());
       end else begin
-        if (tag[15:2] != 0 && !tag[0])
+        if ((tag[15:2] != 0 && !tag[0]) || tag[14:13] == 2'd3)
           abort_run($sformatf("expected output %s pair %0d: malformed tag 0x%08h", name, pair, tag));
         if (tag[0]) begin
           if (open_block >= 0)
@@ -384,8 +388,10 @@ module cdec_tb;
   longint      timeslot_last_status [longint];
   int          timeslot_pending     [longint];
 
-  // Deciding beats: the cycle in which the first and the last beat of each
-  // burst record was accepted, and the latest decision of a block that left
+  // Deciding beats: the cycle in which the first beat of each burst record
+  // was first shown, the cycles in which its first and last beats were
+  // accepted, and the latest decision of a block that left
+  longint      first_shown [2][$];
   longint      first_taken [2][$];
   longint      last_taken  [2][$];
   int          driven_record [2];
@@ -464,31 +470,40 @@ module cdec_tb;
       current_block = -1;
   endfunction
 
-  // Queue order follows the cycles in which the deciding beats are
-  // accepted, within the scheduler's slack
+  // Queue order follows the cycles of the deciding beats, within the
+  // scheduler's slack
   function automatic void check_decision(input int block);
     logic [13:0] decider;
     int          carrier;
     int          number;
     longint      decided;
+    string       side;
+    string       moment;
     string       beat;
 
     decider = block_decider[block];
     carrier = int'(decider[13]);
-    number  = int'(decider[11:0]);
-    beat    = $sformatf("%s beat of burst record %0d of carrier %0d", decider[12] ? "last" : "first", number, carrier);
+    number  = int'(decider[10:0]);
+    side    = decider[12:11] == DECIDED_LAST ? "last" : "first";
+    moment  = decider[12:11] == DECIDED_SHOWN ? "shown" : "accepted";
+    beat    = $sformatf("%s beat of burst record %0d of carrier %0d", side, number, carrier);
     if (number >= first_taken[carrier].size()) begin
       mismatch($sformatf("block %0d: deciding %s is not in the stimulus", block_number[block], beat));
       return;
     end
-    decided = decider[12] ? last_taken[carrier][number] : first_taken[carrier][number];
+    case (decider[12:11])
+      DECIDED_FIRST: decided = first_taken[carrier][number];
+      DECIDED_SHOWN: decided = first_shown[carrier][number];
+      default:       decided = last_taken[carrier][number];
+    endcase
     if (decided < 0) begin
-      mismatch($sformatf("block %0d leaves in cycle %0d, before its deciding %s is accepted", block_number[block], cycle, beat));
+      mismatch($sformatf("block %0d leaves in cycle %0d, before its deciding %s is %s", block_number[block], cycle,
+                         beat, moment));
       return;
     end
     if (decided + ORDER_SLACK < latest_decided)
-      mismatch($sformatf("block %0d, decided by the %s in cycle %0d, leaves after block %0d, decided in cycle %0d",
-                         block_number[block], beat, decided, latest_block, latest_decided));
+      mismatch($sformatf("block %0d, decided by the %s %s in cycle %0d, leaves after block %0d, decided in cycle %0d",
+                         block_number[block], beat, moment, decided, latest_block, latest_decided));
     if (decided > latest_decided) begin
       latest_decided = decided;
       latest_block   = block_number[block];
@@ -771,6 +786,12 @@ module cdec_tb;
           inside_wait[p] = 0;
         end
       end
+
+      // First beats as first shown outside a reset
+      for (int p = 0; p < 2; p++)
+        if (eq_valid[p] && !in_reset && driven_record[p] >= 0 && driven_beat[p] == 0
+            && first_shown[p][driven_record[p]] < 0)
+          first_shown[p][driven_record[p]] = cycle;
 
       // Accepted input beats, carrier 0 first
       for (int p = 0; p < 2; p++) begin
@@ -1535,6 +1556,7 @@ module cdec_tb;
     load_expected({case_dir, "/", test_name, ".expect.hex"});
     for (int p = 0; p < 2; p++)
       foreach (burst_records[p][n]) begin
+        first_shown[p].push_back(-1);
         first_taken[p].push_back(-1);
         last_taken[p].push_back(-1);
       end

@@ -32,7 +32,7 @@ PLACE       := flow/padding.tcl flow/blockages.tcl flow/scan_stitch.tcl flow/pos
                flow/port_gates.tcl
 CTS         := flow/pre_cts.tcl flow/sram_clocks.tcl flow/clock_leaves.tcl flow/post_cts.tcl
 
-.PHONY: all synth cells floorplan place cts route closure final gds closure-smoke check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree signoff clean FORCE
+.PHONY: all synth cells floorplan place cts route closure final gds closure-smoke eco-smoke check-floorplan scan-shift shift-exceptions removed-registers views regport-sweep coverage clock-tree eco-clock-tree signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -196,6 +196,29 @@ closure-smoke:
 	grep '^SMOKE' $(SMOKE_BUILD)/logs/sky130hd/gcd/base/5_3_fillcell.log
 	grep -q '^SMOKE PASS' $(SMOKE_BUILD)/logs/sky130hd/gcd/base/5_3_fillcell.log
 
+# Smoke test of the ECO round's kept clock wires (eco/clock_wires.tcl)
+# on the same routed gcd, in a build of its own: the first repair
+# with every other wire gone, the whole route, a second repair with
+# its incremental reroute, and the checks with the wires released.
+ECO_SMOKE_BUILD ?= build/eco-smoke
+ECO_SMOKE_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(CURDIR)/tests/closure/config.mk \
+                   WORK_HOME=$(abspath $(ECO_SMOKE_BUILD)) SMOKE_DIR=$(CURDIR)/tests/closure NUM_CORES=2
+
+eco-smoke:
+	rm -rf $(ECO_SMOKE_BUILD)
+	$(ECO_SMOKE_ORFS) route
+	$(ECO_SMOKE_ORFS) CORNERS='slow fast' \
+	  SLOW_LIB_FILES=$(SMOKE_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  FAST_LIB_FILES=$(SMOKE_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  CLOSURE_RCX_SLOW=$(SMOKE_RCX).max.calibre CLOSURE_RCX_FAST=$(SMOKE_RCX).min.calibre \
+	  PRE_FILLCELL_TCL=$(CURDIR)/tests/eco/eco_smoke.tcl do-5_3_fillcell
+	grep '^SMOKE' $(ECO_SMOKE_BUILD)/logs/sky130hd/gcd/base/5_3_fillcell.log
+	$(MAKE) --no-print-directory clock-wires CLOCK_BASE=$(ECO_SMOKE_BUILD)/results/sky130hd/gcd/base/5_2_route.odb \
+	  CLOCK_REVISION=$(ECO_SMOKE_BUILD)/results/sky130hd/gcd/base/smoke_eco.odb \
+	  CLOCK_WORK=$(ECO_SMOKE_BUILD)/clock_wires
+	grep -q '^SMOKE PASS' $(ECO_SMOKE_BUILD)/logs/sky130hd/gcd/base/5_3_fillcell.log
+
 removed-registers:
 	mkdir -p $(BUILD)
 	scripts/removed_registers 2>&1 | tee $(BUILD)/removed_registers.log
@@ -254,17 +277,24 @@ coverage:
 # ------------------------------------------------------------
 # CLOCK_SPEF may name the parasitics folder of a sign-off run, whose
 # files carry the corners' names; without it wires are estimated.
+# CLOCK_OUT holds the logs.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_OUT ?= $(BUILD)/clock
 
 clock-tree: $(if $(filter $(RESULTS)/%,$(CLOCK_ODB)),$(CLOCK_ODB))
-	mkdir -p $(BUILD)/clock
+	mkdir -p $(CLOCK_OUT)
 	for pair in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
 	  corner=$${pair%%:*}; \
 	  CHECK_ODB=$(CLOCK_ODB) CHECK_CORNER=$$corner $(if $(CLOCK_SPEF),CHECK_SPEF=$(CLOCK_SPEF)/$${pair#*:}.spef) \
-	  openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(BUILD)/clock/$$corner.log 2>&1; \
-	  grep -v '^\[' $(BUILD)/clock/$$corner.log | grep -v STA-; \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(CLOCK_OUT)/$$corner.log 2>&1; \
+	  grep -v '^\[' $(CLOCK_OUT)/$$corner.log | grep -v STA-; \
 	done
-	@for corner in slow typical fast; do grep -q '^CLOCK TREE PASS' $(BUILD)/clock/$$corner.log || exit 1; done
+	@for corner in slow typical fast; do grep -q '^CLOCK TREE PASS' $(CLOCK_OUT)/$$corner.log || exit 1; done
+
+# The ECO revision's tree on its own sign-off parasitics
+eco-clock-tree:
+	$(MAKE) --no-print-directory clock-tree CLOCK_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	  CLOCK_SPEF=$(abspath build/signoff/eco/parasitics) CLOCK_OUT=$(BUILD)/clock_eco
 
 # ------------------------------------------------------------
 # Constraint gate and early sign-off on the placed database
@@ -306,12 +336,13 @@ picture: $(PICTURE_ODB)
 # ------------------------------------------------------------
 # The base to GDS and its sign-off with --record, then the ECO
 # revision from the base's extraction and its own sign-off, then the
-# project's own checks on the base. Every step runs, and the target
+# project's own checks on the base and the ECO revision. Every step runs, and the target
 # fails if any of them failed. Failing items are listed in each run's
 # misses.txt, and each step's log in build/signoff/status. A sign-off
 # run whose misses all stand in its pending list ends OPEN with exit 0.
 SIGNOFF_JOBS ?= 14
 OWN_CHECKS   := scan-shift xcheck clock-tree check-floorplan shift-exceptions removed-registers eco-share
+ECO_CHECKS   := clock-wires eco-clock-tree
 
 signoff: views gds
 	rm -rf build/signoff/full build/signoff/eco build/signoff/status
@@ -330,7 +361,11 @@ signoff: views gds
 	    > build/signoff/status/$$check.log 2>&1; \
 	  echo $$? > build/signoff/status/$$check; \
 	done
-	@failed=0; for step in base eco eco_signoff $(OWN_CHECKS); do \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/signoff/status/$$check.log 2>&1; \
+	  echo $$? > build/signoff/status/$$check; \
+	done
+	@failed=0; for step in base eco eco_signoff $(OWN_CHECKS) $(ECO_CHECKS); do \
 	  if [ "$$(cat build/signoff/status/$$step)" = 0 ]; then result=pass; else result=fail; failed=1; fi; \
 	  printf '%-20s %-5s %s\n' $$step $$result "$$(tail -n 1 build/signoff/status/$$step.log)"; \
 	done; exit $$failed

@@ -20,6 +20,7 @@ file mkdir $results $reports
 # closure stage's 50 congestion iterations for every reroute
 source [file join [file dirname [info script]] .. flow reroute.tcl]
 source [file join [file dirname [info script]] .. flow routed_repair.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
 set ::reroute_args {-allow_congestion -congestion_iterations 50}
 
 # ------------------------------------------------------------
@@ -87,12 +88,20 @@ proc summary {stage} {
 
 summary base
 
+# The clock nets keep the base's wires through the round
+# (clock_wires.tcl): kept before any wire goes, so that
+# destroy_other_wires and both routers pass them over, and released
+# around each database written.
+record_clock_wires
+keep_clock_wires
+
 # The nets over the antenna ratio on the base's wires, which
-# route_whole gives own diodes if they have diodes already
+# route_whole gives own diodes if they have diodes already. The kept
+# clock nets are left out, since no diode may join them.
 set base_antennas $reports/eco_base_antennas.log
 check_antennas -report_file $base_antennas
 
-# The wires go before any cell changes, as in the closure stage
+# The other wires go before any cell changes, as in the closure stage
 # (flow/closure.tcl): the whole route below makes them again, and a
 # repair that changes a cell on a net with detailed wires, in a
 # session that has not routed globally, stops this OpenROAD with a
@@ -105,9 +114,12 @@ destroy_other_wires
 # ------------------------------------------------------------
 # The clock tree stays as built: its nets and the buffers and
 # inverters on them are not resized, buffered or removed. Clock
-# gates stay free, since their enables may need hold buffers.
+# gates stay free, since their enables may need hold buffers, but
+# neither they nor the registers and macros on the clock nets may
+# change master or place under the kept wires.
 set clock_tree [clock_tree_objects]
 hold_clock_tree $clock_tree 1
+freeze_clock_cells $clock_tree
 puts "ECO clock tree held: [llength $clock_tree] nets and drivers"
 
 # Base cells by name: master, place, status and connections
@@ -188,16 +200,19 @@ set drc_report $reports/eco_route_drc.rpt
 set antenna_report $reports/eco_antennas.log
 route_whole ECO $drc_report $antenna_report $base_antennas
 
-write_db $results/6_0_eco_routed.odb
+write_db_released $results/6_0_eco_routed.odb
 extract_routes $results/6_0_eco_routed.odb rerouted
 summary rerouted
 set clock_tree [repair_routed ECO second $clock_tree 0.05 0.05 0 $drc_report $antenna_report]
 
-write_db $results/6_0_eco_second.odb
+write_db_released $results/6_0_eco_second.odb
 extract_routes $results/6_0_eco_second.odb diodes
 summary diodes
 set clock_tree [repair_routed ECO third $clock_tree 0.05 0.02 0 $drc_report $antenna_report 0]
 
+# No route follows, so the clock wires go back to their nets here and
+# their antennas count again.
+release_clock_wires
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $antenna_report]
 write_db $results/6_0_eco_closed.odb
@@ -211,6 +226,8 @@ puts "ECO closed antenna nets $antenna_nets"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+check_clock_wires ECO
 
 write_sdc $results/6_1_fill.sdc
 write_db $results/6_1_fill.odb

@@ -23,13 +23,13 @@ ECO_RESULTS   = $(ECO_WORK)/results/sky130hd/cdec/$(ECO_VARIANT)
 ECO_LOGS      = $(ECO_WORK)/logs/sky130hd/cdec/$(ECO_VARIANT)
 ECO_ORFS      = $(ORFS) NUM_CORES=$(ROUTE_CORES) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=$(ECO_VARIANT)
 
-.PHONY: eco eco-share
+.PHONY: eco eco-share clock-wires
 
 # ------------------------------------------------------------
 # ECO round
 # ------------------------------------------------------------
 # The script reads a copy, so the base stays as the flow left it.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/cdec_eco.tcl eco/cdec_eco.sdc $(SDC) $(SRAM_VIEWS) \
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/cdec_eco.tcl eco/clock_wires.tcl eco/cdec_eco.sdc $(SDC) $(SRAM_VIEWS) \
                              flow/reroute.tcl flow/routed_repair.tcl flow/extract.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE) $(ECO_RESULTS)/base.odb
@@ -55,3 +55,18 @@ eco-share: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/eco_share --base $(ECO_RESULTS)/base.odb --eco $(ECO_RESULTS)/6_final.odb \
 	  --work $(ECO_RESULTS)/share 2>&1 | tee $(ECO_LOGS)/eco_share.log
 	@grep -q '^ECO SHARE PASS' $(ECO_LOGS)/eco_share.log
+
+# ------------------------------------------------------------
+# Clock routing against the base
+# ------------------------------------------------------------
+# CLOCK_BASE and CLOCK_REVISION may name any two routed databases;
+# a missing one fails the check.
+CLOCK_BASE     ?= $(ECO_RESULTS)/base.odb
+CLOCK_REVISION ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_WORK     ?= $(ECO_RESULTS)/clock_wires
+
+clock-wires:
+	mkdir -p $(CLOCK_WORK)
+	python3 scripts/clock_wires --base $(CLOCK_BASE) --eco $(CLOCK_REVISION) --work $(CLOCK_WORK) 2>&1 \
+	  | tee $(CLOCK_WORK)/clock_wires.log
+	@grep -q '^CLOCK WIRES PASS' $(CLOCK_WORK)/clock_wires.log

@@ -1,0 +1,365 @@
+# ============================================================
+# clock_wires.tcl  Clock routing kept through the ECO round
+# ============================================================
+# While kept, each clock net is special and its shapes stand as fixed
+# metal for both routers, while its own wire waits detached from it.
+# The wire comes back before each database is written.
+
+# ------------------------------------------------------------
+# Shapes of a routed net
+# ------------------------------------------------------------
+# Segments and patches as layer and box, vias by name and origin.
+# The path iterator passes over patches (RECT in the wire's code),
+# so those are decoded apart: the decoder gives their layer and
+# anchor, and the operands after each RECT code their offsets.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set kind tech_via
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+          set kind via
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list $kind [$via getName] [$point getX] [$point getY]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list box [[$shape getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  rename $paths ""
+  rename $path ""
+  rename $path_shape ""
+
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      set offset [list [$wire getData $index]]
+      foreach next {1 2 3} {
+        lappend offset [$wire getData [expr {$index + $next}]]
+      }
+      lappend offsets $offset
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patch 0
+  while {[set code [$decoder next]] != 12} {
+    if {$code != 8} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    lassign [lindex $offsets $patch] x1 y1 x2 y2
+    lappend shapes [list box [[$decoder getLayer] getName] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    incr patch
+  }
+  rename $decoder ""
+  if {$patch != [llength $offsets]} {
+    error "clock_wires: [[$wire getNet] getName] has [llength $offsets] patches, $patch decoded"
+  }
+  return $shapes
+}
+
+# The wire's code exactly, entry by entry
+proc wire_code {wire} {
+  set code {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend code [$wire getOpcode $index]:[$wire getData $index]
+  }
+  return $code
+}
+
+# Names with plain slashes, since the ECO round escapes them at its
+# end as the flow writes them
+proc plain_name {object} {
+  return [string map {\\/ /} [$object getName]]
+}
+
+# Cells and pins on a net, by name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# ------------------------------------------------------------
+# Record of the base
+# ------------------------------------------------------------
+# Every clock net with its pins, wire code and shapes, and each cell
+# with a pin on one, with its master, place and orientation
+proc record_clock_wires {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set cells [dict create]
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[$net isSpecial]} {
+      error "clock_wires: clock net [$net getName] is special already"
+    }
+    set wire [$net getWire]
+    set code {}
+    set net_shapes {}
+    if {$wire ne "NULL"} {
+      set code [wire_code $wire]
+      set net_shapes [wire_shapes $wire]
+    }
+    incr shapes [llength $net_shapes]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      lappend guides [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set nets [plain_name $net] [list $net [net_pins $net] $code $net_shapes $guides]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set cells [plain_name $inst] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set ::clock_wires [dict create nets $nets cells $cells shapes $shapes]
+  set ::clock_wires_detached [dict create]
+  set ::clock_obstructions {}
+  puts "clock wires: [dict size $nets] clock nets, $shapes shapes, [dict size $cells] cells on them"
+}
+
+# ------------------------------------------------------------
+# Cells on the clock nets
+# ------------------------------------------------------------
+# A kept wire reaches its pins only while every cell on it keeps its
+# master and place. Cells of the tree are held by hold_clock_tree,
+# while registers, clock gates and macros must stay free, since
+# set_dont_touch on a register stops hold repair at its D pin
+# (RSZ-3009, insert_buffer failed with no loads left). Their
+# masters' families are made dont-use instead, so that no repair
+# can resize them. Placement is kept by legalize_changed, which
+# locks every unchanged cell.
+proc freeze_clock_cells {clock_tree} {
+  set block [ord::get_db_block]
+  set held [dict create]
+  foreach object $clock_tree {
+    if {[string match *dbInst $object]} {
+      dict set held [plain_name $object] 1
+    }
+  }
+  set families {}
+  dict for {name entry} [dict get $::clock_wires cells] {
+    if {[dict exists $held $name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [lindex $entry 0]]
+    if {[$master isBlock]} {
+      continue
+    }
+    lappend families [regsub {_[0-9]+$} [$master getName] {}]
+  }
+  set families [lsort -unique $families]
+  foreach family $families {
+    set_dont_use [get_lib_cells -quiet [list */$family */${family}_*]]
+  }
+  puts "clock wires: masters of [llength $families] families on the clock nets made dont-use: $families"
+}
+
+# ------------------------------------------------------------
+# Obstructions of the kept shapes
+# ------------------------------------------------------------
+# The routers see the kept shapes as obstructions. The detailed
+# router reads a special wire's box as a path and extends its ends by
+# half its width, so it reported spacing faults 70 nm beyond the end
+# of a met1 clock wire, which never cleared. Obstructions it reads
+# exactly, and the global router takes them off its capacity.
+proc copy_clock_shapes {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set copied 0
+  dict for {name entry} [dict get $::clock_wires nets] {
+    foreach shape [lindex $entry 3] {
+      if {[lindex $shape 0] eq "box"} {
+        lassign $shape type layer x1 y1 x2 y2
+        lappend ::clock_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+      } else {
+        lassign $shape type via_name x y
+        set via [expr {$type eq "via" ? [$block findVia $via_name] : [$tech findVia $via_name]}]
+        foreach box [$via getBoxes] {
+          lappend ::clock_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      incr copied
+    }
+  }
+  return $copied
+}
+
+proc remove_clock_shapes {} {
+  foreach obstruction $::clock_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::clock_obstructions {}
+}
+
+# ------------------------------------------------------------
+# Keep and release
+# ------------------------------------------------------------
+# A kept net is special, so that destroy_other_wires passes it over
+# and neither router routes it. Three hazards of the detailed router
+# are avoided while it is kept:
+#   - it destroys the wire of every special net at its end, so the
+#     own wire is detached from the net and attached again later
+#   - it stops on a special net's guides (DRT-0218, guide is not
+#     connected to design), so the guides are taken off and put back
+#   - it stops with a segmentation fault in dbITerm::setAccessPoint
+#     on a pin of a special net that holds a preferred access point,
+#     so those are cleared for good (the next route makes its own)
+proc keep_clock_wires {} {
+  set block [ord::get_db_block]
+  dict for {name entry} [dict get $::clock_wires nets] {
+    set net [lindex $entry 0]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      dict set ::clock_wires_detached $name $wire
+    }
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $net clearGuides
+    $net setSpecial
+  }
+  set copied [copy_clock_shapes]
+  set ::clock_wires_kept 1
+  puts "clock wires kept: [dict size [dict get $::clock_wires nets]] nets, $copied shapes"
+}
+
+proc release_clock_wires {} {
+  set block [ord::get_db_block]
+  remove_clock_shapes
+  dict for {name entry} [dict get $::clock_wires nets] {
+    set net [lindex $entry 0]
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "clock_wires: clock net $name was routed while kept"
+    }
+    if {[dict exists $::clock_wires_detached $name]} {
+      [dict get $::clock_wires_detached $name] attach $net
+      dict unset ::clock_wires_detached $name
+    }
+    foreach guide [lindex $entry 4] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $copy setIsConnectedToTerm $connected
+      $copy setIsJumper $jumper
+    }
+  }
+  set ::clock_wires_kept 0
+  puts "clock wires released: [dict size [dict get $::clock_wires nets]] nets"
+}
+
+# A database on disk holds the clock nets as plain nets, so that
+# extraction, sign-off and later sessions see their wires as routed.
+proc write_db_released {file} {
+  release_clock_wires
+  write_db $file
+  keep_clock_wires
+}
+
+# Detailed placement runs with a placement blockage under each kept
+# shape on li1 and met1, so that no new, resized or moved cell is
+# placed with a pin under a clock wire, where the router can only
+# short to it (a repair buffer on gcd under a met1 clock wire, whose
+# short stayed through every pass). Unchanged cells stay locked in
+# place under the wires, as in the base.
+set ::clock_wires_kept 0
+if {[info commands clock_free_placement] eq ""} {
+  rename detailed_placement clock_free_placement
+  proc detailed_placement {args} {
+    if {!$::clock_wires_kept} {
+      return [clock_free_placement {*}$args]
+    }
+    set block [ord::get_db_block]
+    set blockages {}
+    foreach obstruction $::clock_obstructions {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] in {li1 met1}} {
+        lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set failed [catch {clock_free_placement {*}$args} message options]
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    return -options $options $message
+  }
+}
+
+# ------------------------------------------------------------
+# Check against the record
+# ------------------------------------------------------------
+# Every clock net keeps its pins and wire code, and every cell on
+# them its master, place and orientation. Stops at the first net
+# or cell that differs.
+proc check_clock_wires {tag} {
+  set block [ord::get_db_block]
+  set nets [dict get $::clock_wires nets]
+  set now_nets [dict create]
+  foreach net [$block getNets] {
+    dict set now_nets [plain_name $net] $net
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [plain_name $net]]} {
+      error "$tag clock wires: clock net [$net getName] is not in the base"
+    }
+  }
+  dict for {name entry} $nets {
+    lassign $entry kept pins code
+    if {![dict exists $now_nets $name] || [dict get $now_nets $name] ne $kept} {
+      error "$tag clock wires: clock net $name is gone"
+    }
+    if {[$kept isSpecial] || [llength [$kept getSWires]] > 0} {
+      error "$tag clock wires: clock net $name is still kept"
+    }
+    if {[net_pins $kept] ne $pins} {
+      error "$tag clock wires: clock net $name has other pins than in the base"
+    }
+    set wire [$kept getWire]
+    set now {}
+    if {$wire ne "NULL"} {
+      set now [wire_code $wire]
+    }
+    if {$now ne $code} {
+      error "$tag clock wires: clock net $name differs from the base"
+    }
+  }
+  set now_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set now_cells [plain_name $inst] $inst
+  }
+  dict for {name entry} [dict get $::clock_wires cells] {
+    if {![dict exists $now_cells $name]} {
+      error "$tag clock wires: cell $name is gone"
+    }
+    set inst [dict get $now_cells $name]
+    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $entry} {
+      error "$tag clock wires: cell $name on a clock net was resized or moved"
+    }
+  }
+  puts "$tag clock nets: [dict size $nets]"
+  puts "$tag clock wires kept: [dict size $nets] nets, [dict get $::clock_wires shapes] shapes, identical to the base"
+}

@@ -143,3 +143,26 @@ are unchanged. The model runs each case under three timing profiles and
 keeps it only if the output comes out alike. While ``dec_ready`` is held
 low, the profiles let the units behind the block queue take in 2, 4 or 6
 blocks.
+
+4. Known limits
+===============
+
+The limits of the bench below are known and not yet removed.
+
+- The testbench stops at its first failure, so a block that the design
+  sends out of queue order is mostly reported as a word mismatch, and the
+  order check fires on its own only where the words come in order but the
+  deciding beats do not.
+- A tag names the first beat of a burst record as shown. A stimulus with a
+  first-flagged beat inside a record cannot be tagged, and the generator
+  makes none.
+- The bound of 4 cycles on a wait inside a burst is the bench's own, since
+  the interface specification gives the buffer-full time no number.
+- ``stalled_drops`` relies on the units behind the block queue taking in 2
+  to 6 blocks while ``dec_ready`` is low, the range of the model's profiles.
+- The workload run lets the two carriers queue blocks in one cycle, which
+  relies on carrier 0 going first. Every other run keeps them 22 cycles
+  apart.
+- Three mutants survive, in ``words_held`` of the depuncture stream, in the
+  reset of the check unit's ``block`` and in ``streams_ok`` of the
+  depuncture unit. Each changes only timing or nothing at the ports.

@@ -25,7 +25,25 @@ B01    64      13 of 13 items passed  509        1,570         74 s
 B02    32      13 of 13 items passed  761        2,600         49 s
 B03    32      14 of 14 items passed  761        2,032         71 s
 B04    32      workload run passed    761        2,032         76 s
+B05    32      16 of 16 items passed  761        2,032         26 s
 =====  ======  =====================  =========  ============  ==============
+
+B05 is the writer of commit ca742fa, in which a first beat shown inside an
+open burst sees ``eqP_ready`` low at once and is held and decided like any
+other first beat, with the runs cuts and stalled_drops (twelve runs, commit
+f723d66, 8 threads). On the writer of commit 3856763 the runs cuts,
+stalled_drops and drops fail::
+
+   fail run/test=cuts: BENCH FAIL at 22570000 ps: cycle 1743: eq0_ready low for more than 4 cycles at beat 1 of a burst of context 1
+   fail run/test=stalled_drops: BENCH FAIL at 84606000 ps: block 10, decided by the first beat of burst record 17 of carrier 0 in cycle 1913, leaves after block 9, decided in cycle 2222
+   fail run/test=drops: BENCH FAIL at 86131000 ps: cycle 6701: eq0_ready low for more than 4 cycles at beat 1 of a burst of context 2
+
+A probe outside the repository, bound into the testbench, counted the
+cycles for which each first beat of B05's runs was shown before it was
+accepted, less the cycles in which its open event waited for a slot or
+queue room: at most 9 (6 in the workload run), within the 20 that the
+interface specification (section 2.4) gives for closing the previous
+burst.
 
 B03 is the frozen RTL, with MCS-8 and MCS-9 in the placement of TS 45.003
 and the latency of each RLC block counted from its own last burst
@@ -87,7 +105,11 @@ needed, and 17 of 20 in control logic, against 14 (run M01). The cases
 gained the tests in section 3, and the same draw then gave 28 of 30 and 18
 of 20 (run M02), which passes. On the frozen RTL the draw left two new
 survivors (all 14 and all 26 below); with their tests the run gave 28 of 30
-and 18 of 20 again (run M03, 453 s on four threads).
+and 18 of 20 again (run M03, 453 s on four threads). On B05's RTL and
+cases the draw gave 28 of 30 again and 19 of 20 in control, with every
+mutant of the writers caught or shown to change no output, and the same
+three survivors as below (run M04, commit f723d66, 182 s on four threads;
+the control survivor is numbered 98 in that draw).
 
 3. Survivors
 ============

@@ -221,6 +221,39 @@ if {$acs_cells == 0} {
 puts "floorplan: $acs_cells cells in the ACS region"
 
 # ------------------------------------------------------------
+# Depuncture walk region
+# ------------------------------------------------------------
+# The walk sends most of its nets to the rest of the depuncture unit
+# south of the decision banks. Left free, K15's netlist placed it
+# west of the ACS region and the next netlist north of the banks,
+# where its nets crossed them and global routing overflowed (G39).
+# It is fenced west of the ACS region, in the fence's rows. The
+# global placer counts the soft channel blockages (about 173,000 um2)
+# into the fixed area of every region, so the region must be wider
+# than the walk alone needs: at 90 um it diverged (GPL-0305).
+set walk_width 630
+set walk_box [list \
+  [snap [expr {[microns [lindex $acs_box 0]] - $channel / 6.0 - $walk_width}] $origin_x [$site getWidth] up] \
+  [lindex $acs_box 1] \
+  [snap [expr {[microns [lindex $acs_box 0]] - $channel / 6.0}] $origin_x [$site getWidth] down] \
+  [lindex $acs_box 3]]
+set walk_region [odb::dbRegion_create $block walk_region]
+$walk_region setRegionType EXCLUSIVE
+odb::dbBox_create $walk_region {*}$walk_box
+set walk_group [odb::dbGroup_create $walk_region walk_group]
+set walk_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_depuncture[/.]u_walk[/.]} [$inst getName]]} {
+    $walk_group addInst $inst
+    incr walk_cells
+  }
+}
+if {$walk_cells == 0} {
+  error "floorplan: no cell of u_depuncture/u_walk found for its region"
+}
+puts "floorplan: $walk_cells cells in the walk region"
+
+# ------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------
 source [file join [file dirname [info script]] pins.tcl]

@@ -21,9 +21,25 @@ placed block after its clock tree (run C05) is in runs/place.png.
 ## Status
 
 The block is **not signed off**, and neither is its ECO revision, which
-has no signed-off result yet. The last whole sign-off run, S05, was made on
-K15: commit ee55eda's flow from synthesis in an empty build folder
-(runs/signoff.rst, section 7). Its verdict is SIGNOFF OPEN: every miss
+has no signed-off result yet.
+
+The RTL changed after the last layout. A first beat shown while a burst is
+open now sees `eqP_ready` low in the same cycle, so that it is held for its
+slot and queue room and decided like any other first beat (interface
+specification, sections 2.4 and 3.1; commit ca742fa). The bench's runs
+cuts and stalled_drops fail on the writer before it and pass on this one
+(runs/bench.rst, B05). The path from `eqP_first` to `eqP_ready` is one gate
+at the pins, 0.74 ns at ss after the tree against the 0.92 ns that the port
+budgets leave. No layout of this RTL is finished: its first global route
+overflowed (G39, 5,721) because the depuncture walk moved north of the
+decision banks; with the walk fenced west of the ACS region it overflows by
+108 (G42), and the route stage now leaves that to its repair hook and the
+detailed router (runs/route.rst, section 34). The sign-off figures below
+are those of K15, the layout of the writer before this one.
+
+The last whole sign-off run, S05, was made on K15: commit ee55eda's flow
+from synthesis in an empty build folder (runs/signoff.rst, section 7). Its
+verdict is SIGNOFF OPEN: every miss
 stands under a row of signoff/pending. The bench, coverage, mutants,
 gate-level simulation, equivalence, the comparison with the RTL, drc, lvs,
 routing, antennas, IR drop (0.815% VSS, 0.788% VDD at 142.5 mW), power,
@@ -34,7 +50,8 @@ pass. Open, each in signoff/pending with its cause and attempts:
   `u_depuncture/fetch_word[4]` through the buffers that the closure
   stage's first repair put on a long net (a `clkbuf_1` among them);
   S04 on K12 read -0.206 ns on one endpoint; hold passes everywhere
-  (+0.037 ns);
+  (+0.037 ns). Since commit fc3ee3d that repair makes every buffer it
+  inserts weaker than `buf_4` a `buf_4`, not yet run at full size;
 - slew over 1.5 ns on 130 pins at ss, 33 at typical and 3 at ff, and
   capacitance on 9, 8 and 7 pins (S04: 168, 94, 37 and 11, 11, 10): long
   routed nets behind strong drivers, most with many diodes, whose wire is
@@ -93,13 +110,25 @@ Since S03:
   with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
 - The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
   on the closure stage's procedures: it repairs on sign-off's parasitics,
-  routes the whole design again and repairs twice more. On K15 with S05's
+  routes the whole design again and repairs twice more. It keeps the
+  base's clock routing (eco/clock_wires.tcl): the clock nets' shapes stand
+  as obstructions for both routers while their own wires wait detached,
+  the cells on them keep master and place, and the round ends with a
+  comparison of every clock net's wire with the base. `make eco-smoke`
+  runs this on the flow's example design gcd (both detailed routes
+  0 violations, 6 clock nets identical) and CI runs it; `make signoff` now
+  also compares the ECO revision's clock wires with the base's
+  (`make clock-wires`) and checks its tree on its own parasitics
+  (`make eco-clock-tree`). Neither has run on a full-size ECO revision.
+  While the wires are kept, every cell family on a clock net is dont-use
+  in the round's repairs, among them `inv`, `clkbuf` and `diode`. On K15 with S05's
   parasitics (E16) its first repair took the 6,229 pins over the ECO's
   1.0 ns transition or load limits to 99, with setup +0.056 ns and hold
   +0.051 ns at ff (60 ps uncertainty) on its estimates, and its whole
   route converged to 0 violations. It then stopped on a placement check
   (DPL-0033, padding beside a tie cell) after its second diode round, so
-  no ECO result is finished yet (runs/eco.rst, section 11). E14 on K12
+  no ECO result is finished yet (runs/eco.rst, section 11). Tie cells are
+  now left unlocked in that legalization (commit fc3ee3d). E14 on K12
   stopped on a diode name (fixed since) and E15 went with its machine
   (sections 9 and 10); earlier forms on D07 overflowed their global
   routes in a new session (E11, E12, E13).
@@ -112,6 +141,8 @@ Since S03:
 ## RTL freeze
 
 The RTL was frozen at commit 90a8bd0 (run R12, 50,214 standard cells). The
+burst writer changed after the freeze (commit ca742fa, run R14, 50,051
+cells), on the failing bench runs cuts and stalled_drops. The
 outline was fixed at freeze for 46% utilization (specification, section
 7.1): die 2,962.00 x 2,278.46 um, core 2,942.00 x 2,258.46 um, keep-out
 493.7 um square at the northeast corner, 46.1% on the placed database.
@@ -137,11 +168,11 @@ CI runs line and branch coverage from the freeze on.
 | Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.133 ns above at ss, 0.666 at typical, 0.416 at ff (K15) | C05; `make clock-tree` on S05's parasitics (runs/signoff.rst, section 7) |
 | Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K15's final database without fill | P05, P08; `make check-floorplan` on K15 |
 | Static IR drop per rail | 3% | 0.815% VSS, 0.788% VDD at 142.5 mW (K15) | S05 |
-| Block latency without contention, 32 states per cycle | 800 cycles | 761 | B03 (runs/bench.rst) |
-| Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B03 |
-| Line and branch coverage of the bench | 90% each | 95.5%, 94.8% | `make coverage` at freeze |
-| Mutants caught, all modules and control | 85%, 70% | 28 of 30, 18 of 20 | M03 (runs/bench.rst) |
-| Standard cells | about 36,000 | 50,214 (R12), 50,250 with registers kept (R13) | R12 (runs/synthesis.rst), R13 (runs/floorplan.rst) |
+| Block latency without contention, 32 states per cycle | 800 cycles | 761 | B05 (runs/bench.rst) |
+| Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B05 |
+| Line and branch coverage of the bench | 90% each | 96.1%, 95.6% | `make coverage` at commit f723d66 |
+| Mutants caught, all modules and control | 85%, 70% | 28 of 30, 19 of 20 | M04 (runs/bench.rst) |
+| Standard cells | about 36,000 | 50,214 (R12), 50,250 with registers kept (R13), 50,051 with the new writer (R14) | R12 (runs/synthesis.rst), R13 (runs/floorplan.rst), R14 (runs/route.rst, section 34) |
 
 ## Contents
 
@@ -170,12 +201,15 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, cases, bench and mutants, coverage, register-port sweep, closure smoke test, flow through placement, constraint and floorplan gates, early sign-off, side by side (CI_CORES, all cores by default) |
+| `bash .ci/run` | the test command: model tests, cases, bench and mutants, coverage, register-port sweep, closure and ECO smoke tests, flow through placement, constraint and floorplan gates, early sign-off, side by side (CI_CORES, all cores by default) |
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
 | `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing, closure and the final stage take ROUTE_CORES, 14) |
 | `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, a second repair that first splits the routed tree's slowest trunk nets, and a third repair after the last diodes) and fill; final database and GDS |
 | `make closure-smoke` | the closure stage's procedures in its order on the flow's example design gcd, routed afresh (tests/closure), about four minutes |
+| `make eco-smoke` | the ECO round's kept clock wires on the routed gcd (tests/eco): repair, whole route, second repair and reroute, then the clock-wire comparison, about three minutes |
+| `make clock-wires` | compares every clock net's pins, routing and cells in two databases (CLOCK_BASE, CLOCK_REVISION; by default the ECO's base copy and its final database) |
+| `make eco-clock-tree` | `make clock-tree` on the ECO revision's final database with its sign-off parasitics |
 | `make coverage` | line and branch coverage of the bench runs, at least 90% each |
 | `make regport-sweep` | register-port handshake over short core resets, phases and crossing delays |
 | `make clock-tree` | skew and insertion delay of the clock trees, one corner a session (CLOCK_SPEF: a sign-off run's parasitics folder) |
@@ -190,7 +224,7 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make handoff` | hand-off views of a revision: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC of both modes, with their checks |
 | `make eco`, `make eco-share` | the ECO revision on a copy of the routed base, and its hold-buffer and moved-cell shares against the base |
 | `make picture` | the layout picture of a database (PICTURE_ODB, default the placed one) |
-| `make signoff` | rebuilds the base to GDS, runs `signoff` on it with `--record`, makes the ECO revision from its extraction and signs it off, then runs the project's own checks (scan shift, four-state reset, clock tree, floorplan, shift exceptions, removed registers, ECO shares); a summary line for each step, logs in build/signoff/status |
+| `make signoff` | rebuilds the base to GDS, runs `signoff` on it with `--record`, makes the ECO revision from its extraction and signs it off, then runs the project's own checks (scan shift, four-state reset, clock tree, floorplan, shift exceptions, removed registers, ECO shares, and the ECO revision's clock wires and clock tree); a summary line for each step, logs in build/signoff/status |
 
 Every flow stage keeps its database and a stamp of its inputs' content, so
 a stage runs again only when the content of its inputs changes.

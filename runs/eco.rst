@@ -521,11 +521,65 @@ been run. E16 has no result
 beyond these lines, and ``make eco-share`` and the ECO's sign-off were
 not run on it.
 
-12. Not run or not checked
+12. E17: the round with kept clock wires, on D12
+================================================
+
+E17 is ``make eco`` of commit 80b7eda, the round that keeps the base's
+clock routing (eco/clock_wires.tcl), on 8 threads, as a trial at full
+size. No closed base of the new writer exists, so its base is D12, the
+detailed route of K15's commit 3856763 on this machine (runs/route.rst,
+section 34), before any closure stage, and its parasitics come from the
+closure stage's extraction rules (OpenRCX, maximum rules for ss and
+minimum for ff) written with plain names as sign-off writes them, not
+from a sign-off run. Its figures are therefore those of a routed database
+without the closure stage's repairs. It started at 23:29::
+
+   ECO base         slow  setup   -2.053  tns     -97.24  hold   -0.500  tns   -13.02
+   ECO base slew and capacitance violators 9566, 23:29:44
+   clock wires: 842 clock nets, 43790 shapes, 7313 cells on them
+   clock wires kept: 842 nets, 43790 shapes
+   reroute: wires of 53523 further nets destroyed
+   ECO long nets: 254 repaired alone, 0 buffered at a macro pin
+   ECO long nets: 165 buffers made buf_4
+   ECO hold         slow  setup    0.022  tns       0.00  hold    0.205  tns     0.00
+   ECO hold         fast  setup    4.339  tns       0.00  hold    0.052  tns     0.00
+   ECO hold slew and capacitance violators 805, 23:31:10
+   reroute: cells 1283 added, 1088 resized, 712 moved, 5172 reconnected of 114489; 10206 nets touched
+
+The whole global route, with the 842 clock nets' 43,790 shapes standing
+as obstructions, took 13.5 minutes and ended with an overflow of 73 (E16
+on K15 with every net rerouted: 468) and 4,110,040 um of wire, on 2,420,121
+resources against the base's 2,452,199::
+
+   met1            629049        131964           20.98%             1 /  0 / 16
+   met2            652257        146234           22.42%             0 /  1 / 23
+   met3            696850        120176           17.25%             1 /  0 / 21
+   met4            441965         56224           12.72%             0 /  1 / 13
+   Total          2420121        454598           18.78%             2 /  2 / 73
+
+Its detailed route went from 39,695 violations after the first pass to
+78 after the twelfth (D12 on the same base with every net free: 41,969 to
+20 after its twelfth, and none at its end), all of them on met1, 62 shorts
+and 16 spacing violations. It then stayed between 39 and 63 from the 14th
+pass on (48 after the 28th, 43 shorts and 4 spacing violations on met1 at
+the last count that the log breaks down), and it was still running when
+its machine was stopped. So the kept clock wires routed around
+at full size, but some met1 shorts beside them are not cleared; which
+cells and pins they touch was not read, since the router writes its
+report only at its end. The round's own comparison of the clock wires,
+its repairs after the whole route and its fill were not reached.
+
+While the wires were kept, the cells on the clock nets held their masters
+because every family on a clock net was dont-use in the repairs, and the
+log lists twelve, among them ``inv``, ``clkbuf``, ``bufinv`` and
+``diode``, which the repairs could not use either.
+
+13. Not run or not checked
 ==========================
 
 - No ECO round reached a finished database (E10 to E12; E14 stopped in
-  its first diode round, E16 in its second), so sign-off (timing,
+  its first diode round, E16 in its second, and E17 was a trial on a base
+  without the closure stage), so sign-off (timing,
   electrical, frozen, equiv, antenna, routing, ir, drc, lvs), the finish
   stage and the GDS were not run on an ECO result.
 - Shift mode is not repaired by the round and was timed only on the base.

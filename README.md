@@ -34,8 +34,11 @@ budgets leave. No layout of this RTL is finished: its first global route
 overflowed (G39, 5,721) because the depuncture walk moved north of the
 decision banks; with the walk fenced west of the ACS region it overflows by
 108 (G42), and the route stage now leaves that to its repair hook and the
-detailed router (runs/route.rst, section 34). The sign-off figures below
-are those of K15, the layout of the writer before this one.
+detailed router. From synthesis that flow (G43) reached the detailed route
+with setup -0.592 ns and hold -0.097 ns on the flow's estimate; its
+detailed route (D13) was stopped before its end (runs/route.rst, section
+34). The sign-off figures below are those of K15, the layout of the writer
+before this one.
 
 The last whole sign-off run, S05, was made on K15: commit ee55eda's flow
 from synthesis in an empty build folder (runs/signoff.rst, section 7). Its
@@ -120,6 +123,11 @@ Since S03:
   also compares the ECO revision's clock wires with the base's
   (`make clock-wires`) and checks its tree on its own parasitics
   (`make eco-clock-tree`). Neither has run on a full-size ECO revision.
+  A trial of the round on D12, K15's commit routed on this machine (E17,
+  runs/eco.rst, section 12), kept all 842 clock nets through the whole
+  global route (overflow 73) and brought its detailed route to 48
+  violations, met1 shorts beside the kept wires, where it stayed for 16
+  passes before it was stopped.
   While the wires are kept, every cell family on a clock net is dont-use
   in the round's repairs, among them `inv`, `clkbuf` and `diode`. On K15 with S05's
   parasitics (E16) its first repair took the 6,229 pins over the ECO's

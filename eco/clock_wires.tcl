@@ -287,7 +287,13 @@ proc write_db_released {file} {
 # placed with a pin under a clock wire, where the router can only
 # short to it (a repair buffer on gcd under a met1 clock wire, whose
 # short stayed through every pass). Unchanged cells stay locked in
-# place under the wires, as in the base.
+# place under the wires, as in the base. The legalizer passes over
+# placement blockages for the cells of a fenced region, and left 20
+# new, resized or moved cells of the ACS and branch-metric fences
+# under kept met1 wires in E17, whose detailed route held the shorts
+# at their pins. So every movable cell still on a kept shape after it
+# is moved to the nearest free sites off the shapes
+# (move_off_clock_shapes).
 set ::clock_wires_kept 0
 if {[info commands clock_free_placement] eq ""} {
   rename detailed_placement clock_free_placement
@@ -307,8 +313,230 @@ if {[info commands clock_free_placement] eq ""} {
     foreach blockage $blockages {
       odb::dbBlockage_destroy $blockage
     }
+    if {!$failed} {
+      move_off_clock_shapes
+    }
     return -options $options $message
   }
+}
+
+# ------------------------------------------------------------
+# Movable cells off the kept shapes
+# ------------------------------------------------------------
+# Rows by index from the lowest: y, height, site pitch and the
+# segments [x1 x2 origin orientation] that rows at that y cover
+proc clock_rows {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    dict lappend rows $y [list [$box xMin] [$box xMax] [lindex [$row getOrigin] 0] [$row getOrient] \
+      [$box yMax] [$row getSpacing]]
+  }
+  set ys [lsort -integer [dict keys $rows]]
+  set first [lindex [dict get $rows [lindex $ys 0]] 0]
+  set height [expr {[lindex $first 4] - [lindex $ys 0]}]
+  return [list [lindex $ys 0] $height [lindex $first 5] $rows]
+}
+
+# Intervals [x1 x2] of each row index that boxes cover, each box
+# widened by a margin on both sides
+proc row_intervals {boxes y0 height margin} {
+  set intervals [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set first [expr {max(0, ($y1 - $y0) / $height)}]
+    set last [expr {($y2 - 1 - $y0) / $height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend intervals $index [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
+    }
+  }
+  return $intervals
+}
+
+proc interval_free {intervals index x1 x2} {
+  if {![dict exists $intervals $index]} {
+    return 1
+  }
+  foreach interval [dict get $intervals $index] {
+    lassign $interval u1 u2
+    if {$u1 < $x2 && $u2 > $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Moves each cell that is neither locked nor fixed and stands on a
+# kept li1 or met1 shape, or within the layer's spacing of one beside
+# it, to the free sites nearest to it (up to 3 rows and 60 um away)
+# that hold no other cell, blockage or kept shape, inside its own
+# region and outside every other. Stops if a cell finds none.
+proc move_off_clock_shapes {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set margin [[$tech findLayer met1] getSpacing]
+  lassign [clock_rows] y0 height pitch rows
+  set shape_boxes {}
+  foreach obstruction $::clock_obstructions {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] in {li1 met1}} {
+      lappend shape_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shapes [row_intervals $shape_boxes $y0 $height $margin]
+
+  set movers {}
+  set wanted [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set index [expr {([$box yMin] - $y0) / $height}]
+    if {![interval_free $shapes $index [$box xMin] [$box xMax]]} {
+      lappend movers $inst
+      for {set near [expr {$index - 3}]} {$near <= $index + 3} {incr near} {
+        dict set wanted $near 1
+      }
+    }
+  }
+  if {[llength $movers] == 0} {
+    puts "clock wires: no movable cell on a kept shape"
+    return 0
+  }
+
+  # Cells, macros with their halos, and blockages in the rows wanted
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set x1 [expr {$x1 - [$halo xMin]}]
+      set y1 [expr {$y1 - [$halo yMin]}]
+      set x2 [expr {$x2 + [$halo xMax]}]
+      set y2 [expr {$y2 + [$halo yMax]}]
+    }
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set x1 [expr {$x1 - $pitch}]
+      set x2 [expr {$x2 + $pitch}]
+    }
+    set first [expr {max(0, ($y1 - $y0) / $height)}]
+    set last [expr {($y2 - 1 - $y0) / $height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      if {[dict exists $wanted $index]} {
+        dict lappend taken $index [list $x1 $x2 $inst]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {index interval} [row_intervals [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] \
+                                 $y0 $height 0] {
+      if {[dict exists $wanted $index]} {
+        dict lappend taken $index [list {*}[lindex $interval 0] blockage]
+      }
+    }
+  }
+  set regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set moved 0
+  foreach inst $movers {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set home [expr {([$box yMin] - $y0) / $height}]
+    set group [$inst getGroup]
+    set fenced [expr {$group ne "NULL" && [$group getRegion] ne "NULL"}]
+    set w1 [expr {[$box xMin] - 61000}]
+    set w2 [expr {[$box xMax] + 61000}]
+    set best {}
+    foreach step {0 1 -1 2 -2 3 -3} {
+      set index [expr {$home + $step}]
+      set y [expr {$y0 + $index * $height}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      # Only what lies within the search window of this row
+      set near {}
+      foreach source [list $shapes $taken] {
+        if {[dict exists $source $index]} {
+          foreach interval [dict get $source $index] {
+            lassign $interval u1 u2 owner
+            if {$owner ne $inst && $u1 < $w2 && $u2 > $w1} {
+              lappend near [list $u1 $u2]
+            }
+          }
+        }
+      }
+      foreach segment [dict get $rows $y] {
+        lassign $segment r1 r2 origin orient
+        set start [expr {$origin + (([$box xMin] - $origin) / $pitch) * $pitch}]
+        for {set offset 0} {$offset <= 60000} {incr offset $pitch} {
+          set cost [expr {$offset + abs($step) * $height}]
+          if {$best ne "" && $cost >= [lindex $best 0]} {
+            break
+          }
+          foreach x [list [expr {$start - $offset}] [expr {$start + $offset}]] {
+            set x2 [expr {$x + $width}]
+            if {$x < $r1 || $x2 > $r2} {
+              continue
+            }
+            set free 1
+            foreach interval $near {
+              lassign $interval u1 u2
+              if {$u1 < $x2 && $u2 > $x} {
+                set free 0
+                break
+              }
+            }
+            if {!$free} {
+              continue
+            }
+            set inside [expr {!$fenced}]
+            foreach fence $regions {
+              lassign $fence fence_group f1 g1 f2 g2
+              set overlaps [expr {$x < $f2 && $x2 > $f1 && $y < $g2 && $y + $height > $g1}]
+              set within [expr {$x >= $f1 && $x2 <= $f2 && $y >= $g1 && $y + $height <= $g2}]
+              if {$fence_group eq $group && $within} {
+                set inside 1
+              } elseif {$fence_group ne $group && $overlaps} {
+                set inside 0
+                break
+              }
+            }
+            if {$inside} {
+              set best [list $cost $x $y $orient $index]
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock_wires: no free sites off the kept shapes for [$inst getName]"
+    }
+    lassign $best cost x y orient index
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    dict lappend taken $index [list $x [expr {$x + $width}] $inst]
+    incr moved
+  }
+  puts "clock wires: $moved movable cells moved off kept shapes"
+  return $moved
 }
 
 # ------------------------------------------------------------

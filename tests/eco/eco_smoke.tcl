@@ -149,6 +149,68 @@ smoke_check {$routed == [llength $clock_nets] && $unrouted == 0} \
   "destroy_other_wires keeps the $routed clock wires only"
 keep_clock_wires
 
+# A moved cell of a fenced region set on a kept met1 wire: the
+# legalizer passes over placement blockages inside a region, so the
+# cell stays there unless move_off_clock_shapes moves it.
+proc on_kept_shape {inst} {
+  set spacing [[[[ord::get_db] getTech] findLayer met1] getSpacing]
+  set box [$inst getBBox]
+  foreach obstruction $::clock_obstructions {
+    set shape [$obstruction getBBox]
+    if {[[$shape getTechLayer] getName] in {li1 met1}
+        && [$shape xMin] < [$box xMax] + $spacing && [$shape xMax] > [$box xMin] - $spacing
+        && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+set wire_box {}
+foreach obstruction $::clock_obstructions {
+  set shape [$obstruction getBBox]
+  if {[[$shape getTechLayer] getName] eq "met1" && [$shape getDX] >= 3000 && [$shape getDX] > [$shape getDY]} {
+    set wire_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    break
+  }
+}
+smoke_check {[llength $wire_box] == 4} "a horizontal kept met1 wire of 3 um or more is found"
+set mover NULL
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE" || [$master getWidth] > 2000} {
+    continue
+  }
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {!$on_clock} {
+    set mover $inst
+    break
+  }
+}
+smoke_check {$mover ne "NULL"} "a small cell off the clock nets is found"
+set record [record_cells]
+lassign $wire_box x1 y1 x2 y2
+lassign [clock_rows] y0 height pitch rows
+set row_y [expr {$y0 + (($y1 - $y0) / $height) * $height}]
+lassign [lindex [dict get $rows $row_y] 0] r1 r2 origin orient
+set fence [odb::dbRegion_create $block smoke_fence]
+odb::dbBox_create $fence [expr {$x1 - 20000}] [expr {$row_y - 20000}] [expr {$x2 + 20000}] [expr {$row_y + 20000}]
+$fence setRegionType INCLUSIVE
+set fence_group [odb::dbGroup_create $fence smoke_fence]
+$fence_group addInst $mover
+$mover setLocation [expr {$origin + (($x1 - $origin) / $pitch) * $pitch}] $row_y
+$mover setOrient $orient
+smoke_check {[on_kept_shape $mover]} "[$mover getName] is set on the kept met1 wire at $x1 $y1"
+legalize_changed $record
+smoke_check {![on_kept_shape $mover]} "legalization moves [$mover getName] of a fenced region off the kept shapes"
+$fence_group removeInst $mover
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence
+
 set clock_tree [clock_tree_objects]
 hold_clock_tree $clock_tree 1
 freeze_clock_cells $clock_tree

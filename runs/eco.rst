@@ -574,7 +574,47 @@ because every family on a clock net was dont-use in the repairs, and the
 log lists twelve, among them ``inv``, ``clkbuf``, ``bufinv`` and
 ``diode``, which the repairs could not use either.
 
-13. Not run or not checked
+13. E18: E17's round again, stopped after 12 passes
+===================================================
+
+E18 is E17's round again on the same base and parasitics, on 4 threads,
+with its whole route's detailed route ended after 12 passes and the
+database written there, so that the router's report of what stays could
+be read. Its repairs, legalization and global route repeat E17's lines.
+After the twelfth pass it left 78 violations on met1, as E17 did. A
+script read each one against the kept shapes and the cells under it:
+
+- 45 lie between a kept met1 clock wire or via pad and a signal pin. 44
+  of them are at cells that the round added, resized or moved: 18 new
+  buffers (``eco_buf_52``, ``eco_buf_477``, ``eco_buf_651`` and
+  ``eco_buf_762`` among them) and 5 resized cells, such as
+  ``u_viterbi/u_branch_metric/_4561_``, a ``nand3_1`` made ``nand3_2``
+  and moved one row down, whose pins A, B and C lie under a clock wire
+  from x 1,612.92 to 1,620.88 um at y 716.82 um. One is at the
+  scan-enable pin of an unchanged register,
+  ``u_viterbi/u_acs/level2_metric[8]``. All 23 cells are members of the
+  ACS fence's group.
+- 26 lie between signal nets, 20 of them in one window of
+  ``u_depuncture/u_combine`` at x 1,864 to 1,869 um and y 882 to 889 um,
+  and 7 are shorts of signal wires to the rails beside cell pins.
+
+The cells on the kept wires were placed there by the legalization of
+the round, although the wrapper of ``detailed_placement`` puts a
+placement blockage under every kept li1 and met1 shape. On the routed
+gcd the legalizer moved a cell off a blockage 0.14 um high across its row,
+but left the same cell in place once it was a member of a region's
+group, inclusive or exclusive, and also when a locked cell overlapped
+it: for the cells of a region it passes over blockages. Since commit 416e41c every cell that is neither locked nor
+fixed and still stands on a kept li1 or met1 shape, or within met1
+spacing beside one, is moved after legalization to the nearest free
+sites off the shapes, in its own region and outside the others
+(``move_off_clock_shapes`` in eco/clock_wires.tcl). ``make eco-smoke``
+now sets a cell of a fence region on a kept met1 wire and checks that
+legalization moves it off; with that procedure made to return at once
+the smoke test fails at that check, and with it the test passes (one
+cell moved there, one after the first repair and two after the second).
+
+14. Not run or not checked
 ==========================
 
 - No ECO round reached a finished database (E10 to E12; E14 stopped in

@@ -288,12 +288,11 @@ proc write_db_released {file} {
 # short to it (a repair buffer on gcd under a met1 clock wire, whose
 # short stayed through every pass). Unchanged cells stay locked in
 # place under the wires, as in the base. The legalizer passes over
-# placement blockages for the cells of a fenced region, and left 20
-# new, resized or moved cells of the ACS and branch-metric fences
-# under kept met1 wires in E17, whose detailed route held the shorts
-# at their pins. So every movable cell still on a kept shape after it
-# is moved to the nearest free sites off the shapes
-# (move_off_clock_shapes).
+# placement blockages for the cells of a region, and left 22 new or
+# resized cells of the ACS fence under kept met1 wires in E17, whose
+# detailed route held the shorts at their pins (E18). So every
+# movable cell with a pin still beside a kept shape after it is moved
+# to the nearest free sites off the shapes (move_off_clock_shapes).
 set ::clock_wires_kept 0
 if {[info commands clock_free_placement] eq ""} {
   rename detailed_placement clock_free_placement
@@ -368,10 +367,31 @@ proc interval_free {intervals index x1 x2} {
   return 1
 }
 
-# Moves each cell that is neither locked nor fixed and stands on a
-# kept li1 or met1 shape, or within the layer's spacing of one beside
-# it, to the free sites nearest to it (up to 3 rows and 60 um away)
-# that hold no other cell, blockage or kept shape, inside its own
+# Free stretches of [x1 x2] between the intervals given
+proc free_gaps {intervals x1 x2} {
+  set gaps {}
+  set at $x1
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval u1 u2
+    if {$u1 > $at} {
+      lappend gaps [list $at [expr {min($u1, $x2)}]]
+    }
+    set at [expr {max($at, $u2)}]
+    if {$at >= $x2} {
+      break
+    }
+  }
+  if {$at < $x2} {
+    lappend gaps [list $at $x2]
+  }
+  return $gaps
+}
+
+# Moves each cell that is neither locked nor fixed and has a signal
+# pin within 0.3 um of a kept li1 or met1 shape, where the pin's via
+# landing would touch or crowd it, to the nearest free sites (up to
+# 20 rows and 200 um away) whose span holds no other cell, blockage or
+# kept shape, nor one within met1 spacing of its ends, inside its own
 # region and outside every other. Stops if a cell finds none.
 proc move_off_clock_shapes {} {
   set block [ord::get_db_block]
@@ -386,24 +406,55 @@ proc move_off_clock_shapes {} {
     }
   }
   set shapes [row_intervals $shape_boxes $y0 $height $margin]
+  set shape_rows [dict create]
+  foreach shape $shape_boxes {
+    lassign $shape x1 y1 x2 y2
+    for {set index [expr {max(0, ($y1 - $y0) / $height)}]} {$index <= ($y2 - 1 - $y0) / $height} {incr index} {
+      dict lappend shape_rows $index $shape
+    }
+  }
 
+  # A cell moves if a signal pin of it lies within reach of a kept
+  # shape: the pin's box widened by the via landing and spacing
   set movers {}
   set wanted [dict create]
+  set access 300
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
     set index [expr {([$box yMin] - $y0) / $height}]
-    if {![interval_free $shapes $index [$box xMin] [$box xMax]]} {
+    if {[interval_free $shapes $index [$box xMin] [$box xMax]]} {
+      continue
+    }
+    set reached 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach shape [dict get $shape_rows $index] {
+        lassign $shape x1 y1 x2 y2
+        if {$x1 < [$pin xMax] + $access && $x2 > [$pin xMin] - $access
+            && $y1 < [$pin yMax] + $access && $y2 > [$pin yMin] - $access} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} {
+        break
+      }
+    }
+    if {$reached} {
       lappend movers $inst
-      for {set near [expr {$index - 3}]} {$near <= $index + 3} {incr near} {
-        dict set wanted $near 1
+      for {set row [expr {$index - 20}]} {$row <= $index + 20} {incr row} {
+        dict set wanted $row 1
       }
     }
   }
+  puts "clock wires: [llength $movers] movable cells on kept shapes"
   if {[llength $movers] == 0} {
-    puts "clock wires: no movable cell on a kept shape"
     return 0
   }
 
@@ -455,87 +506,88 @@ proc move_off_clock_shapes {} {
   }
 
   set moved 0
+  set farthest 0
+  set reach 200000
   foreach inst $movers {
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     set home [expr {([$box yMin] - $y0) / $height}]
     set group [$inst getGroup]
     set fenced [expr {$group ne "NULL" && [$group getRegion] ne "NULL"}]
-    set w1 [expr {[$box xMin] - 61000}]
-    set w2 [expr {[$box xMax] + 61000}]
+    set w1 [expr {[$box xMin] - $reach}]
+    set w2 [expr {[$box xMax] + $reach}]
     set best {}
-    foreach step {0 1 -1 2 -2 3 -3} {
-      set index [expr {$home + $step}]
-      set y [expr {$y0 + $index * $height}]
-      if {![dict exists $rows $y]} {
-        continue
+    for {set distance 0} {$distance <= 20} {incr distance} {
+      if {$best ne "" && $distance * $height >= [lindex $best 0]} {
+        break
       }
-      # Only what lies within the search window of this row
-      set near {}
-      foreach source [list $shapes $taken] {
-        if {[dict exists $source $index]} {
-          foreach interval [dict get $source $index] {
-            lassign $interval u1 u2 owner
-            if {$owner ne $inst && $u1 < $w2 && $u2 > $w1} {
-              lappend near [list $u1 $u2]
+      foreach step [lsort -unique [list $distance [expr {-$distance}]]] {
+        set index [expr {$home + $step}]
+        set y [expr {$y0 + $index * $height}]
+        if {![dict exists $rows $y]} {
+          continue
+        }
+        # What lies in the window of this row, the other regions, and
+        # for a fenced cell the span of its own region in this row
+        set near {}
+        foreach source [list $shapes $taken] {
+          if {[dict exists $source $index]} {
+            foreach interval [dict get $source $index] {
+              lassign $interval u1 u2 owner
+              if {$owner ne $inst && $u1 < $w2 && $u2 > $w1} {
+                lappend near [list $u1 $u2]
+              }
             }
           }
         }
-      }
-      foreach segment [dict get $rows $y] {
-        lassign $segment r1 r2 origin orient
-        set start [expr {$origin + (([$box xMin] - $origin) / $pitch) * $pitch}]
-        for {set offset 0} {$offset <= 60000} {incr offset $pitch} {
-          set cost [expr {$offset + abs($step) * $height}]
-          if {$best ne "" && $cost >= [lindex $best 0]} {
-            break
+        set spans {}
+        if {!$fenced} {
+          set spans [list [list $w1 $w2]]
+        }
+        foreach fence $regions {
+          lassign $fence fence_group f1 g1 f2 g2
+          if {$fence_group eq $group && $y >= $g1 && $y + $height <= $g2} {
+            lappend spans [list $f1 $f2]
+          } elseif {$fence_group ne $group && $y < $g2 && $y + $height > $g1} {
+            lappend near [list $f1 $f2]
           }
-          foreach x [list [expr {$start - $offset}] [expr {$start + $offset}]] {
-            set x2 [expr {$x + $width}]
-            if {$x < $r1 || $x2 > $r2} {
-              continue
-            }
-            set free 1
-            foreach interval $near {
-              lassign $interval u1 u2
-              if {$u1 < $x2 && $u2 > $x} {
-                set free 0
-                break
+        }
+        foreach segment [dict get $rows $y] {
+          lassign $segment r1 r2 origin orient
+          foreach span $spans {
+            lassign $span s1 s2
+            foreach gap [free_gaps $near [expr {max($r1, $s1, $w1)}] [expr {min($r2, $s2, $w2)}]] {
+              lassign $gap g1 g2
+              set low [expr {$origin + int(ceil(double($g1 - $origin) / $pitch)) * $pitch}]
+              set high [expr {$origin + int(floor(double($g2 - $width - $origin) / $pitch)) * $pitch}]
+              if {$low > $high} {
+                continue
               }
-            }
-            if {!$free} {
-              continue
-            }
-            set inside [expr {!$fenced}]
-            foreach fence $regions {
-              lassign $fence fence_group f1 g1 f2 g2
-              set overlaps [expr {$x < $f2 && $x2 > $f1 && $y < $g2 && $y + $height > $g1}]
-              set within [expr {$x >= $f1 && $x2 <= $f2 && $y >= $g1 && $y + $height <= $g2}]
-              if {$fence_group eq $group && $within} {
-                set inside 1
-              } elseif {$fence_group ne $group && $overlaps} {
-                set inside 0
-                break
+              set x [expr {min(max([$box xMin], $low), $high)}]
+              set x [expr {$origin + (($x - $origin) / $pitch) * $pitch}]
+              if {$x < $low} {
+                set x $low
               }
-            }
-            if {$inside} {
-              set best [list $cost $x $y $orient $index]
-              break
+              set cost [expr {abs($x - [$box xMin]) + $distance * $height}]
+              if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y $orient $index]
+              }
             }
           }
         }
       }
     }
     if {$best eq ""} {
-      error "clock_wires: no free sites off the kept shapes for [$inst getName]"
+      error "clock_wires: no free sites off the kept shapes within 20 rows and 200 um of [$inst getName]"
     }
     lassign $best cost x y orient index
+    set farthest [expr {max($farthest, $cost)}]
     $inst setOrient $orient
     $inst setLocation $x $y
     dict lappend taken $index [list $x [expr {$x + $width}] $inst]
     incr moved
   }
-  puts "clock wires: $moved movable cells moved off kept shapes"
+  puts "clock wires: $moved movable cells moved off kept shapes, the farthest by [expr {$farthest / 1000.0}] um"
   return $moved
 }
 

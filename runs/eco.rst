@@ -614,12 +614,49 @@ legalization moves it off; with that procedure made to return at once
 the smoke test fails at that check, and with it the test passes (one
 cell moved there, one after the first repair and two after the second).
 
-14. Not run or not checked
+14. E19: the round with cells moved off the kept shapes, on D12
+================================================================
+
+E19 is E18's trial again with the procedure that moves cells off the
+kept shapes (``move_off_clock_shapes``, commit de8a37f, before the line
+that logs the farthest move was added), on 6 threads, ended after the
+whole route's detailed route. A first form of the procedure, which
+looked only 3 rows and 60 um away and moved every cell whose span held a
+kept shape, stopped at once on a cell of the branch-metric group that
+found no free sites in the ACS fence; the form of commit de8a37f moves
+only the cells with a signal pin within 0.3 um of a kept shape and looks
+up to 20 rows and 200 um away. Its repairs repeat E17's figures::
+
+   ECO hold         slow  setup    0.022  tns       0.00  hold    0.205  tns     0.00
+   ECO hold         fast  setup    4.339  tns       0.00  hold    0.052  tns     0.00
+   clock wires: 169 movable cells on kept shapes
+   clock wires: 169 movable cells moved off kept shapes
+   reroute: cells 1283 added, 1088 resized, 724 moved, 5172 reconnected of 114489; 10206 nets touched
+   Total          2420119        456638           18.87%             3 /  2 / 56
+   clock wires: 321 movable cells on kept shapes
+   clock wires: 321 movable cells moved off kept shapes
+   reroute: detailed route ends with 0 violations, 05:35:07
+
+The legalization after the repairs left 169 cells with a pin beside a
+kept shape, and the placement of the 1,879 predicted diodes 321; each was
+moved off. The whole global route overflowed by 56 (E17: 73), and the
+detailed route went from 38,723 violations after the first pass to 0
+after the 28th, in about 52 minutes::
+
+   38723 22176 19955 5855 2039 979 567 417 345 255 141 51 27 24 23 21 21 21 19 19 19 1 1 1 1 1 1 0
+
+So at full size the kept clock wires and a whole route of every other
+net now meet with no violation. The trial stopped there: its later
+repairs, the comparison of the clock wires with the base, fill and
+sign-off were not run, and how far the moved cells went was not logged
+(the line that logs it came after this run).
+
+15. Not run or not checked
 ==========================
 
 - No ECO round reached a finished database (E10 to E12; E14 stopped in
-  its first diode round, E16 in its second, and E17 was a trial on a base
-  without the closure stage), so sign-off (timing,
+  its first diode round, E16 in its second, and E17 to E19 were trials on
+  a base without the closure stage), so sign-off (timing,
   electrical, frozen, equiv, antenna, routing, ir, drc, lvs), the finish
   stage and the GDS were not run on an ECO result.
 - Shift mode is not repaired by the round and was timed only on the base.

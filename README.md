@@ -35,9 +35,20 @@ overflowed (G39, 5,721) because the depuncture walk moved north of the
 decision banks; with the walk fenced west of the ACS region it overflows by
 108 (G42), and the route stage now leaves that to its repair hook and the
 detailed router. From synthesis that flow (G43) reached the detailed route
-with setup -0.592 ns and hold -0.097 ns on the flow's estimate; its
-detailed route (D13) was stopped before its end (runs/route.rst, section
-34). The sign-off figures below are those of K15, the layout of the writer
+with setup -0.592 ns and hold -0.097 ns on the flow's estimate, and its
+detailed route (D14) ended with 0 violations in 32 minutes. The closure
+stage on it (K16) met setup and hold on its first repair's estimates
+(+0.176 ns, +0.061 ns at ff) and routed the whole design clean, but the
+reroute after its second repair stopped at 37 violations at its 20-pass
+limit, in the window north of the ACS fence where the combine unit's nets
+meet the branch metrics' (K14 stopped there too), and the stage then
+routed the whole design again (runs/route.rst, section 35). That route
+was down to 1,344 violations after ten passes, about six minutes each,
+and still running when this was written, so no closed database,
+sign-off or ECO revision of this RTL exists yet. The window holds 69% of
+its area in cells after the route stage, most of them the combine unit's,
+with 290 antenna diodes; spreading it is a placement change not yet run.
+The sign-off figures below are those of K15, the layout of the writer
 before this one.
 
 The last whole sign-off run, S05, was made on K15: commit ee55eda's flow
@@ -123,11 +134,19 @@ Since S03:
   also compares the ECO revision's clock wires with the base's
   (`make clock-wires`) and checks its tree on its own parasitics
   (`make eco-clock-tree`). Neither has run on a full-size ECO revision.
-  A trial of the round on D12, K15's commit routed on this machine (E17,
-  runs/eco.rst, section 12), kept all 842 clock nets through the whole
-  global route (overflow 73) and brought its detailed route to 48
-  violations, met1 shorts beside the kept wires, where it stayed for 16
-  passes before it was stopped.
+  Trials of the round on D12, K15's commit routed on this machine, kept
+  all 842 clock nets through the whole global route. In E17 and E18
+  (runs/eco.rst, sections 12 and 13) the detailed route held at 48 and
+  78 violations: 44 of E18's lay at pins of cells that the round had
+  added or resized in the ACS fence under kept met1 clock wires, since
+  the legalizer passes over placement blockages for the cells of a
+  region. Since commit de8a37f every movable cell with a pin within
+  0.3 um of a kept shape is moved after legalization to the nearest
+  free sites off the shapes, in its own region (`make eco-smoke` checks
+  it on a fenced cell). With that, E19 (section 14) moved 169 cells after
+  the repairs and 321 predicted diodes, and its whole detailed route
+  reached 0 violations after 28 passes; its later repairs, the
+  comparison of the clock wires and sign-off were not run.
   While the wires are kept, every cell family on a clock net is dont-use
   in the round's repairs, among them `inv`, `clkbuf` and `diode`. On K15 with S05's
   parasitics (E16) its first repair took the 6,229 pins over the ECO's

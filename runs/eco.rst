@@ -659,6 +659,12 @@ sign-off were not run, and how far the moved cells went was not logged
   a base without the closure stage), so sign-off (timing,
   electrical, frozen, equiv, antenna, routing, ir, drc, lvs), the finish
   stage and the GDS were not run on an ECO result.
+- In E17 to E19 the round's own timing could not find some instances that
+  the parasitics name, gated-clock buffers such as
+  ``clkbuf_0_u_check/datapath_clk`` (STA-1648, over 1,000 lines before
+  the message limit), so those nets had no parasitics in the round's
+  repairs. Sign-off extracts and times on its own, so its figures are
+  not affected. How many nets this touches was not counted.
 - Shift mode is not repaired by the round and was timed only on the base.
   The script takes ``ECO_MODE=shift`` for a round of its own.
 - The antenna round after detailed routing (diodes only, every placed

@@ -267,7 +267,7 @@ Register clear and decoder set of a flag    The flag is set.
 Register clear and a counter increment      The counter is zero.
 Context write and a burst's first beat      The order is free while the first beat is presented and not yet
                                             accepted. A write before the beat is presented is seen.
-Register access during a core reset         Specification, section 6.2: it waits and completes after the reset.
+Register access during a core reset         Specification, section 6.2.
 Register access during a register reset     Specification, section 6.2.
 ``dec_ready`` held low                      ``dec_valid`` stays high on the same word. The Viterbi unit, the
                                             depuncture unit and the queue fill and stop, then the writers hold

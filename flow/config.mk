@@ -85,7 +85,14 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan.tcl
 # ------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------
-export PLACE_DENSITY           = 0.50
+# Target density of the cells outside the regions, which fill 6.7% of
+# their free area. At 0.50, G43's placement filled the combine unit's
+# window of the strip between the ACS fence and the decision banks to
+# 45.6%, K16's repairs and antenna diodes brought it to 73.8%, and
+# K16's detailed route stopped there. At 0.35 the window is 35.6% full
+# when placed (placement trial P24). The two regions run at the
+# density that their area forces (GPL-0302).
+export PLACE_DENSITY           = 0.35
 # Keep-out blockage, then scan chains stitched by location
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN  = 0

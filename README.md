@@ -36,18 +36,18 @@ decision banks; with the walk fenced west of the ACS region it overflows by
 108 (G42), and the route stage now leaves that to its repair hook and the
 detailed router. From synthesis that flow (G43) reached the detailed route
 with setup -0.592 ns and hold -0.097 ns on the flow's estimate, and its
-detailed route (D14) ended with 0 violations in 32 minutes. The closure
-stage on it (K16) met setup and hold on its first repair's estimates
-(+0.176 ns, +0.061 ns at ff) and routed the whole design clean, but the
-reroute after its second repair stopped at 37 violations at its 20-pass
-limit, in the window north of the ACS fence where the combine unit's nets
-meet the branch metrics' (K14 stopped there too), and the stage then
-routed the whole design again (runs/route.rst, section 35). That route
-was down to 1,344 violations after ten passes, about six minutes each,
-and still running when this was written, so no closed database,
-sign-off or ECO revision of this RTL exists yet. The window holds 69% of
-its area in cells after the route stage, most of them the combine unit's,
-with 290 antenna diodes; spreading it is a placement change not yet run.
+detailed route (D14) ended with 0 violations. The closure stage on it
+(K16) stopped in the crowded window north of the ACS fence where the
+combine unit's nets meet the branch metrics'. The placement's target
+density for the cells outside the regions is now 0.35 (commit 0d37c83;
+the window 35.6% full when placed against 45.6%). That flow (G44) reached
+the detailed route with setup +0.011 ns and hold +0.003 ns on the flow's
+estimate, and its detailed route (D15) ended with 0 violations. Its
+closure stage (K17) met setup and hold on its first repair's estimates,
+but its whole route's global route overflowed by 832 and left two nets
+routed across a decision bank's macro, which the detailed route cannot
+mend, so it was stopped (runs/route.rst, section 36). No closed database,
+sign-off or ECO revision of this RTL exists yet.
 The sign-off figures below are those of K15, the layout of the writer
 before this one.
 

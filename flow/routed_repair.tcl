@@ -32,6 +32,174 @@ proc extract_routes {odb stage} {
 }
 
 # ------------------------------------------------------------
+# Global routes over a macro
+# ------------------------------------------------------------
+# Under congestion the global router assigns some segments to a layer
+# that a macro obstructs: K17's whole route left u_depuncture/net3710
+# and u_dec3/net5109 with guides over u_dec2's macro on met1 to met4,
+# from the channel north of the ACS region to cells north of the
+# banks, and the detailed route of those two nets made 84 of its 94
+# violations, which no detailed pass inside the guides can mend
+# (runs/route.rst, section 37). After every global route of the
+# session, each net with a guide that reaches more than the margin
+# into a macro obstruction on the guide's own layer is routed again
+# globally, up to five times while their number falls. The nets of
+# that macro are not counted. On G44's netlist routed afresh as the
+# whole route does, 8 nets crossed a macro (u_dec3/net5109 among
+# them), and three rounds left 1 (section 37). Returns the nets
+# still over a macro.
+set ::macro_guide_margin 8.0
+
+proc macro_obstructions {} {
+  set block [ord::get_db_block]
+  set margin [expr {int($::macro_guide_margin * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set rects {}
+    foreach obstruction [$master getObstructions] {
+      set x0 [$obstruction xMin]
+      set y0 [$obstruction yMin]
+      set x1 [$obstruction xMax]
+      set y1 [$obstruction yMax]
+      switch [$inst getOrient] {
+        R0 {}
+        MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        default { error "routed_repair: macro [$inst getName] in orientation [$inst getOrient]" }
+      }
+      # Only the part deeper than the margin counts.
+      set x0 [expr {$x + $x0 + $margin}]
+      set y0 [expr {$y + $y0 + $margin}]
+      set x1 [expr {$x + $x1 - $margin}]
+      set y1 [expr {$y + $y1 - $margin}]
+      if {$x0 < $x1 && $y0 < $y1} {
+        dict lappend rects [[$obstruction getTechLayer] getName] [list $x0 $y0 $x1 $y1]
+      }
+    }
+    lappend macros [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax] $rects]
+  }
+  return $macros
+}
+
+proc macro_crossings {macros} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set gx0 [$box xMin]
+      set gy0 [$box yMin]
+      set gx1 [$box xMax]
+      set gy1 [$box yMax]
+      foreach macro $macros {
+        lassign $macro inst x0 y0 x1 y1 rects
+        if {$gx1 <= $x0 || $gx0 >= $x1 || $gy1 <= $y0 || $gy0 >= $y1} {
+          continue
+        }
+        set layer [[$guide getLayer] getName]
+        if {![dict exists $rects $layer]} {
+          continue
+        }
+        set own 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} {
+            set own 1
+          }
+        }
+        if {$own} {
+          continue
+        }
+        foreach rect [dict get $rects $layer] {
+          lassign $rect rx0 ry0 rx1 ry1
+          if {$gx1 > $rx0 && $gx0 < $rx1 && $gy1 > $ry0 && $gy0 < $ry1} {
+            dict set nets [$net getName] $net
+            break
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The incremental global route reroutes a net only if its pins
+# changed: a net taken off one pin and put back again kept its route
+# (reroute.tcl, destroy_wires). So each net is first routed without
+# its loads and then with them again.
+proc reroute_globally {nets} {
+  set loads [dict create]
+  routed_repair_global_route -start_incremental {*}$::reroute_args
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        dict lappend loads $name $iterm
+        $iterm disconnect
+      }
+    }
+  }
+  routed_repair_global_route -end_incremental {*}$::reroute_args
+  routed_repair_global_route -start_incremental {*}$::reroute_args
+  dict for {name iterms} $loads {
+    set net [dict get $nets $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  routed_repair_global_route -end_incremental {*}$::reroute_args -verbose
+}
+
+proc mend_macro_crossings {} {
+  set macros [macro_obstructions]
+  set nets [macro_crossings $macros]
+  set found [dict size $nets]
+  for {set round 1} {$round <= 5 && $found > 0} {incr round} {
+    puts "routed_repair: [dict size $nets] nets with global routes over a macro,\
+      round $round: [lrange [dict keys $nets] 0 9]"
+    reroute_globally $nets
+    set nets [macro_crossings $macros]
+    if {[dict size $nets] >= $found} {
+      break
+    }
+    set found [dict size $nets]
+  }
+  puts "routed_repair: [dict size $nets] nets with global routes over a macro left:\
+    [lrange [dict keys $nets] 0 9]"
+  return $nets
+}
+
+# Every later global route of the session, full or the end of an
+# incremental one, is followed by the mend; the start of an
+# incremental route is not.
+if {[info procs routed_repair_global_route] eq ""} {
+  rename global_route routed_repair_global_route
+  proc global_route {args} {
+    routed_repair_global_route {*}$args
+    if {"-start_incremental" ni $args} {
+      mend_macro_crossings
+    }
+  }
+}
+
+# ------------------------------------------------------------
 # Whole route
 # ------------------------------------------------------------
 # Every wire goes, and the design is routed globally afresh, as the

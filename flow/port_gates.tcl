@@ -9,26 +9,51 @@
 # at the pins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# Timing-driven global placement repairs timing too, and on some
+# placements (P19, P26 in runs/route.rst) it left eq0_ready driven by
+# something other than the one buf_* cell that port buffering put
+# there. So every buffer between the gate and the pin goes, each of
+# which must have the next one or the pin as its only load.
+proc port_gates_is_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} \
+    [[$inst getMaster] getName]]
+}
+
 foreach carrier {0 1} {
   set ready [$block findBTerm eq${carrier}_ready]
-  set buffer [[[$ready getNet] getFirstOutput] getInst]
-  if {![string match "sky130_fd_sc_hd__buf_*" [[$buffer getMaster] getName]]} {
-    error "port_gates: eq${carrier}_ready is not driven by a port buffer"
+  set outer [$ready getNet]
+  set removed {}
+  while {1} {
+    set driver [$outer getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "port_gates: eq${carrier}_ready has no driver"
+    }
+    set buffer [$driver getInst]
+    if {![port_gates_is_buffer $buffer]} {
+      break
+    }
+    set inner [[$buffer findITerm A] getNet]
+    if {[llength [$inner getITerms]] != 2 || [llength [$inner getBTerms]] != 0} {
+      error "port_gates: the driver of [$buffer getName] on eq${carrier}_ready has other loads"
+    }
+    set upstream [$inner getFirstOutput]
+    lappend removed "[$buffer getName] ([[$buffer getMaster] getName])"
+    # The resizer's remove_buffers stops here on the placement
+    # parasitics (EST-0104), so the buffer is taken out in the database.
+    odb::dbInst_destroy $buffer
+    $upstream disconnect
+    $upstream connect $outer
+    odb::dbNet_destroy $inner
   }
-  set inner [[$buffer findITerm A] getNet]
-  set outputs [$inner getITerms]
-  if {[llength $outputs] != 2} {
+  if {[llength $removed] == 0} {
+    lappend removed "no buffer"
+  }
+  if {[llength [$outer getITerms]] != 1} {
     error "port_gates: the gate of eq${carrier}_ready has other loads"
   }
-  set driver [$inner getFirstOutput]
   set gate [$driver getInst]
-
-  # The resizer's remove_buffers stops here on the placement
-  # parasitics (EST-0104), so the buffer is taken out in the database.
-  odb::dbInst_destroy $buffer
-  $driver disconnect
-  $driver connect [$ready getNet]
-  odb::dbNet_destroy $inner
+  puts "port_gates: eq${carrier}_ready: [join $removed {, }] removed"
 
   set first [$block findBTerm eq${carrier}_first]
   set loads [[$first getNet] getITerms]

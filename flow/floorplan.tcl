@@ -221,35 +221,6 @@ if {$acs_cells == 0} {
 puts "floorplan: $acs_cells cells in the ACS region"
 
 # ------------------------------------------------------------
-# Mouths of the decision banks' channels
-# ------------------------------------------------------------
-# Below each channel between two decision banks, the band between
-# the fence and the banks is where the nets that cross the bank row
-# enter the channel and where each bank's port-0 address and select
-# pins on its west face and its port-1 address pins on its east face
-# are reached. Placed, D15 filled these mouths to 37% to 57% of
-# their area (76 antenna diodes in one), against 2% to 5% inside
-# the channels above them, and the detailed routes of K18 were left
-# with 29 violations on one such net that ran through the mouth
-# between u_dec1 and u_dec2 into u_dec2's obstruction (runs/route.rst,
-# section 37). Soft blockages keep the mouths for wires, as the
-# channels are kept. The global placer counts them (11,000 um2) into
-# the fixed area of each region, as it counts the channels' (about
-# 173,000 um2).
-set mouths 0
-set previous ""
-foreach name $middle_row {
-  set box [[dict get $macros $name] getBBox]
-  if {$previous ne ""} {
-    set blockage [odb::dbBlockage_create $block [$previous xMax] [lindex $acs_box 3] [$box xMin] [$box yMin]]
-    $blockage setSoft
-    incr mouths
-  }
-  set previous $box
-}
-puts "floorplan: $mouths channel mouths blocked below the decision banks"
-
-# ------------------------------------------------------------
 # Depuncture walk region
 # ------------------------------------------------------------
 # The walk sends most of its nets to the rest of the depuncture unit

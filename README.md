@@ -46,7 +46,16 @@ estimate, and its detailed route (D15) ended with 0 violations. Its
 closure stage (K17) met setup and hold on its first repair's estimates,
 but its whole route's global route overflowed by 832 and left two nets
 routed across a decision bank's macro, which the detailed route cannot
-mend, so it was stopped (runs/route.rst, section 36). No closed database,
+mend, so it was stopped (runs/route.rst, section 36). The closure stage
+and the ECO revision now route globally again each net whose guides reach into a macro's
+obstruction, after every global route (commit bf90f9e). On D15 (K18)
+that rerouted both of K17's nets, and the whole route ended with 12
+violations; the first antenna round's reroute then left 29 on one net,
+from the band north of the ACS fence through a channel between two banks,
+in shorts with a bank's obstruction, and K18 was stopped in its second
+antenna round. Soft blockages over the mouths of those channels raised
+the first global route's overflow from 526 to 966 (P26, G46) and were
+taken out again (runs/route.rst, section 37). No closed database,
 sign-off or ECO revision of this RTL exists yet.
 The sign-off figures below are those of K15, the layout of the writer
 before this one.

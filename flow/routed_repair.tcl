@@ -200,6 +200,72 @@ if {[info procs routed_repair_global_route] eq ""} {
 }
 
 # ------------------------------------------------------------
+# Reroute of the nets that a detailed route leaves in violation
+# ------------------------------------------------------------
+# Signal nets that the violations of a detailed router's report name
+proc report_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {net:\S+} $names] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "routed_repair: net $name of $report is not found"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Replaces reroute.tcl's route_touched in the closure and ECO
+# sessions. The touched nets are routed for at most the given
+# passes; while violations are left, the nets that the report names
+# are routed globally again (reroute_globally, then the mend) and in
+# detail for as many passes, twice at most, and only then is the
+# whole design routed again. A whole route on the same guides
+# repeated the violations: K17's went from 44 to 77, and K18's left
+# 29 of its 31 on the one net that its first antenna round had left
+# with 29 (u_viterbi/u_traceback/net3228, runs/route.rst, section 37).
+# The detailed router keeps a pass limit from one call to the next:
+# K18's whole route after its first antenna round, which named none,
+# stopped after the 20 passes of the reroute before it (21 lines of
+# violations, 0 to 20), and on the smoke test's design gcd a whole
+# route after a one-pass reroute wrote 2 such lines and ended at 130,
+# against 46 lines with the limit named. So the whole route names the
+# router's own limit of 64.
+set ::routed_repair_passes 64
+
+proc route_touched {tag report passes} {
+  set violations [route_detailed $report $passes]
+  for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+    set nets [report_nets $report]
+    puts "$tag: $violations violations after $passes passes on [dict size $nets] nets,\
+      global reroute $round: [lrange [dict keys $nets] 0 9]"
+    if {[dict size $nets] == 0} {
+      break
+    }
+    reroute_globally $nets
+    mend_macro_crossings
+    set violations [route_detailed $report $passes]
+  }
+  if {$violations > 0} {
+    puts "$tag: violations left after the global reroutes, whole route"
+    destroy_other_wires
+    route_detailed $report $::routed_repair_passes
+  }
+}
+
+# ------------------------------------------------------------
 # Whole route
 # ------------------------------------------------------------
 # Every wire goes, and the design is routed globally afresh, as the

@@ -55,7 +55,10 @@ from the band north of the ACS fence through a channel between two banks,
 in shorts with a bank's obstruction, and K18 was stopped in its second
 antenna round. Soft blockages over the mouths of those channels raised
 the first global route's overflow from 526 to 966 (P26, G46) and were
-taken out again (runs/route.rst, section 37). No closed database,
+taken out again (runs/route.rst, section 37). A reroute left with
+violations now sends the nets in them through global routing again before
+it routes the whole design (commit feef349); no closure stage has run
+with it yet. No closed database,
 sign-off or ECO revision of this RTL exists yet.
 The sign-off figures below are those of K15, the layout of the writer
 before this one.

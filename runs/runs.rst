@@ -174,5 +174,5 @@ G45    G44's netlist, mend trial      global route    --       --        --     
 K18    closure on D15, bf90f9e        whole route     +0.184   0.00      +0.062  661       31      --
 P26    G44, channel mouths blocked    placement       -1.84    -224.39   --      --        --      --
 G46    P26, 14 threads                global route    -0.003   --        -0.621  1537      --      --
-G47    993129f from the floorplan     global route    --       --        --      526       --      --
+G47    993129f from the floorplan     global route    +0.011   --        +0.003  767       --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========

@@ -57,8 +57,15 @@ antenna round. Soft blockages over the mouths of those channels raised
 the first global route's overflow from 526 to 966 (P26, G46) and were
 taken out again (runs/route.rst, section 37). A reroute left with
 violations now sends the nets in them through global routing again before
-it routes the whole design (commit feef349); no closure stage has run
-with it yet. No closed database,
+it routes the whole design (commit feef349). The closure stage on D17,
+D15's route made again from synthesis at commit c3d99c2 (K19), repeated
+K18 to its first antenna round and read the same 29 violations on that
+net after each of those reroutes, each whole route, its second antenna
+round and its second repair; the database it wrote after its second
+antenna round holds no wire where the 29 lie, and one pass of a new
+session's router on it ended with 0. The stage's router reports shapes
+that its database does not hold, and K19 was stopped in its second
+repair (runs/route.rst, section 38). No closed database,
 sign-off or ECO revision of this RTL exists yet.
 The sign-off figures below are those of K15, the layout of the writer
 before this one.

@@ -73,7 +73,7 @@ INPUTS_route     := $(STAMPS)/cts.sha flow/route.mk flow/fastroute.tcl flow/pre_
                     flow/reroute.tcl flow/padding.tcl
 INPUTS_closure   := $(STAMPS)/route.sha flow/closure.mk flow/closure.tcl flow/extract.tcl flow/reroute.tcl \
                     flow/padding.tcl flow/fastroute.tcl flow/clock_trunks.tcl \
-                    flow/routed_repair.tcl flow/clock_leaves.tcl
+                    flow/routed_repair.tcl flow/route_child.tcl flow/clock_leaves.tcl
 INPUTS_final     := $(STAMPS)/closure.sha
 CORES_synth      := $(NUM_CORES)
 CORES_floorplan  := $(NUM_CORES)

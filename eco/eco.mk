@@ -30,7 +30,7 @@ ECO_ORFS      = $(ORFS) NUM_CORES=$(ROUTE_CORES) WORK_HOME=$(abspath $(ECO_WORK)
 # ------------------------------------------------------------
 # The script reads a copy, so the base stays as the flow left it.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/cdec_eco.tcl eco/clock_wires.tcl eco/cdec_eco.sdc $(SDC) $(SRAM_VIEWS) \
-                             flow/reroute.tcl flow/routed_repair.tcl flow/extract.tcl
+                             flow/reroute.tcl flow/routed_repair.tcl flow/route_child.tcl flow/extract.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE) $(ECO_RESULTS)/base.odb
 	ECO_BASE_ODB=$(abspath $(ECO_RESULTS)/base.odb) \

@@ -200,6 +200,133 @@ if {[info procs routed_repair_global_route] eq ""} {
 }
 
 # ------------------------------------------------------------
+# Detailed routes in sessions of their own
+# ------------------------------------------------------------
+# Replaces reroute.tcl's route_detailed in the closure and ECO
+# sessions. A detailed router called again in the session that it
+# routed before read shapes that the database no longer held: from
+# K19's first antenna round on, every detailed route of the stage,
+# whole ones too, reported the same 29 shorts of
+# u_viterbi/u_traceback/net3228 inside u_dec2/u_macro, where the
+# database written after them held no wire of any net and that net
+# ran east around the macro; one pass of a new session on that
+# database ended with none (runs/route.rst, section 38). So each
+# detailed route runs in an OpenROAD of its own (route_child.tcl) on
+# the database as the session holds it, and the routes it writes are
+# copied back net by net (load_routes). The session's own router is
+# never started.
+#
+# The router stops with DRT-1231 on a pin without an access point,
+# often on a net beside a moved cell that was not touched. That
+# net's wires are destroyed too and the route starts again. With a
+# pass limit, the route ends there and the violations left are
+# returned; without one, the router's own limit applies.
+proc route_detailed {report {passes 0}} {
+  set block [ord::get_db_block]
+  set args [list -output_drc $report -verbose 1]
+  if {$passes > 0} {
+    lappend args -droute_end_iter $passes
+  }
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set in $::env(RESULTS_DIR)/route_child_in.odb
+  set out $::env(RESULTS_DIR)/route_child_out.odb
+  set log_file $::env(LOG_DIR)/route_child.log
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $out $report
+    write_db $in
+    set failed [catch {exec env ROUTE_IN=$in ROUTE_OUT=$out ROUTE_ARGS=$args $openroad \
+      -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      [file join $::routed_repair_dir route_child.tcl] >& $log_file} message]
+    set channel [open $log_file]
+    set log [read $channel]
+    close $channel
+    puts $log
+    file delete $in
+    if {!$failed && [string match "*ROUTE DONE*" $log]} {
+      set violations [route_violations $log]
+      load_routes $out
+      file delete $out
+      puts "reroute: detailed route ends with $violations violations,\
+        [clock format [clock seconds] -format %T]"
+      return $violations
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "reroute: detailed routing failed: $message"
+    }
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "reroute: DRT-1231 on $pin, whose cell is not found"
+    }
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    puts "reroute: DRT-1231 on $pin, attempt $attempt"
+    global_route -start_incremental {*}$::reroute_args
+    destroy_wires $nets
+    global_route -end_incremental {*}$::reroute_args
+  }
+  error "reroute: detailed routing still fails after [incr attempt -1] attempts"
+}
+
+# Every signal net's wire is replaced by its wire in the routed
+# database, which the session wrote before the route, so that nets
+# and vias have the same numbers in both. The router adds no cell,
+# net or via of its own; any difference in their counts, in a net's
+# name or special flag, or in a copied wire's count of entries and
+# segments stops the stage. Returns the count of nets with a wire.
+proc load_routes {odb} {
+  set block [ord::get_db_block]
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $odb
+  set routed [[$routed_db getChip] getBlock]
+  set counts [list [llength [$block getNets]] [llength [$block getVias]] [llength [$block getInsts]]]
+  set routed_counts [list [llength [$routed getNets]] [llength [$routed getVias]] [llength [$routed getInsts]]]
+  if {$counts ne $routed_counts} {
+    odb::dbDatabase_destroy $routed_db
+    error "routed_repair: nets, vias and cells $routed_counts in $odb, $counts in the session"
+  }
+  set wires 0
+  set faults {}
+  foreach routed_net [$routed getNets] {
+    set net [odb::dbNet_getNet $block [$routed_net getId]]
+    if {[$net getName] ne [$routed_net getName] || [$net isSpecial] != [$routed_net isSpecial]} {
+      lappend faults "[$routed_net getName] against [$net getName]"
+      continue
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set routed_wire [$routed_net getWire]
+    if {$routed_wire eq "NULL"} {
+      continue
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $routed_wire
+    set entries [list [$wire length] [$wire count]]
+    set routed_entries [list [$routed_wire length] [$routed_wire count]]
+    if {$entries ne $routed_entries} {
+      lappend faults "[$net getName] entries and segments $entries against $routed_entries"
+    }
+    incr wires
+  }
+  odb::dbDatabase_destroy $routed_db
+  if {[llength $faults] > 0} {
+    error "routed_repair: routes of $odb not copied: [lrange $faults 0 9]"
+  }
+  puts "routed_repair: routes of $wires nets loaded from the detailed route's database"
+  return $wires
+}
+
+# ------------------------------------------------------------
 # Reroute of the nets that a detailed route leaves in violation
 # ------------------------------------------------------------
 # Signal nets that the violations of a detailed router's report name
@@ -236,13 +363,14 @@ proc report_nets {report} {
 # repeated the violations: K17's went from 44 to 77, and K18's left
 # 29 of its 31 on the one net that its first antenna round had left
 # with 29 (u_viterbi/u_traceback/net3228, runs/route.rst, section 37).
-# The detailed router keeps a pass limit from one call to the next:
-# K18's whole route after its first antenna round, which named none,
-# stopped after the 20 passes of the reroute before it (21 lines of
-# violations, 0 to 20), and on the smoke test's design gcd a whole
-# route after a one-pass reroute wrote 2 such lines and ended at 130,
-# against 46 lines with the limit named. So the whole route names the
-# router's own limit of 64.
+# A detailed router called again in one session kept the pass limit
+# of its last call: K18's whole route after its first antenna round,
+# which named none, stopped after the 20 passes of the reroute before
+# it (21 lines of violations, 0 to 20), and on the smoke test's design
+# gcd a whole route after a one-pass reroute wrote 2 such lines and
+# ended at 130, against 46 lines with the limit named. Each route now
+# runs in a session of its own (route_detailed), and the whole route
+# still names the router's own limit of 64.
 set ::routed_repair_passes 64
 
 proc route_touched {tag report passes} {

@@ -48,6 +48,19 @@ legalize_changed $record
 touched_nets $record
 route_whole SMOKE $drc_report $antenna_report $::env(REPORTS_DIR)/drt_antennas.log
 
+# The routes of a database that does not match the session are not
+# loaded (route_detailed's load_routes): here the session holds one
+# net more than the database written before it.
+write_db $results/smoke_mismatch.odb
+set extra [odb::dbNet_create $block smoke_extra_net]
+smoke_check {[catch {load_routes $results/smoke_mismatch.odb} message] && [string match "*nets, vias and cells*" $message]} \
+  "routes of a database with one net less are refused"
+odb::dbNet_destroy $extra
+file delete $results/smoke_mismatch.odb
+write_db $results/smoke_own.odb
+smoke_check {[load_routes $results/smoke_own.odb] > 0} "routes of the session's own database load"
+file delete $results/smoke_own.odb
+
 # Second repair, with the split of any trunk net
 orfs_write_db $results/smoke_routed.odb
 extract_routes $results/smoke_routed.odb rerouted

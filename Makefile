@@ -133,7 +133,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/closure.sha
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds
 
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

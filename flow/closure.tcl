@@ -7,10 +7,9 @@
 # goes and the design is routed again, globally and in detail, with
 # diodes put on before the detailed route; nets still over the
 # antenna ratio get diodes and are rerouted alone. A second repair on
-# the new routes, after the routed tree's slowest trunk nets are
-# split (clock_trunks.tcl), and a third after its diodes, reroute
-# only what they touch. The database before fill is written as
-# 5_2_closure.odb.
+# the new routes and a third after its diodes, the clock tree held,
+# reroute only what they touch. The database before fill is written
+# as 5_2_closure.odb.
 
 set ::closure_dir [file dirname [info script]]
 source [file join $::closure_dir reroute.tcl]
@@ -134,14 +133,16 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_closure_routed.odb
 extract_routes $::env(RESULTS_DIR)/5_2_closure_routed.odb rerouted
 repair_figures CLOSURE rerouted
 
-# The slowest trunk nets of the tree as routed are split (the whole
-# route above decides their wires: clknet_4_9_0_clk_regs read
-# 1.235 ns at ss after K08's whole route, and the decision clock's
-# root 1.246 ns on D08's routes but 0.415 ns after K08's). 1.0 ns
-# lies above every other trunk net of K08 (next 0.879 ns). The
-# repairs below read the split nets without wires, and the third
-# repair reads them extracted.
-set clock_tree [repair_routed CLOSURE second $clock_tree 0.10 0.05 1.0 $drc_report $antenna_report]
+# No trunk net of the routed tree is split (a trunk limit of 0). A
+# split puts a load on the trunk's parent net, which the incremental
+# global route then routes again among the congested edges of the ACS
+# region: in K20 the split of clknet_2_3_0 of the ACS array's hold
+# clock (1.094 ns at ss) sent its parent, clknet_0 of that clock,
+# through guides that reach the die's south and east edges: 6,817 um
+# of wire against 1,374 um before (runs/route.rst, section 39). The
+# split (clock_trunks.tcl) had lowered K08's slowest trunk nets, 1.235
+# and 1.246 ns at ss.
+set clock_tree [repair_routed CLOSURE second $clock_tree 0.10 0.05 0 $drc_report $antenna_report]
 
 # ------------------------------------------------------------
 # Third repair, after the last diodes

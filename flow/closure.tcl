@@ -88,9 +88,21 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] \
     closure_port_buffer_[incr port_buffers]]
-  set port_net [odb::dbNet_create $block closure_port_net_$port_buffers]
-  $port_net setSigType SIGNAL
+  # The port's new net takes the port's name, and the driver's net,
+  # if it had that name, gets one of its own: with the name left on the
+  # driver's net, the netlist written from K20 read that net and the
+  # port as one signal driven by the driver and by the buffer that
+  # it feeds, a loop through eq0_ready and eq1_ready in sign-off's
+  # equivalence check (S06).
   $bterm disconnect
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename closure_port_source_$port_buffers
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  if {$port_net eq "NULL"} {
+    error "closure: a net named [$bterm getName] is left beside its port"
+  }
+  $port_net setSigType SIGNAL
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net

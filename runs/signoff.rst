@@ -558,3 +558,88 @@ S05's parasitics):
   ``SHIFT EXCEPTIONS PASS``.
 - ``make removed-registers``: ``28 of 28 proved``, ``REMOVED REGISTERS
   PASS``; ``make xcheck``: ``XCHECK PASS``.
+
+8. S06: whole sign-off run on K20
+=================================
+
+S06 is ``signoff run signoff/cdec.toml -j 10 --record --out
+build/signoff/full`` (signoff 1.6d) on K20's final database, netlist,
+extraction and GDS: the closure stage of commit db3a425 on D17
+(runs/route.rst, section 39), then the final stage and GDS. It took
+about 25 minutes, beside another closure run. The tool's lines, without the
+notes::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   FAIL  structure    5 of 7 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 22 s
+   FAIL  equiv        5 of 7 items passed, 41 s
+   PASS  crossings    8 of 8 items passed, 60 s
+   ERROR power        0 of 1 items passed, 69 s
+   ERROR ir           0 of 1 items passed, 69 s
+   ERROR gatesim      12 of 13 items passed, 69 s
+   PASS  antenna      1 of 1 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  macros       11 of 11 items passed, 160 s
+   PASS  parasitics   3 of 3 items passed, 188 s
+   OPEN  electrical   7 of 19 items passed, 188 s
+   PASS  corners      12 of 12 items passed, 189 s
+   FAIL  slack        38 of 45 items passed, 189 s
+   PASS  mutants      2 of 2 items passed, 217 s
+   PASS  constrained  19 of 19 items passed, 275 s
+   OPEN  clocks       12 of 16 items passed, 275 s
+   PASS  exceptions   3 of 3 items passed, 276 s
+   PASS  sdc          23 of 23 items passed, 277 s
+   PASS  routing      6 of 6 items passed, 354 s
+   FAIL  rtl          4 of 7 items passed, 357 s
+   PASS  lvs          11 of 11 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 1276 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cdec (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, power, ir, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The layout itself passes DRC, LVS, antennas, routing and placement. The
+failures of structure and equivalence and the errors of gate-level
+simulation, power and IR drop name one cause: the closure stage buffered
+the outputs
+``eq0_ready`` and ``eq1_ready`` (driven by an ``a21boi`` gate) and left the
+port's name on the driver's net, so the written netlist holds that net
+and the port as one signal, driven by the gate and by the buffer that it
+feeds (``structure``: loops through ``closure_port_buffer_1`` and ``_2``,
+nets with drivers that can fight; the simulators: "Wire inputs its own
+output"). ``rtl`` names the same loops, and 294 of 5,886 registers whose
+next states differ, among them ``u_viterbi.u_traceback.best_entry[10]``;
+those were not examined apart from the loops. Since commit 16f162e the
+driver's net gets a name of its own.
+
+=============  =================================================================
+Check          What failed (S06)
+=============  =================================================================
+slack          setup -2.1748 ns at ss in func mode, 79 of 14,426 endpoints,
+               TNS -34.34 ns, from
+               ``u_viterbi/u_acs/g_half_array.hold_metric[234]`` to
+               ``u_viterbi/u_acs/level2_metric[46]``, whose net has 4,743 um
+               of wire over pins 486 um apart and 14 diodes; hold -0.2259 ns
+               at typical (150 endpoints), -0.0791 ns at ff (107) and
+               -0.0706 ns at ss (1), worst into scan inputs of the ACS
+               array's hold registers
+electrical     slew over 1.5 ns on 345 pins at ss, 190 at typical and 33 at
+               ff, worst ``u_viterbi/u_acs/place5081/A`` at 5.352 ns (on the
+               same net); capacitance on 14, 4 and 2 pins, among them
+               ``clkbuf_0_u_viterbi/u_acs/g_half_array.hold_clk/X`` at
+               1,400 fF against 1,017
+clocks         port registers up to 1.0734 ns from the clk mean at ss, 73 of
+               274, worst ``u_viterbi/u_branch_metric/pair_sum[10]``;
+               clock-pin slew 479.81 ps at typical on 60 of 5,831 pins, worst
+               ``u_regport/hold_address[1]/CLK``
+=============  =================================================================
+
+The own checks were not run on K20.

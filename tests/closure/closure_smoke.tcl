@@ -4,7 +4,9 @@
 # PRE_FILLCELL_TCL of the smoke test: runs the closure stage's steps
 # (flow/closure.tcl) in its order on the routed gcd: extraction, a
 # first repair with every wire gone, the whole route, a second
-# repair that splits a trunk net, and a third repair after it. The
+# repair, and a third repair after it. The second repair here also
+# splits a trunk net (clock_trunks.tcl), which the stage no longer
+# asks of it, so that the procedure stays tried. The
 # root buffer becomes a clkbuf_16 so that the split has a trunk net,
 # and the split takes any slew. The limit on slew tightens before
 # the third repair, so that it buffers on the rerouted design. Ends

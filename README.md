@@ -251,7 +251,7 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
 | `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing, closure and the final stage take ROUTE_CORES, 14) |
-| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, a second repair that first splits the routed tree's slowest trunk nets, and a third repair after the last diodes) and fill; final database and GDS |
+| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, a second repair and a third after the last diodes, the clock tree held; each detailed route in an OpenROAD process of its own) and fill; final database and GDS |
 | `make closure-smoke` | the closure stage's procedures in its order on the flow's example design gcd, routed afresh (tests/closure), about four minutes |
 | `make eco-smoke` | the ECO round's kept clock wires on the routed gcd (tests/eco): repair, whole route, second repair and reroute, then the clock-wire comparison, about three minutes |
 | `make clock-wires` | compares every clock net's pins, routing and cells in two databases (CLOCK_BASE, CLOCK_REVISION; by default the ECO's base copy and its final database) |

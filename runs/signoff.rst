@@ -643,3 +643,106 @@ clocks         port registers up to 1.0734 ns from the clk mean at ss, 73 of
 =============  =================================================================
 
 The own checks were not run on K20.
+
+9. S07: whole sign-off run on K21
+=================================
+
+S07 is ``signoff run signoff/cdec.toml -j 12 --record --out
+build/signoff/full`` (signoff 1.6d) on K21's final database, netlist,
+extraction and GDS: the closure stage of commit 16f162e on D17
+(runs/route.rst, section 39), the final stage and GDS. It ran from a
+second checkout of that commit with no lock folder beside it, so lock had
+nothing to compare (CI runs lock), and took about 21 minutes. The tool's
+lines, without the notes::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 21 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  equiv        6 of 6 items passed, 56 s
+   PASS  crossings    8 of 8 items passed, 59 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  placement    4 of 4 items passed, 114 s
+   FAIL  antenna      0 of 1 items passed, 148 s
+   PASS  gatesim      24 of 24 items passed, 154 s
+   PASS  grid         7 of 7 items passed, 157 s
+   PASS  parasitics   3 of 3 items passed, 187 s
+   OPEN  electrical   7 of 19 items passed, 187 s
+   PASS  corners      12 of 12 items passed, 187 s
+   OPEN  slack        44 of 45 items passed, 187 s
+   PASS  power        4 of 4 items passed, 212 s
+   PASS  macros       11 of 11 items passed, 212 s
+   PASS  mutants      2 of 2 items passed, 250 s
+   PASS  constrained  19 of 19 items passed, 279 s
+   OPEN  clocks       12 of 16 items passed, 279 s
+   PASS  sdc          23 of 23 items passed, 291 s
+   PASS  exceptions   3 of 3 items passed, 296 s
+   PASS  routing      6 of 6 items passed, 336 s
+   PASS  ir           2 of 2 items passed, 341 s
+   PASS  rtl          7 of 7 items passed, 435 s
+   PASS  lvs          11 of 11 items passed, 708 s
+   PASS  drc          3 of 3 items passed, 1240 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cdec (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=============  =================================================================
+Check          What failed (S07)
+=============  =================================================================
+antenna        one net over the ratio: ``net6951`` on met4 at
+               ``u_dec2/u_macro/din0[3]``, 12,795.33 against 12,371.84; the
+               closure stage's last diode round left one net (its own check)
+slack          setup -0.1878 ns at ss in func mode, 2 of 14,426 endpoints,
+               TNS -0.199 ns, from
+               ``u_viterbi/u_branch_metric/branch_metric_mcs[308]`` to
+               ``u_viterbi/u_acs/g_unit[14].predecessor_metric[27]``; hold
+               passes in both modes at every corner, worst +0.0512 ns
+electrical     slew over 1.5 ns on 264 pins at ss, 136 at typical and 6 at ff,
+               in both modes, worst ``u_depuncture/u_combine/_1149_/B1`` at
+               5.193 ns; capacitance on 4, 2 and 1 pins, worst
+               ``u_viterbi/u_acs/g_half_array.hold_metric[234]/Q`` at
+               610.7 fF against 341.5 and the SRAM read-data pin
+               ``u_ring2/u_macro/dout0[2]``
+clocks         port registers up to 1.0823 ns from the clk mean at ss, 36 of
+               274, worst ``u_viterbi/u_branch_metric/pair_sum[10]``;
+               clock-pin slew 600.81 ps at typical on 93 of 5,831 pins,
+               worst ``u_regport/hold_address[3]/CLK``
+=============  =================================================================
+
+The figures (S07's ``--record``, in runs/signoff.csv): cell area 484,570
+um2, wire 3,559,920 um, power 142.82 mW, setup -0.1878 ns, hold
++0.0512 ns, block latency 761 and timeslot latency 2,032 cycles. IR drop
+0.817% (14.7 mV) at worst.
+
+Own checks on K21's final database, run one by one after S07 in the same
+checkout (``CHECK_ODB`` and ``CLOCK_ODB`` its ``6_final.odb``,
+``CLOCK_SPEF`` S07's parasitics):
+
+- ``make clock-tree``: fails at ss, passes at typical and ff; the latest
+  clk sink is ``u_check/u_fifo/entry_data[15]/CLK`` at every corner::
+
+     corner slow, wires extracted (.../parasitics/ss_100C_1v60.spef)
+     clk: 5805 sinks, insertion 4.253 to 6.042 ns, mean 4.849, skew 1.788, SRAMs 4.589 to 5.147
+     FAIL clk spread                 0.595 below and 1.193 above the mean, limit 1.00
+     corner typical ...
+     PASS clk spread                 0.338 below and 0.665 above the mean, limit 1.00
+     corner fast ...
+     PASS clk spread                 0.222 below and 0.416 above the mean, limit 1.00
+
+- ``make check-floorplan``: every rule passes but utilization, ``FAIL
+  utilization 47.2% (cells 484570, taps 65211, macros 2470081 um2 over
+  6400639 um2), limit 47.0%``, as on K15; the scan rules pass (``SCAN
+  PASS``).
+- ``make scan-shift``: ``chains failed: 0``, ``SCAN SHIFT PASS``.
+- ``make shift-exceptions``: ``pins named: 8145, in 1 exceptions``,
+  ``SHIFT EXCEPTIONS PASS``.
+- ``make removed-registers``: ``28 of 28 proved``, ``REMOVED REGISTERS
+  PASS``; ``make xcheck``: ``XCHECK PASS``.
+- ``make eco-share``, ``make clock-wires`` and ``make eco-clock-tree``
+  need an ECO revision of K21, which does not exist, and were not run.

@@ -12,7 +12,7 @@ hooks.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed and closed block before fill (run K15, netlist R13, `make picture` on its `5_2_closure.odb`): SRAM
+The picture shows the routed and closed block before fill (run K21, `make picture` on its `5_2_closure.odb`): SRAM
 macros in green, the ACS array and branch metrics fenced in orange under
 the decision banks, other cells in blue, the fuse-bank keep-out and the
 blocked channels between macros in purple, and the pins in yellow. The
@@ -21,168 +21,88 @@ placed block after its clock tree (run C05) is in runs/place.png.
 ## Status
 
 The block is **not signed off**, and neither is its ECO revision, which
-has no signed-off result yet.
+has no finished result of the present RTL.
 
-The RTL changed after the last layout. A first beat shown while a burst is
-open now sees `eqP_ready` low in the same cycle, so that it is held for its
-slot and queue room and decided like any other first beat (interface
-specification, sections 2.4 and 3.1; commit ca742fa). The bench's runs
-cuts and stalled_drops fail on the writer before it and pass on this one
-(runs/bench.rst, B05). The path from `eqP_first` to `eqP_ready` is one gate
-at the pins, 0.74 ns at ss after the tree against the 0.92 ns that the port
-budgets leave. No layout of this RTL is finished: its first global route
-overflowed (G39, 5,721) because the depuncture walk moved north of the
-decision banks; with the walk fenced west of the ACS region it overflows by
-108 (G42), and the route stage now leaves that to its repair hook and the
-detailed router. From synthesis that flow (G43) reached the detailed route
-with setup -0.592 ns and hold -0.097 ns on the flow's estimate, and its
-detailed route (D14) ended with 0 violations. The closure stage on it
-(K16) stopped in the crowded window north of the ACS fence where the
-combine unit's nets meet the branch metrics'. The placement's target
-density for the cells outside the regions is now 0.35 (commit 0d37c83;
-the window 35.6% full when placed against 45.6%). That flow (G44) reached
-the detailed route with setup +0.011 ns and hold +0.003 ns on the flow's
-estimate, and its detailed route (D15) ended with 0 violations. Its
-closure stage (K17) met setup and hold on its first repair's estimates,
-but its whole route's global route overflowed by 832 and left two nets
-routed across a decision bank's macro, which the detailed route cannot
-mend, so it was stopped (runs/route.rst, section 36). The closure stage
-and the ECO revision now route globally again each net whose guides reach into a macro's
-obstruction, after every global route (commit bf90f9e). On D15 (K18)
-that rerouted both of K17's nets, and the whole route ended with 12
-violations; the first antenna round's reroute then left 29 on one net,
-from the band north of the ACS fence through a channel between two banks,
-in shorts with a bank's obstruction, and K18 was stopped in its second
-antenna round. Soft blockages over the mouths of those channels raised
-the first global route's overflow from 526 to 966 (P26, G46) and were
-taken out again (runs/route.rst, section 37). A reroute left with
-violations now sends the nets in them through global routing again before
-it routes the whole design (commit feef349). The closure stage on D17,
-D15's route made again from synthesis at commit c3d99c2 (K19), repeated
-K18 to its first antenna round and read the same 29 violations on that
-net after each of those reroutes, each whole route, its second antenna
-round and its second repair; the database it wrote after its second
-antenna round holds no wire where the 29 lie, and one pass of a new
-session's router on it ended with 0. The stage's router reports shapes
-that its database does not hold, and K19 was stopped in its second
-repair (runs/route.rst, section 38). No closed database,
-sign-off or ECO revision of this RTL exists yet.
-The sign-off figures below are those of K15, the layout of the writer
-before this one.
+The RTL changed after the layouts of K15 and before: a first beat shown
+while a burst is open sees `eqP_ready` low in the same cycle, so that it is
+held for its slot and queue room and decided like any other first beat
+(interface specification, sections 2.4 and 3.1; commit ca742fa). The bench's
+runs cuts and stalled_drops fail on the writer before it and pass on this
+one (runs/bench.rst, B05). The path from `eqP_first` to `eqP_ready` is one
+gate at the pins, 0.74 ns at ss after the tree against the 0.92 ns that the
+port budgets leave.
 
-The last whole sign-off run, S05, was made on K15: commit ee55eda's flow
-from synthesis in an empty build folder (runs/signoff.rst, section 7). Its
-verdict is SIGNOFF OPEN: every miss
-stands under a row of signoff/pending. The bench, coverage, mutants,
-gate-level simulation, equivalence, the comparison with the RTL, drc, lvs,
-routing, antennas, IR drop (0.815% VSS, 0.788% VDD at 142.5 mW), power,
-grid, placement, macros, crossings, the constraint checks and the goals
-pass. Open, each in signoff/pending with its cause and attempts:
+The layout of this RTL is K21: commit c3d99c2's flow from synthesis to the
+detailed route (D17), then the closure stage of commit 16f162e, the final
+stage and GDS (runs/route.rst, sections 38 and 39; `make picture` on its
+`5_2_closure.odb` is the picture above). Every detailed route of the
+closure stage ended with 0 violations. Its sign-off run, S07
+(runs/signoff.rst, section 9), reads **SIGNOFF FAIL** on one check:
 
-- setup -0.725 ns at ss on 12 endpoints, TNS -4.69 ns, worst into
-  `u_depuncture/fetch_word[4]` through the buffers that the closure
-  stage's first repair put on a long net (a `clkbuf_1` among them);
-  S04 on K12 read -0.206 ns on one endpoint; hold passes everywhere
-  (+0.037 ns). Since commit fc3ee3d that repair makes every buffer it
-  inserts weaker than `buf_4` a `buf_4`, not yet run at full size;
-- slew over 1.5 ns on 130 pins at ss, 33 at typical and 3 at ff, and
-  capacitance on 9, 8 and 7 pins (S04: 168, 94, 37 and 11, 11, 10): long
-  routed nets behind strong drivers, most with many diodes, whose wire is
-  several times their extent, which the resizer, judging on Steiner trees,
-  leaves as they are (runs/route.rst, sections 29 and 33);
-- port registers up to 0.681 ns from the clk mean (limit 0.5; 3 of 274)
-  and clock-pin slew of 202.68 ps at typical on 39 pins (limit 150);
-- of the project's own checks on K15's final database, the clock tree
-  fails at ss (clk 1.133 ns above its mean, limit 1.0; latest sink
-  `u_dec1/read_valid1`) and passes at typical and ff, and the floorplan
-  check fails on utilization (47.2% of the core less the keep-out,
-  against the 47.0% it holds the placed database to); scan shift, the
-  shift-mode exception, the removed registers, the four-state reset and
-  the scan rules pass.
+- antenna: one net over the ratio, `net6951` on met4 at the SRAM pin
+  `u_dec2/u_macro/din0[3]` (12,795 against 12,372), which the stage's last
+  diode round left (the stage's own check read 1 net);
 
-K12's database, whose S04 read better setup, went with its machine, so
-K15 is the base that exists, and the figures below are S05's unless they
-name another run.
+and open, each under a row of signoff/pending with its cause and attempts:
+
+- setup -0.188 ns at ss on 2 of 14,426 endpoints (TNS -0.199 ns), from
+  `u_viterbi/u_branch_metric/branch_metric_mcs[308]` into the ACS array;
+  hold passes in both modes at every corner;
+- slew over 1.5 ns on 264 pins at ss, 136 at typical and 6 at ff, and
+  capacitance on 4, 2 and 1 pins: nets whose wire runs several times
+  their extent (42 nets carry more than twice their pins' half-perimeter
+  plus 500 um), most of them in and around the ACS region;
+- port registers up to 1.082 ns from the clk mean at ss (36 of 274) and
+  clock-pin slew of 600.81 ps at typical on 93 pins (limit 150), worst on
+  a leaf net of the register port's hold clock.
+
+Structure, equivalence with the synthesised netlist and with the RTL,
+gate-level simulation, DRC, LVS, routing, IR drop, power and the other
+checks pass. Of the project's own checks on K21's final database, the
+clock tree fails at ss (clk 1.193 ns above its mean, limit 1.0) and passes
+at typical and ff, and the floorplan check fails on utilization (47.2%
+against the 47.0% it holds the placed database to); scan shift, the
+shift-mode exception, the removed registers, the four-state reset and the
+scan rules pass (runs/signoff.rst, section 9).
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
 extracted detailed routes, each net still over its slew or load limit
 repaired alone with a wire length limit of its own and SRAM outputs
 buffered at the pin, routes the design again globally and in detail with
 diodes put on first, puts diodes on the nets still over the antenna ratio
-and reroutes them alone, then splits the routed tree's slowest trunk nets
-and repairs twice more without the long-net repair, rerouting only what
-each repair touches. On this machine's OpenROAD its procedures needed four
-changes, found by running them on the flow's example design
-(`make closure-smoke`, which CI runs; runs/route.rst, section 28). K13
-buffered every net over 500 um in the stage's repairs: its global routes
-overflowed six times as much as K12's, and its detailed route did not
-converge (section 30). K14 repaired the long nets alone in all three
-repairs: the violators after each repair halved, but the reroute after
-its second repair left 66 shorts in one window crowded with antenna
-diodes (section 32). K15, with the long-net repair only in the first
-repair, routed clean at every step in 1 h 54 min on 14 threads, with 208
-slew and load violators on the stage's own extraction at its end (K12:
-250); its setup fell from +0.051 to -0.715 ns in the third repair's
-reroute, on paths through the first repair's weakest buffers (section
-33).
+and reroutes them alone, then repairs twice more without the long-net
+repair, the clock tree held, rerouting only what each repair touches.
+Each detailed route runs in an OpenROAD process of its own and its routes
+are copied back net by net (flow/route_child.tcl): a router called again
+in one session read shapes that its database no longer held (K19). The
+stage splits no trunk net of the routed tree; the split
+(flow/clock_trunks.tcl), which the stage last ran at commit db3a425 (K20),
+rerouted the trunk's parent net through the die's edges, and stays in the
+tree for the closure smoke test, which runs it. `make closure-smoke` and
+`make eco-smoke` run the stage's and the ECO round's procedures on the
+flow's example design gcd, and CI runs both.
 
-Since S03:
+The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted on
+the closure stage's procedures: it repairs on sign-off's parasitics,
+routes the whole design again and repairs twice more. It keeps the base's
+clock routing (eco/clock_wires.tcl): the clock nets' shapes stand as
+obstructions for both routers while their own wires wait detached, the
+cells on them keep master and place, every movable cell with a pin within
+0.3 um of a kept shape is moved to the nearest free sites off the shapes,
+and the round ends with a comparison of every clock net's wire with the
+base. While the wires are kept, every cell family on a clock net is
+dont-use in the round's repairs. `make signoff` compares the ECO
+revision's clock wires with the base's (`make clock-wires`) and checks its
+tree on its own parasitics (`make eco-clock-tree`). Neither has run on a
+full-size ECO revision yet: E20, the round on K20 with S06's parasitics
+(runs/eco.rst, section 15), kept all 867 clock nets through its first
+repair and whole global route and was stopped in its detailed route, and
+no ECO round of K21 has run.
 
-- The clock tree of C15 (SRAM clock pins on leaf buffers of their own,
-  registers off last-level nets) was routed and checked by sign-off in S04: clock-pin
-  slew 217 ps on 54 pins (S03: 390 ps on 39), port registers 3 over
-  (S03: 12), spread 1.091 ns at ss (S03: 1.455).
-- Shift mode is stated and constrained as one tester clock on both clock
-  pins, with hold into held scan inputs not checked
-  (`make shift-exceptions` proves the exception on the netlist; it passes
-  on K12's and on K15's).
-- G18 (runs/diagnosis.rst) measured why the first routed database missed:
-  the ACS region's horizontal tracks, detours to the die's south edge and
-  the antenna round. Two taller ACS regions and one wider region overflowed
-  global routing (runs/floorplan.rst), so the floorplan stays as it was,
-  with the design review's findings DR-18 to DR-29 (doc/design_review.rst).
-- The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted
-  on the closure stage's procedures: it repairs on sign-off's parasitics,
-  routes the whole design again and repairs twice more. It keeps the
-  base's clock routing (eco/clock_wires.tcl): the clock nets' shapes stand
-  as obstructions for both routers while their own wires wait detached,
-  the cells on them keep master and place, and the round ends with a
-  comparison of every clock net's wire with the base. `make eco-smoke`
-  runs this on the flow's example design gcd (both detailed routes
-  0 violations, 6 clock nets identical) and CI runs it; `make signoff` now
-  also compares the ECO revision's clock wires with the base's
-  (`make clock-wires`) and checks its tree on its own parasitics
-  (`make eco-clock-tree`). Neither has run on a full-size ECO revision.
-  Trials of the round on D12, K15's commit routed on this machine, kept
-  all 842 clock nets through the whole global route. In E17 and E18
-  (runs/eco.rst, sections 12 and 13) the detailed route held at 48 and
-  78 violations: 44 of E18's lay at pins of cells that the round had
-  added or resized in the ACS fence under kept met1 clock wires, since
-  the legalizer passes over placement blockages for the cells of a
-  region. Since commit de8a37f every movable cell with a pin within
-  0.3 um of a kept shape is moved after legalization to the nearest
-  free sites off the shapes, in its own region (`make eco-smoke` checks
-  it on a fenced cell). With that, E19 (section 14) moved 169 cells after
-  the repairs and 321 predicted diodes, and its whole detailed route
-  reached 0 violations after 28 passes; its later repairs, the
-  comparison of the clock wires and sign-off were not run.
-  While the wires are kept, every cell family on a clock net is dont-use
-  in the round's repairs, among them `inv`, `clkbuf` and `diode`. On K15 with S05's
-  parasitics (E16) its first repair took the 6,229 pins over the ECO's
-  1.0 ns transition or load limits to 99, with setup +0.056 ns and hold
-  +0.051 ns at ff (60 ps uncertainty) on its estimates, and its whole
-  route converged to 0 violations. It then stopped on a placement check
-  (DPL-0033, padding beside a tie cell) after its second diode round, so
-  no ECO result is finished yet (runs/eco.rst, section 11). Tie cells are
-  now left unlocked in that legalization (commit fc3ee3d). E14 on K12
-  stopped on a diode name (fixed since) and E15 went with its machine
-  (sections 9 and 10); earlier forms on D07 overflowed their global
-  routes in a new session (E11, E12, E13).
-- The hand-off views (`make handoff`) of K15 with S05's parasitics (H03)
-  pass every check: the abstract's, and the timing models within
-  0.0006 ns of flat timing at every corner with the block's derates
-  applied at the top (runs/handoff.rst, section 3). They are the views of
-  the best routed base, which is not signed off.
+Shift mode is stated and constrained as one tester clock on both clock
+pins, with hold into held scan inputs not checked (`make shift-exceptions`
+proves the exception on a netlist). The hand-off views (`make handoff`)
+exist of K15 only (H03, runs/handoff.rst, section 3), not of K21.
 
 ## RTL freeze
 
@@ -200,20 +120,20 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup after routing, sign-off, worst mode and corner | 0 | -0.725 ns at ss, 12 endpoints, TNS -4.69 ns (K15); S04 on K12: -0.206 ns, 1 endpoint | S05 (runs/signoff.rst) |
-| Hold after routing, sign-off, func and shift | 0 | met, worst +0.037 ns (K15) | S05 |
-| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 130 and 9 pins over at ss (K15) | S05 |
-| Antenna ratio, routed | 0 nets over | 0 (K15) | S05 |
-| DRC (KLayout deck), LVS, routing check | clean | clean (K15) | S05 |
+| Setup after routing, sign-off, worst mode and corner | 0 | -0.188 ns at ss, 2 endpoints, TNS -0.199 ns (K21); S05 on K15: -0.725 ns, 12 endpoints | S07 (runs/signoff.rst, section 9) |
+| Hold after routing, sign-off, func and shift | 0 | met, worst +0.051 ns (K21) | S07 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 264 and 4 pins over at ss (K21) | S07 |
+| Antenna ratio, routed | 0 nets over | 1 (K21: `net6951` at `u_dec2/u_macro/din0[3]`, 3.4% over) | S07 |
+| DRC (KLayout deck), LVS, routing check | clean | clean (K21) | S07 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
 | Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes; after the closure stage's repair 24 at the pass limit (touched nets), 0 after 14 passes (whole design, fresh global route) | D07; K04, K06 (runs/route.rst) |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
-| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.133 ns above at ss, 0.666 at typical, 0.416 at ff (K15) | C05; `make clock-tree` on S05's parasitics (runs/signoff.rst, section 7) |
-| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K15's final database without fill | P05, P08; `make check-floorplan` on K15 |
-| Static IR drop per rail | 3% | 0.815% VSS, 0.788% VDD at 142.5 mW (K15) | S05 |
+| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.193 ns above at ss, 0.665 at typical, 0.416 at ff (K21) | C05; `make clock-tree` on S07's parasitics (runs/signoff.rst, section 9) |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K21's final database without fill | P05, P08; `make check-floorplan` on K21 |
+| Static IR drop per rail | 3% | 0.817% at worst at 142.8 mW (K21) | S07 |
 | Block latency without contention, 32 states per cycle | 800 cycles | 761 | B05 (runs/bench.rst) |
 | Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B05 |
 | Line and branch coverage of the bench | 90% each | 96.1%, 95.6% | `make coverage` at commit f723d66 |

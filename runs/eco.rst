@@ -651,12 +651,54 @@ repairs, the comparison of the clock wires with the base, fill and
 sign-off were not run, and how far the moved cells went was not logged
 (the line that logs it came after this run).
 
-15. Not run or not checked
+15. E20: the round on K20, stopped in its whole route
+=====================================================
+
+E20 is ``make eco`` of commit 16f162e's tree on K20's final database
+(``ECO_BASE`` a copy of it, since the base's own path would have made the
+flow run the closure stage again) with S06's parasitics, on 14 threads,
+beside K21 and S07 and from 06:28 at a lower priority than they. Each
+detailed route runs in a process of its own (runs/route.rst, section
+39). Its lines::
+
+   ECO base         slow  setup   -2.175  tns     -34.34  hold   -0.091  tns    -0.09
+   ECO base         fast  setup    0.647  tns       0.00  hold   -0.099  tns    -6.70
+   ECO base slew and capacitance violators 6129, 05:13:32
+   clock wires kept: 867 nets, 46836 shapes
+   ECO clock tree held: 1704 nets and drivers
+   ECO hold         slow  setup    0.033  tns       0.00  hold    0.207  tns     0.00
+   ECO hold         fast  setup    0.647  tns       0.00  hold    0.050  tns     0.00
+   ECO hold slew and capacitance violators 490, 05:15:13
+   clock wires: 161 movable cells moved off kept shapes, the farthest by 12.76 um
+   reroute: cells 1312 added, 761 resized, 515 moved, 4462 reconnected of 116326; 9721 nets touched
+   Total          2417068        511643           21.17%             8 / 10 / 3234
+   Total          2417068        512543           21.21%             7 / 10 / 2416
+   routed_repair: 17 nets with global routes over a macro left: ...
+   clock wires: 205 movable cells moved off kept shapes, the farthest by 35.36 um
+   ECO predicted diodes: 1432 on 466 nets, margin 20%
+
+The first repair took the 6,129 pins over the ECO's limits to 490, with
+setup +0.033 ns at ss and hold +0.207 ns at ss and +0.050 ns at ff on its
+estimates. The whole global route, with the 867 clock nets kept as
+obstructions, overflowed by 3,234 and by 2,416 after the mend's rounds,
+which left 17 nets with guides over a macro (E19 on D12: 56, with 1,283
+cells added). Its detailed route went down to 246 violations in 23
+passes, about two hours::
+
+   45169 26257 24210 10349 5629 3879 2849 2315 2130 1936 1598 1155 850 668 522 445 423 781 472 360 277 271 246
+
+and was stopped there at 07:49, so that the session could end. Its
+antenna rounds, later repairs, the comparison of the clock wires, fill
+and sign-off did not run. K20 is no longer the base (K21 is), and no
+round of K21 has run.
+
+16. Not run or not checked
 ==========================
 
 - No ECO round reached a finished database (E10 to E12; E14 stopped in
-  its first diode round, E16 in its second, and E17 to E19 were trials on
-  a base without the closure stage), so sign-off (timing,
+  its first diode round, E16 in its second, E17 to E19 were trials on
+  a base without the closure stage, and E20 was stopped in its whole
+  route), so sign-off (timing,
   electrical, frozen, equiv, antenna, routing, ir, drc, lvs), the finish
   stage and the GDS were not run on an ECO result.
 - In E17 to E19 the round's own timing could not find some instances that

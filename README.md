@@ -21,10 +21,10 @@ placed block after its clock tree (run C05) is in runs/place.png.
 ## Status
 
 The block is **not signed off**, and neither is its ECO revision, which
-has no finished result of the present RTL.
+has no finished result.
 
-The RTL changed after the layouts of K15 and before: a first beat shown
-while a burst is open sees `eqP_ready` low in the same cycle, so that it is
+Since commit ca742fa (after K15, the last layout of the writer before it)
+a first beat shown while a burst is open sees `eqP_ready` low in the same cycle, so that it is
 held for its slot and queue room and decided like any other first beat
 (interface specification, sections 2.4 and 3.1; commit ca742fa). The bench's
 runs cuts and stalled_drops fail on the writer before it and pass on this
@@ -95,9 +95,14 @@ dont-use in the round's repairs. `make signoff` compares the ECO
 revision's clock wires with the base's (`make clock-wires`) and checks its
 tree on its own parasitics (`make eco-clock-tree`). Neither has run on a
 full-size ECO revision yet: E20, the round on K20 with S06's parasitics
-(runs/eco.rst, section 15), kept all 867 clock nets through its first
-repair and whole global route and was stopped in its detailed route, and
-no ECO round of K21 has run.
+(runs/eco.rst, section 15), kept all 867 clock nets as obstructions
+through its first repair (setup +0.033 ns, hold +0.050 ns at ff on its
+estimates), but its whole global route overflowed by 2,416 with 17 nets'
+guides over a macro, and its detailed route was stopped at 246 violations
+after 23 passes. No ECO round of K21 has run. Next: the cause of E20's
+overflow, then the ECO revision of K21, whose diode rounds and repairs
+are the way to the antenna net, slew and the remaining setup, and the
+sign-off of both.
 
 Shift mode is stated and constrained as one tester clock on both clock
 pins, with hold into held scan inputs not checked (`make shift-exceptions`

@@ -8,8 +8,9 @@
 # diodes put on before the detailed route; nets still over the
 # antenna ratio get diodes and are rerouted alone. A second repair on
 # the new routes and a third after its diodes, the clock tree held,
-# reroute only what they touch. The database before fill is written
-# as 5_2_closure.odb.
+# reroute only what they touch; nets still over the antenna ratio
+# then get closing rounds of diodes at their pins. The database
+# before fill is written as 5_2_closure.odb.
 
 set ::closure_dir [file dirname [info script]]
 source [file join $::closure_dir reroute.tcl]
@@ -172,6 +173,16 @@ extract_routes $::env(RESULTS_DIR)/5_2_closure_second.odb diodes
 repair_figures CLOSURE diodes
 
 set clock_tree [repair_routed CLOSURE third $clock_tree 0.05 0.02 0 $drc_report $antenna_report 0]
+
+# ------------------------------------------------------------
+# Closing antenna rounds
+# ------------------------------------------------------------
+# The third repair's single antenna round can leave a net over the
+# ratio: a net into an SRAM input, whose gate area is small, needs
+# many diodes, and one round gives it one. Up to four more rounds
+# give such nets diodes at their pins, more in each round
+# (close_antennas), and reroute them.
+close_antennas CLOSURE 4 $drc_report $antenna_report
 
 # ------------------------------------------------------------
 # Result

@@ -611,3 +611,63 @@ proc repair_routed {tag stage clock_tree setup_margin hold_margin trunk_limit dr
   }
   return $clock_tree
 }
+
+# ------------------------------------------------------------
+# Closing antenna rounds
+# ------------------------------------------------------------
+# Nets still over the antenna ratio after the last repair get rounds
+# of their own, at most $rounds, until none is left. In round r each
+# pin that the antenna report names on a net with diodes gets r own
+# diodes (add_diodes, once for each), which then go from the sink
+# cell's origin, where add_diodes puts them, to the centre of the
+# pin's shapes (diodes_to_pins): a macro's origin is its corner, up
+# to the macro's width from the pin. Legalization takes them to the
+# nearest free sites. The nets without diodes get the repair's
+# (place_diodes), and every net that got a diode is routed again.
+# Returns the count of nets left over the ratio.
+proc close_antennas {tag rounds drc_report antenna_report} {
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "$tag antenna nets before the closing rounds $antenna_nets"
+  for {set round 1} {$round <= $rounds && $antenna_nets > 0} {incr round} {
+    set label "$tag closing antenna round $round"
+    set record [record_cells]
+    global_route -start_incremental {*}$::reroute_args
+    set nets [dict create]
+    for {set copy 1} {$copy <= $round} {incr copy} {
+      set nets [dict merge $nets [add_diodes $label $antenna_report]]
+    }
+    diodes_to_pins "$label:" [new_cells $record]
+    legalize_changed $record
+    destroy_wires [dict merge $nets [touched_nets $record]]
+    global_route -end_incremental {*}$::reroute_args -verbose
+    set nets [dict merge $nets [place_diodes "$label:" 10]]
+    global_route -start_incremental {*}$::reroute_args
+    destroy_wires $nets
+    global_route -end_incremental {*}$::reroute_args -verbose
+    route_touched $label $drc_report 20
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    puts "$tag antenna nets after closing round $round $antenna_nets"
+  }
+  return $antenna_nets
+}
+
+# Each diode goes to the centre of the pin, on its net, of the cell
+# whose origin it stands on.
+proc diodes_to_pins {tag diodes} {
+  set moved 0
+  foreach diode $diodes {
+    set net [[$diode findITerm DIODE] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"
+          && [$inst getLocation] eq [$diode getLocation]} {
+        set box [$iterm getBBox]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "$tag $moved of [llength $diodes] own diodes moved to their pins"
+}

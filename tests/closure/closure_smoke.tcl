@@ -9,8 +9,9 @@
 # asks of it, so that the procedure stays tried. The
 # root buffer becomes a clkbuf_16 so that the split has a trunk net,
 # and the split takes any slew. The limit on slew tightens before
-# the third repair, so that it buffers on the rerouted design. Ends
-# with "SMOKE PASS" or an error.
+# the third repair, so that it buffers on the rerouted design. A
+# closing antenna round follows on one pin named as over the ratio.
+# Ends with "SMOKE PASS" or an error.
 
 set flow [file join $::env(SMOKE_DIR) .. .. flow]
 source [file join $flow reroute.tcl]
@@ -83,6 +84,76 @@ set_max_transition 0.6 [current_design]
 set cells [llength [$block getInsts]]
 set clock_tree [repair_routed SMOKE third $clock_tree 0.05 0.02 0 $drc_report $antenna_report 0]
 smoke_check {[llength [$block getInsts]] > $cells} "the third repair adds cells"
+
+# Closing antenna rounds (close_antennas): a sink pin of a net with a
+# diode is named once as over the ratio, by a check_antennas that
+# writes that report and then gives way to the real one. One round
+# puts one more diode on the net, beside the pin, and reroutes it.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+      set smoke_sink $iterm
+      break
+    }
+  }
+  if {[info exists smoke_sink]} {
+    break
+  }
+}
+set smoke_net [$smoke_sink getNet]
+set smoke_inst [$smoke_sink getInst]
+set ::smoke_pin [$smoke_inst getName]/[[$smoke_sink getMTerm] getName]
+set ::smoke_net_name [$smoke_net getName]
+set record [record_cells]
+set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] smoke_diode]
+[$diode findITerm DIODE] connect $smoke_net
+$diode setLocation {*}[$smoke_inst getLocation]
+$diode setPlacementStatus PLACED
+legalize_changed $record
+rename check_antennas smoke_check_antennas
+proc check_antennas {args} {
+  if {$::smoke_pin ne ""} {
+    set channel [open [lindex $args [expr {[lsearch $args -report_file] + 1}]] w]
+    puts $channel "Net: $::smoke_net_name\n  Pin: $::smoke_pin"
+    close $channel
+    set ::smoke_pin ""
+    return 1
+  }
+  return [smoke_check_antennas {*}$args]
+}
+set left [close_antennas SMOKE 2 $drc_report $antenna_report]
+rename check_antennas ""
+rename smoke_check_antennas check_antennas
+set diodes {}
+foreach iterm [$smoke_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+    lappend diodes [$iterm getInst]
+  }
+}
+smoke_check {$left == 0 && [llength $diodes] == 2} "a closing round adds one diode to the named net"
+set box [$smoke_sink getBBox]
+set distance 1e9
+foreach inst $diodes {
+  if {[$inst getName] ne "smoke_diode"} {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2))
+                        / double([$block getDbUnitsPerMicron])}]
+  }
+}
+smoke_check {$distance < 20} "the added diode stands beside the named pin ($distance um)"
+
+# diodes_to_pins itself, on a diode at the sink cell's origin, before
+# legalization: it goes to the centre of the pin's shapes.
+set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] smoke_pin_diode]
+[$diode findITerm DIODE] connect $smoke_net
+$diode setLocation {*}[$smoke_inst getLocation]
+diodes_to_pins SMOKE [list $diode]
+smoke_check {[$diode getLocation] eq [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} \
+  "a diode on a sink cell's origin goes to the centre of the sink's pin"
+odb::dbInst_destroy $diode
 
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $antenna_report]

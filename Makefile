@@ -177,7 +177,7 @@ shift-exceptions: $(if $(filter $(RESULTS)/%,$(CHECK_NETLIST)),$(CHECK_NETLIST))
 # Smoke test of the closure stage's procedures (flow/reroute.tcl,
 # clock_trunks.tcl, routed_repair.tcl) on the flow's example design
 # gcd, routed afresh: tests/closure/closure_smoke.tcl, in the closure
-# stage's order, as the fill stage's hook. About four minutes.
+# stage's order, as the fill stage's hook. About five minutes.
 SMOKE_BUILD := build/closure-smoke
 SMOKE_LIBS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SMOKE_RCX   := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A

@@ -746,3 +746,105 @@ checkout (``CHECK_ODB`` and ``CLOCK_ODB`` its ``6_final.odb``,
   PASS``; ``make xcheck``: ``XCHECK PASS``.
 - ``make eco-share``, ``make clock-wires`` and ``make eco-clock-tree``
   need an ECO revision of K21, which does not exist, and were not run.
+
+10. S08: whole sign-off run on K22
+==================================
+
+S08 is ``signoff run signoff/cdec.toml -j 14 --record --out
+build/signoff/full`` (signoff 1.6d) on K22's final database, netlist,
+extraction and GDS: the closure stage of commit 925894c on D18
+(runs/route.rst, section 40), the final stage and GDS. It ran in the
+project's checkout, so lock compared it with the locked limits, and took
+about 42 minutes, 37 of them in the KLayout DRC deck (own checks ran
+beside it). The tool's lines, without the notes::
+
+   signoff 1.6d: cdec (block, sky130hd)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   PASS  crossings    8 of 8 items passed, 122 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  gatesim      24 of 24 items passed, 224 s
+   PASS  antenna      1 of 1 items passed, 238 s
+   PASS  placement    4 of 4 items passed, 265 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  mutants      2 of 2 items passed, 301 s
+   PASS  macros       11 of 11 items passed, 319 s
+   PASS  parasitics   3 of 3 items passed, 365 s
+   OPEN  electrical   7 of 19 items passed, 366 s
+   PASS  corners      12 of 12 items passed, 367 s
+   OPEN  slack        44 of 45 items passed, 367 s
+   PASS  power        4 of 4 items passed, 375 s
+   PASS  constrained  19 of 19 items passed, 502 s
+   OPEN  clocks       12 of 16 items passed, 502 s
+   PASS  exceptions   3 of 3 items passed, 503 s
+   PASS  sdc          23 of 23 items passed, 505 s
+   PASS  ir           2 of 2 items passed, 577 s
+   PASS  routing      6 of 6 items passed, 694 s
+   PASS  rtl          7 of 7 items passed, 789 s
+   PASS  lvs          11 of 11 items passed, 1309 s
+   PASS  drc          3 of 3 items passed, 2232 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cdec (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+=============  =================================================================
+Check          What is open (S08)
+=============  =================================================================
+slack          setup -0.1879 ns at ss in func mode, 2 of 14,426 endpoints,
+               TNS -0.198 ns, from
+               ``u_viterbi/u_branch_metric/branch_metric_mcs[308]`` to
+               ``u_viterbi/u_acs/g_unit[14].predecessor_metric[27]``; hold
+               passes in both modes at every corner, worst +0.0513 ns
+electrical     slew over 1.5 ns on 264 pins at ss, 136 at typical and 6 at ff,
+               in both modes, worst ``u_depuncture/u_combine/_1149_/B1`` at
+               5.193 ns; capacitance on 4, 2 and 1 pins, worst
+               ``u_viterbi/u_acs/g_half_array.hold_metric[234]/Q`` at
+               610.7 fF against 341.5
+clocks         port registers up to 1.0831 ns from the clk mean at ss, 36 of
+               274, worst ``u_viterbi/u_branch_metric/pair_sum[10]``, and
+               0.5566 ns at typical, 1 register; clock-pin slew 600.81 ps at
+               typical on 93 of 5,831 pins, worst
+               ``u_regport/hold_address[3]/CLK``
+=============  =================================================================
+
+Each of these stands under its row of signoff/pending. Antenna passes:
+``0 nets break an antenna rule`` (S07 on K21: ``net6951``, 12,795.33
+against 12,371.84). The figures (S08's ``--record``, in runs/signoff.csv):
+cell area 484,605 um2, wire 3,559,740 um, power 142.82 mW, setup -0.1879
+ns, hold +0.0513 ns, block latency 761 and timeslot latency 2,032 cycles.
+IR drop 0.817% (14.7 mV) at worst.
+
+Own checks on K22's final database, run one by one beside S08 in the same
+checkout (``CHECK_ODB`` and ``CLOCK_ODB`` its ``6_final.odb``,
+``CLOCK_SPEF`` S08's parasitics):
+
+- ``make clock-tree``: fails at ss, passes at typical and ff; the latest
+  clk sink is ``u_check/u_fifo/entry_data[15]/CLK``::
+
+     corner slow, wires extracted (.../parasitics/ss_100C_1v60.spef)
+     clk: 5805 sinks, insertion 4.254 to 6.043 ns, mean 4.849, skew 1.788, SRAMs 4.589 to 5.147
+     FAIL clk spread                 0.594 below and 1.194 above the mean, limit 1.00
+     corner typical ...
+     PASS clk spread                 0.338 below and 0.665 above the mean, limit 1.00
+     corner fast ...
+     PASS clk spread                 0.221 below and 0.416 above the mean, limit 1.00
+
+- ``make check-floorplan``: every rule passes but utilization, ``FAIL
+  utilization 47.2% (cells 484605, taps 65211, macros 2470081 um2 over
+  6400639 um2), limit 47.0%``; the scan rules pass.
+- ``make scan-shift``: ``chains failed: 0``, ``SCAN SHIFT PASS``.
+- ``make shift-exceptions``: ``pins named: 8145, in 1 exceptions``,
+  ``SHIFT EXCEPTIONS PASS``.
+- ``make removed-registers`` (on the RTL): ``28 of 28 proved``, ``REMOVED REGISTERS PASS``; ``make xcheck``:
+  ``XCHECK PASS``.
+- ``make eco-share``, ``make clock-wires`` and ``make eco-clock-tree``
+  need an ECO revision of K22, which does not exist, and were not run;
+  nor were the ECO steps of ``make signoff``.

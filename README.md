@@ -12,7 +12,7 @@ hooks.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed and closed block before fill (run K21, `make picture` on its `5_2_closure.odb`): SRAM
+The picture shows the routed and closed block before fill (run K22, `make picture` on its `5_2_closure.odb`): SRAM
 macros in green, the ACS array and branch metrics fenced in orange under
 the decision banks, other cells in blue, the fuse-bank keep-out and the
 blocked channels between macros in purple, and the pins in yellow. The
@@ -23,47 +23,43 @@ placed block after its clock tree (run C05) is in runs/place.png.
 The block is **not signed off**, and neither is its ECO revision, which
 has no finished result.
 
-Since commit ca742fa (after K15, the last layout of the writer before it)
-a first beat shown while a burst is open sees `eqP_ready` low in the same cycle, so that it is
-held for its slot and queue room and decided like any other first beat
-(interface specification, sections 2.4 and 3.1; commit ca742fa). The bench's
-runs cuts and stalled_drops fail on the writer before it and pass on this
-one (runs/bench.rst, B05). The path from `eqP_first` to `eqP_ready` is one
-gate at the pins, 0.74 ns at ss after the tree against the 0.92 ns that the
-port budgets leave.
+A first beat shown while a burst is open sees `eqP_ready` low in the
+same cycle, so that it is held for its slot and queue room and decided
+like any other first beat (interface specification, sections 2.4 and
+3.1; commit ca742fa). The bench's runs cuts and stalled_drops pass on
+this writer and fail on the one before it (runs/bench.rst, B05). The path
+from `eqP_first` to `eqP_ready` is one gate at the pins, 0.74 ns at ss
+after the tree against the 0.92 ns that the port budgets leave.
 
-The layout of this RTL is K21: commit c3d99c2's flow from synthesis to the
-detailed route (D17), then the closure stage of commit 16f162e, the final
-stage and GDS (runs/route.rst, sections 38 and 39; `make picture` on its
+The layout is K22: the flow of commit 925894c from synthesis to the
+detailed route (D18), the closure stage of the same commit, the final
+stage and GDS (runs/route.rst, section 40; `make picture` on its
 `5_2_closure.odb` is the picture above). Every detailed route of the
-closure stage ended with 0 violations. Its sign-off run, S07
-(runs/signoff.rst, section 9), reads **SIGNOFF FAIL** on one check:
+closure stage ended with 0 violations, and its closing antenna rounds
+left no net over the antenna ratio. Its sign-off run, S08
+(runs/signoff.rst, section 10), reads **SIGNOFF OPEN**: nothing fails
+outside signoff/pending, and these stay open, each under a row of that
+list with its cause and attempts:
 
-- antenna: one net over the ratio, `net6951` on met4 at the SRAM pin
-  `u_dec2/u_macro/din0[3]` (12,795 against 12,372), which the stage's last
-  diode round left (the stage's own check read 1 net);
-
-and open, each under a row of signoff/pending with its cause and attempts:
-
-- setup -0.188 ns at ss on 2 of 14,426 endpoints (TNS -0.199 ns), from
+- setup -0.188 ns at ss on 2 of 14,426 endpoints (TNS -0.198 ns), from
   `u_viterbi/u_branch_metric/branch_metric_mcs[308]` into the ACS array;
   hold passes in both modes at every corner;
 - slew over 1.5 ns on 264 pins at ss, 136 at typical and 6 at ff, and
   capacitance on 4, 2 and 1 pins: nets whose wire runs several times
-  their extent (42 nets carry more than twice their pins' half-perimeter
-  plus 500 um), most of them in and around the ACS region;
-- port registers up to 1.082 ns from the clk mean at ss (36 of 274) and
+  their extent, most of them in and around the ACS region;
+- port registers up to 1.083 ns from the clk mean at ss (36 of 274) and
   clock-pin slew of 600.81 ps at typical on 93 pins (limit 150), worst on
   a leaf net of the register port's hold clock.
 
-Structure, equivalence with the synthesised netlist and with the RTL,
-gate-level simulation, DRC, LVS, routing, IR drop, power and the other
-checks pass. Of the project's own checks on K21's final database, the
-clock tree fails at ss (clk 1.193 ns above its mean, limit 1.0) and passes
-at typical and ff, and the floorplan check fails on utilization (47.2%
-against the 47.0% it holds the placed database to); scan shift, the
-shift-mode exception, the removed registers, the four-state reset and the
-scan rules pass (runs/signoff.rst, section 9).
+Antennas, structure, equivalence with the synthesised netlist and with
+the RTL, gate-level simulation, DRC, LVS, routing, IR drop, power and the
+other checks pass. Of the project's own checks on K22's final database,
+the floorplan check fails on utilization (47.2% against the 47.0% it
+holds the placed database to); scan shift, the shift-mode exception, the
+removed registers, the four-state reset and the scan rules pass. The
+clock-tree check on S08's parasitics fails at ss (clk 1.194 ns above its
+mean, limit 1.0, under the pending row clock_tree) and passes at typical
+and ff.
 
 The closure stage (flow/closure.tcl, `make closure`) repairs on the
 extracted detailed routes, each net still over its slew or load limit
@@ -72,15 +68,15 @@ buffered at the pin, routes the design again globally and in detail with
 diodes put on first, puts diodes on the nets still over the antenna ratio
 and reroutes them alone, then repairs twice more without the long-net
 repair, the clock tree held, rerouting only what each repair touches.
-Each detailed route runs in an OpenROAD process of its own and its routes
-are copied back net by net (flow/route_child.tcl): a router called again
-in one session read shapes that its database no longer held (K19). The
-stage splits no trunk net of the routed tree; the split
-(flow/clock_trunks.tcl), which the stage last ran at commit db3a425 (K20),
-rerouted the trunk's parent net through the die's edges, and stays in the
-tree for the closure smoke test, which runs it. `make closure-smoke` and
-`make eco-smoke` run the stage's and the ECO round's procedures on the
-flow's example design gcd, and CI runs both.
+Nets still over the antenna ratio after the third repair then get up to
+four closing rounds, each with more diodes at the pins that the antenna
+check names, and are rerouted. Each detailed route runs in an OpenROAD
+process of its own and its routes are copied back net by net
+(flow/route_child.tcl). The stage splits no trunk net of the routed tree;
+the split (flow/clock_trunks.tcl) stays in the tree for the closure smoke
+test, which runs it. `make closure-smoke` and `make eco-smoke` run the
+stage's and the ECO round's procedures on the flow's example design gcd,
+and CI runs both.
 
 The ECO revision (eco/, `make eco`, signoff/cdec_eco.toml) is scripted on
 the closure stage's procedures: it repairs on sign-off's parasitics,
@@ -94,20 +90,15 @@ base. While the wires are kept, every cell family on a clock net is
 dont-use in the round's repairs. `make signoff` compares the ECO
 revision's clock wires with the base's (`make clock-wires`) and checks its
 tree on its own parasitics (`make eco-clock-tree`). Neither has run on a
-full-size ECO revision yet: E20, the round on K20 with S06's parasitics
-(runs/eco.rst, section 15), kept all 867 clock nets as obstructions
-through its first repair (setup +0.033 ns, hold +0.050 ns at ff on its
-estimates), but its whole global route overflowed by 2,416 with 17 nets'
-guides over a macro, and its detailed route was stopped at 246 violations
-after 23 passes. No ECO round of K21 has run. Next: the cause of E20's
-overflow, then the ECO revision of K21, whose diode rounds and repairs
-are the way to the antenna net, slew and the remaining setup, and the
-sign-off of both.
+full-size ECO revision: E20, the last ECO round (on K20, runs/eco.rst,
+section 15), was stopped in its detailed route at 246 violations, and no
+ECO round of K22 has run, so the ECO steps of `make signoff` have not
+been run on this layout.
 
 Shift mode is stated and constrained as one tester clock on both clock
 pins, with hold into held scan inputs not checked (`make shift-exceptions`
 proves the exception on a netlist). The hand-off views (`make handoff`)
-exist of K15 only (H03, runs/handoff.rst, section 3), not of K21.
+exist of K15 only (H03, runs/handoff.rst, section 3), not of K22.
 
 ## RTL freeze
 
@@ -125,20 +116,20 @@ CI runs line and branch coverage from the freeze on.
 | Setup WNS at ss, 1.60 V, 100 C, 0.4 ns uncertainty, placed | within 5% of the period (-0.64 ns) | +0.08 ns, TNS 0 | P08 (runs/cts.rst) |
 | Setup WNS after the tree and at global route (flow's estimate) | 0 | +0.072 ns, +0.060 ns | C05, G05 (runs/route.rst) |
 | Hold after the tree and at global route (flow's estimate, both corners) | 0.15 ns margin | met, 939 and 76 hold buffers | C05, G05 |
-| Setup after routing, sign-off, worst mode and corner | 0 | -0.188 ns at ss, 2 endpoints, TNS -0.199 ns (K21); S05 on K15: -0.725 ns, 12 endpoints | S07 (runs/signoff.rst, section 9) |
-| Hold after routing, sign-off, func and shift | 0 | met, worst +0.051 ns (K21) | S07 |
-| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 264 and 4 pins over at ss (K21) | S07 |
-| Antenna ratio, routed | 0 nets over | 1 (K21: `net6951` at `u_dec2/u_macro/din0[3]`, 3.4% over) | S07 |
-| DRC (KLayout deck), LVS, routing check | clean | clean (K21) | S07 |
+| Setup after routing, sign-off, worst mode and corner | 0 | -0.188 ns at ss, 2 endpoints, TNS -0.198 ns (K22); S05 on K15: -0.725 ns, 12 endpoints | S08 (runs/signoff.rst, section 10) |
+| Hold after routing, sign-off, func and shift | 0 | met, worst +0.051 ns (K22) | S08 |
+| Slew and capacitance, sign-off | 1.5 ns, Liberty's | 264 and 4 pins over at ss (K22) | S08 |
+| Antenna ratio, routed | 0 nets over | 0 (K22) | S08 |
+| DRC (KLayout deck), LVS, routing check | clean | clean (K22) | S08 |
 | Worst slack at global route, no repair (flow's estimate) | 0 | -7.55 ns, TNS -407.5 ns (R12); -4.55 ns, TNS -1,273 ns (R13) | G14, G24 (runs/route.rst) |
 | Worst slack at global route after the repair hook | 0 | +0.042 ns, hold +0.145 ns (R13, all antenna rounds) | G31 (runs/route.rst) |
 | Antenna nets over the ratio after global routing | 0 | 1 (R13) | G31 |
 | Global route overflow, met1 to met4 | 0 | 0 (R13 needs 40 iterations) | G17, G24 |
 | Detailed route violations | 0 | 0 after 13 passes; after the closure stage's repair 24 at the pass limit (touched nets), 0 after 14 passes (whole design, fresh global route) | D07; K04, K06 (runs/route.rst) |
 | Detailed route violations, antenna round after it | 0 | 4 shorts from pass 19 to 28, stopped; the round is now skipped | D04 |
-| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.193 ns above at ss, 0.665 at typical, 0.416 at ff (K21) | C05; `make clock-tree` on S07's parasitics (runs/signoff.rst, section 9) |
-| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K21's final database without fill | P05, P08; `make check-floorplan` on K21 |
-| Static IR drop per rail | 3% | 0.817% at worst at 142.8 mW (K21) | S07 |
+| Clock spread about the mean, every corner | 1.0 ns | 0.73 ns at ss (clk 3.75 to 5.21 ns), placed; routed 1.194 ns above at ss, 0.665 at typical, 0.416 at ff (K22) | C05; `make clock-tree` on S08's parasitics (runs/signoff.rst, section 10) |
+| Utilization (cells, taps, macros over the core less the keep-out) | 46% at RTL freeze | 46.1% placed; 47.2% on K22's final database without fill | P05, P08; `make check-floorplan` on K22 |
+| Static IR drop per rail | 3% | 0.817% at worst at 142.8 mW (K22) | S08 |
 | Block latency without contention, 32 states per cycle | 800 cycles | 761 | B05 (runs/bench.rst) |
 | Timeslot latency, four MCS-7 blocks | 3,000 cycles | 2,032 | B05 |
 | Line and branch coverage of the bench | 90% each | 96.1%, 95.6% | `make coverage` at commit f723d66 |
@@ -176,8 +167,8 @@ sky130A kit in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses.
 | `make cases` | regenerates the bench cases from the model |
 | `make bench-signoff` | lock, design, bench and mutants through `signoff` |
 | `make place` | synthesis, floorplan and placement (NUM_CORES, 4 by default; routing, closure and the final stage take ROUTE_CORES, 14) |
-| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, a second repair and a third after the last diodes, the clock tree held; each detailed route in an OpenROAD process of its own) and fill; final database and GDS |
-| `make closure-smoke` | the closure stage's procedures in its order on the flow's example design gcd, routed afresh (tests/closure), about four minutes |
+| `make cts`, `make route`, `make closure`, `make gds` | clock tree; routing (global route, antenna and timing repair on its routes, detailed route); the closure stage on the detailed routes (slew, setup and hold repair on wires extracted with each corner's rules, unchanged cells locked; then the whole design routed again, globally and in detail, with diodes put on first; then diodes on the nets left over the antenna ratio, rerouted alone, a second repair and a third after the last diodes, the clock tree held; then up to four closing antenna rounds with diodes at the named pins; each detailed route in an OpenROAD process of its own) and fill; final database and GDS |
+| `make closure-smoke` | the closure stage's procedures in its order on the flow's example design gcd, routed afresh (tests/closure), with a closing antenna round on one pin named as over the ratio, about five minutes |
 | `make eco-smoke` | the ECO round's kept clock wires on the routed gcd (tests/eco): repair, whole route, second repair and reroute, then the clock-wire comparison, about three minutes |
 | `make clock-wires` | compares every clock net's pins, routing and cells in two databases (CLOCK_BASE, CLOCK_REVISION; by default the ECO's base copy and its final database) |
 | `make eco-clock-tree` | `make clock-tree` on the ECO revision's final database with its sign-off parasitics |

@@ -392,7 +392,8 @@ proc free_gaps {intervals x1 x2} {
 # landing would touch or crowd it, to the nearest free sites (up to
 # 20 rows and 200 um away) whose span holds no other cell, blockage or
 # kept shape, nor one within met1 spacing of its ends, inside its own
-# region and outside every other. Stops if a cell finds none.
+# region and outside every other. A tie cell's span includes its
+# padding. Stops if a cell finds none.
 proc move_off_clock_shapes {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -510,7 +511,14 @@ proc move_off_clock_shapes {} {
   set reach 200000
   foreach inst $movers {
     set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
+    # A tie cell keeps its padding of one site on each side, as
+    # legalization keeps it: its span is sought one site wider at
+    # both ends, and it stands one site in from the span's start.
+    set pad 0
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set pad $pitch
+    }
+    set width [expr {[$box xMax] - [$box xMin] + 2 * $pad}]
     set home [expr {([$box yMin] - $y0) / $height}]
     set group [$inst getGroup]
     set fenced [expr {$group ne "NULL" && [$group getRegion] ne "NULL"}]
@@ -563,12 +571,12 @@ proc move_off_clock_shapes {} {
               if {$low > $high} {
                 continue
               }
-              set x [expr {min(max([$box xMin], $low), $high)}]
+              set x [expr {min(max([$box xMin] - $pad, $low), $high)}]
               set x [expr {$origin + (($x - $origin) / $pitch) * $pitch}]
               if {$x < $low} {
                 set x $low
               }
-              set cost [expr {abs($x - [$box xMin]) + $distance * $height}]
+              set cost [expr {abs($x + $pad - [$box xMin]) + $distance * $height}]
               if {$best eq "" || $cost < [lindex $best 0]} {
                 set best [list $cost $x $y $orient $index]
               }
@@ -583,7 +591,7 @@ proc move_off_clock_shapes {} {
     lassign $best cost x y orient index
     set farthest [expr {max($farthest, $cost)}]
     $inst setOrient $orient
-    $inst setLocation $x $y
+    $inst setLocation [expr {$x + $pad}] $y
     dict lappend taken $index [list $x [expr {$x + $width}] $inst]
     incr moved
   }

@@ -211,6 +211,115 @@ $fence_group removeInst $mover
 odb::dbGroup_destroy $fence_group
 odb::dbRegion_destroy $fence
 
+# A tie cell of a fenced region set over the end of a kept met1 wire,
+# where the nearest free span off the shapes is exactly its width and
+# a locked cell closes it: the tie cell's padding of one site on each
+# side rules that span out, as the padding check of legalization
+# does (DPL-0011 on a tie cell of the ACS fence moved there).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set wall_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]
+set tie_width [$tie_master getWidth]
+set wall_width [$wall_master getWidth]
+set spacing [[[[ord::get_db] getTech] findLayer met1] getSpacing]
+set kept_boxes {}
+foreach obstruction $::clock_obstructions {
+  set shape [$obstruction getBBox]
+  if {[[$shape getTechLayer] getName] in {li1 met1}} {
+    lappend kept_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+}
+set kept_rows [row_intervals $kept_boxes $y0 $height $spacing]
+set cell_rows [row_intervals [lmap inst [$block getInsts] {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}] $y0 $height 0]
+set scene {}
+foreach obstruction $::clock_obstructions {
+  set shape [$obstruction getBBox]
+  if {[[$shape getTechLayer] getName] ne "met1" || [$shape getDX] < 3000 || [$shape getDX] <= [$shape getDY]} {
+    continue
+  }
+  set index [expr {([$shape yMin] - $y0) / $height}]
+  set row_y [expr {$y0 + $index * $height}]
+  if {[$shape yMax] > $row_y + $height || ![dict exists $rows $row_y]} {
+    continue
+  }
+  lassign [lindex [dict get $rows $row_y] 0] r1 r2 origin orient
+  # The free span starts at east beyond the wire's east end, with the
+  # tie cell west of it, or ends at west beyond its west end, with the
+  # tie cell east of it; the locked cell closes the span's far side.
+  # The wire's ends are those of the kept shapes that it joins in the
+  # row, via pads among them, each widened by the spacing.
+  set x1 [expr {[$shape xMin] - $spacing}]
+  set x2 [expr {[$shape xMax] + $spacing}]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach interval [dict get $kept_rows $index] {
+      lassign $interval u1 u2
+      if {$u1 <= $x2 && $u2 >= $x1 && ($u1 < $x1 || $u2 > $x2)} {
+        set x1 [expr {min($x1, $u1)}]
+        set x2 [expr {max($x2, $u2)}]
+        set grown 1
+      }
+    }
+  }
+  set east [expr {$origin + int(ceil(double($x2 - $origin) / $pitch)) * $pitch}]
+  set west [expr {$origin + int(floor(double($x1 - $origin) / $pitch)) * $pitch}]
+  foreach candidate [list \
+      [list [expr {$east - $tie_width}] [expr {$east + $tie_width}] \
+         [expr {$east - $tie_width - $pitch}] [expr {$east + $tie_width + $wall_width + $pitch}] \
+         $east [expr {$east + $tie_width + $wall_width + $pitch}]] \
+      [list $west [expr {$west - $tie_width - $wall_width}] \
+         [expr {$west - $tie_width - $wall_width - $pitch}] [expr {$west + $tie_width + $pitch}] \
+         [expr {$west - $tie_width - $wall_width - $pitch}] $west]] {
+    lassign $candidate tie_x wall_x c1 c2 k1 k2
+    if {$c1 >= $r1 && $c2 <= $r2 && [interval_free $cell_rows $index $c1 $c2]
+        && [interval_free $kept_rows $index $k1 $k2]} {
+      set scene [list $row_y $orient $tie_x $wall_x]
+      break
+    }
+  }
+  if {[llength $scene] == 4} {
+    break
+  }
+}
+smoke_check {[llength $scene] == 4} "a kept met1 wire with a free span beyond one end is found"
+lassign $scene row_y orient tie_x wall_x
+set record [record_cells]
+set tie [odb::dbInst_create $block $tie_master smoke_tie]
+$tie setOrient $orient
+$tie setLocation $tie_x $row_y
+$tie setPlacementStatus PLACED
+set wall [odb::dbInst_create $block $wall_master smoke_wall]
+$wall setOrient $orient
+$wall setLocation $wall_x $row_y
+$wall setPlacementStatus LOCKED
+set fence [odb::dbRegion_create $block smoke_tie_fence]
+odb::dbBox_create $fence [expr {$tie_x - 20000}] [expr {$row_y - 20000}] [expr {$tie_x + 20000}] [expr {$row_y + 20000}]
+$fence setRegionType INCLUSIVE
+set fence_group [odb::dbGroup_create $fence smoke_tie_fence]
+$fence_group addInst $tie
+smoke_check {[on_kept_shape $tie]} "smoke_tie is set over the end of a kept met1 wire, $tie_x $row_y"
+legalize_changed $record
+set tie_box [$tie getBBox]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {$inst ne $tie && [$box yMin] < [$tie_box yMax] && [$box yMax] > [$tie_box yMin]
+      && [$box xMin] < [$tie_box xMax] + $pitch && [$box xMax] > [$tie_box xMin] - $pitch} {
+    incr neighbours
+  }
+}
+smoke_check {![on_kept_shape $tie] && $neighbours == 0} \
+  "legalization moves smoke_tie off the kept shapes with a free site on each side ([$tie_box xMin] [$tie_box yMin])"
+$fence_group removeInst $tie
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence
+odb::dbInst_destroy $tie
+odb::dbInst_destroy $wall
+
 set clock_tree [clock_tree_objects]
 hold_clock_tree $clock_tree 1
 freeze_clock_cells $clock_tree

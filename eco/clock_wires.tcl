@@ -191,6 +191,7 @@ proc copy_clock_shapes {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set copied 0
+  set ::clock_pads [dict create]
   dict for {name entry} [dict get $::clock_wires nets] {
     foreach shape [lindex $entry 3] {
       if {[lindex $shape 0] eq "box"} {
@@ -200,14 +201,68 @@ proc copy_clock_shapes {} {
         lassign $shape type via_name x y
         set via [expr {$type eq "via" ? [$block findVia $via_name] : [$tech findVia $via_name]}]
         foreach box [$via getBoxes] {
-          lappend ::clock_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          set layer [$box getTechLayer]
+          set pad [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          lappend ::clock_obstructions [odb::dbObstruction_create $block $layer {*}[lrange $pad 1 end]]
+          if {[lindex $pad 0] in {met1 met2}} {
+            dict set ::clock_pads $pad 1
+          }
         }
       }
       incr copied
     }
   }
   return $copied
+}
+
+# The global router sees no via pad of the kept wires on met1 or met2.
+# Its layer adjustments (flow/fastroute.tcl) keep back the capacity of
+# those layers that pin access takes, the clock pins' via stacks among
+# them, as in the base's global route, where those stacks took none;
+# their pads as obstructions take it a second time. On K22's final
+# database alone, the whole global route with the clock wires kept
+# overflowed by 1,970, by 1,720 with those pads left out, and by 1,481
+# with no wire kept (E23 to E25, runs/eco.rst, section 18). The pads
+# stand again as soon as each global route ends, for the detailed
+# router and the placement.
+proc lift_clock_pads {} {
+  set block [ord::get_db_block]
+  set kept {}
+  set lifted 0
+  foreach obstruction $::clock_obstructions {
+    set box [$obstruction getBBox]
+    if {[dict exists $::clock_pads [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      odb::dbObstruction_destroy $obstruction
+      incr lifted
+    } else {
+      lappend kept $obstruction
+    }
+  }
+  set ::clock_obstructions $kept
+  return $lifted
+}
+
+proc restore_clock_pads {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach pad [dict keys $::clock_pads] {
+    lassign $pad layer x1 y1 x2 y2
+    lappend ::clock_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+}
+
+if {[info commands clock_pads_global_route] eq ""} {
+  rename global_route clock_pads_global_route
+  proc global_route {args} {
+    if {!$::clock_wires_kept} {
+      return [clock_pads_global_route {*}$args]
+    }
+    lift_clock_pads
+    set failed [catch {clock_pads_global_route {*}$args} message options]
+    restore_clock_pads
+    return -options $options $message
+  }
 }
 
 proc remove_clock_shapes {} {

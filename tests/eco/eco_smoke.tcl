@@ -338,7 +338,52 @@ smoke_check {$added > 0} "the first repair adds $added cells"
 
 legalize_changed $record
 touched_nets $record
+
+# The global router sees the kept wires without their via pads on met1
+# and met2, which stand again once it ends: each of its calls in the
+# whole route counts the pads standing then.
+set ::smoke_pad_boxes [dict create]
+dict for {name entry} [dict get $::clock_wires nets] {
+  foreach shape [lindex $entry 3] {
+    if {[lindex $shape 0] eq "box"} {
+      continue
+    }
+    lassign $shape type via_name x y
+    set via [expr {$type eq "via" ? [$block findVia $via_name] : [[[ord::get_db] getTech] findVia $via_name]}]
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {met1 met2}} {
+        dict set ::smoke_pad_boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] 1
+      }
+    }
+  }
+}
+proc pads_standing {} {
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[dict exists $::smoke_pad_boxes \
+         [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set pads_before [pads_standing]
+smoke_check {$pads_before > 0} "$pads_before via pads of the kept wires stand on met1 and met2"
+set ::smoke_pads_seen {}
+rename routed_repair_global_route smoke_global_route
+proc routed_repair_global_route {args} {
+  lappend ::smoke_pads_seen [pads_standing]
+  smoke_global_route {*}$args
+}
 route_whole SMOKE $drc_report $antenna_report $base_antennas
+rename routed_repair_global_route ""
+rename smoke_global_route routed_repair_global_route
+smoke_check {[llength $::smoke_pads_seen] > 0 && [lsort -unique $::smoke_pads_seen] eq "0"} \
+  "the global routes of the whole route see none of the pads ($::smoke_pads_seen)"
+smoke_check {[pads_standing] == $pads_before} "the $pads_before pads stand again after the whole route"
 smoke_check {[report_violations $drc_report] == 0} "the whole route ends without violations"
 
 set guided 0

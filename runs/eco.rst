@@ -692,25 +692,160 @@ antenna rounds, later repairs, the comparison of the clock wires, fill
 and sign-off did not run. K20 is no longer the base (K21 is), and no
 round of K21 has run.
 
-16. Not run or not checked
+16. E21: the round on K22, stopped in its legalization
+======================================================
+
+E21 is ``make eco ECO_SPEF_DIR=build/signoff/full/parasitics`` of commit
+4657bcb on K22's final database (the base's own ``6_final.odb``, whose
+stamps matched, so no stage of the base ran again) with S08's
+parasitics, on 14 threads, from 03:11. Its first repair::
+
+   ECO base         slow  setup   -0.188  tns      -0.20  hold    0.098  tns     0.00
+   ECO base         fast  setup    0.647  tns       0.00  hold    0.031  tns     0.00
+   ECO base slew and capacitance violators 6046, 03:12:11
+   clock wires: 866 clock nets, 46077 shapes, 7415 cells on them
+   ECO long nets: 145 repaired alone, 1 buffered at a macro pin
+   ECO setup        slow  setup    0.160  tns       0.00  hold    0.098  tns     0.00
+   ECO hold         fast  setup    0.647  tns       0.00  hold    0.051  tns     0.00
+   ECO hold slew and capacitance violators 332, 03:14:18
+   clock wires: 103 movable cells moved off kept shapes, the farthest by 8.62 um
+   [WARNING DPL-0011] Padding check failed (1).
+    u_viterbi/u_branch_metric/branch_metric_cs\[35\]$_SDFF_PN0__94
+   Error: cdec_eco.tcl, 171 DPL-0033
+
+The round stopped at the placement check after its legalization. The
+cell named is a tie cell (``sky130_fd_sc_hd__conb_1``) of the ACS fence,
+which legalization leaves free and kept on a kept met1 clock wire, as it
+does for every cell of a region. ``move_off_clock_shapes`` then moved it
+to the nearest free span off the shapes, which was exactly its width,
+beside another cell, where the padding of one site on each side that
+tie cells keep (flow/padding.tcl) did not fit. Since commit b574b18 the
+procedure seeks a tie cell's span one site wider at both ends and sets
+the cell one site in. ``make eco-smoke`` now sets a tie cell of a fenced
+region over the end of a kept met1 wire of the routed gcd, with the
+nearest free span off the shapes exactly its width and closed by a locked
+cell, and checks that legalization moves it off the shapes with a free
+site on each side. With the procedure of commit 4657bcb the smoke test
+stops there with DPL-0011 on the locked cell (the tie cell moved
+1.38 um, into the span); with commit b574b18's it passes (the tie cell
+went to the next row).
+
+17. E22: the round on K22, stopped in its whole route
+=====================================================
+
+E22 is E21's ``make eco`` again after commit b574b18 (the tie cell's
+padding), on the same base, parasitics and threads, from 03:35. Its
+first repair repeats E21's figures, and its lines from legalization on::
+
+   clock wires: 103 movable cells moved off kept shapes, the farthest by 13.68 um
+   reroute: cells 803 added, 757 resized, 505 moved, 3821 reconnected of 115798; 8051 nets touched
+   Total          2417900        493647           20.42%             8 / 10 / 2616
+   routed_repair: 39 nets with global routes over a macro, round 1: ...
+   Total          2417900        495789           20.50%             8 / 10 / 1870
+   routed_repair: 13 nets with global routes over a macro left: net5133 u_dec3/net5116 u_dec1/net5113 ...
+   clock wires: 164 movable cells moved off kept shapes, the farthest by 27.24 um
+   ECO predicted diodes: 1164 on 408 nets, margin 20%
+
+The first repair met setup (+0.160 ns at ss) and hold (+0.051 ns at ff)
+on sign-off's parasitics and took the 6,046 pins over the ECO's limits
+to 332. The whole global route, with the 866 clock nets' 46,077 shapes
+standing as obstructions, took 42 minutes (its runtime line) and overflowed by 2,616 (met2
+1,232, met1 740), and by 1,870 after the mend's four rounds, which left
+13 nets with guides over a macro (E20 on K20: 3,234, 2,416 and 17). The
+detailed route started at 04:36. Its violations after each pass::
+
+   42105 24786 22408 8991 4681 3123 2375 2006 1869 1720 1480 1275 914 664 519 510 495 849 609 514 367 294 281
+
+The 23 passes took 3 h 10 min: 2 to 8 minutes each up to the 15th; the 16th took 14,
+the 17th 23 and the 19th 45, with the 14 threads mostly idle (52
+minutes of processor time in the 19th's 45), since what is left lies in
+few places. It was stopped at
+07:59 after its 23rd pass, at 281 violations (E20 on K20: 246 after its
+23rd), so that the session's records could land. Where the 281 lie was
+not read: the router writes its report only at its end. Its antenna
+rounds, the two later repairs, fill, the comparison of the clock wires
+and sign-off did not run, and E22 has no database after its whole
+route's global route.
+
+18. E23 to E26: the whole global route of K22 with and without kept wires
+==========================================================================
+
+E23 to E26 are global routes of K22's final database alone, with none of
+the round's repairs, made by ``scripts/eco_route_probe.tcl`` on two
+threads each while E22 ran: fill removed, every signal wire destroyed,
+the flow's layers and adjustments, 50 congestion iterations and no mend
+of the routes over macros. E23 keeps the clock wires as the round does,
+E24 keeps none and routes every net, E25 keeps them without their via
+pads on met1 and met2 (33,109 pads), and E26 keeps them with the pins of
+the database's 8,710 connected diodes taken off their nets. The
+congestion reports give the overflow on edges over a macro (capacity 0)
+and the nets on them; the overflow on the other edges lies almost all
+in and beside the ACS region (x 1,500 to 2,500 um, y 750 to 1,000 um:
+826 of E23's 851, 570 of E24's 595). The layers' overflow and the total
+are the router's own lines, and the last column sums the report's edges
+over a macro::
+
+   Run  Kept wires            Resources   Demand  met1  met2  met3  met4  Total  Over macros
+   E23  clock, as the round   2,417,925  491,713   587   921   240   222  1,970  1,119 (43 nets)
+   E24  none                  2,452,343  514,099   285   485   402   309  1,481    663 (30 nets)
+   E25  clock, pads left out  2,422,491  488,735   539   798   179   204  1,720  1,061 (40 nets)
+   E26  clock, diodes off     2,417,925  476,488   251   297   116   108    772    326 (23 nets)
+
+The kept wires add 489 to the overflow (E23 against E24): it moves from
+met3 and met4, where the clock nets no longer take routes, to met1 and
+met2, and the routes over macros rise from 663 to 1,119. About half of
+it, 250, comes from the wires' via pads on met1 and met2 (E25): the
+layer adjustments of ``flow/fastroute.tcl`` keep back the capacity that
+pin access takes on those layers, and in the base's global route the
+clock pins' via stacks took no other, while as obstructions their pads
+take it again. Since commit 0a74e3f the round's global routes see no
+via pad of the kept wires on met1 or met2 (``lift_clock_pads`` in
+eco/clock_wires.tcl), and the pads stand again for the detailed router
+and the placement as soon as each global route ends. ``make eco-smoke``
+counts the pads standing at each global route of the whole route: with
+the procedures of commit b574b18 it stops there (167 of 167 pads at
+each of the three global routes); with commit 0a74e3f's it passes (0
+at each, all 167 standing again after). An earlier form of E25, which
+left out every kept shape on met1 and met2 within 1 um square (38,225
+shapes, short wires among them), overflowed by 1,509. No round has run with commit 0a74e3f yet.
+
+The diodes weigh more: with their pins off the nets the overflow falls
+from 1,970 to 772 (E26 against E23). K22's final database holds
+8,823 diodes on 1,860 nets: 6,370 on 1,138 nets came with the route
+stage (D18's ``5_2_route.odb``), and the closure stage's diode rounds
+added the rest (8,735 on 1,852 nets in ``5_2_closure_routed.odb``). The
+closure stage's whole route started from the route stage's diodes and
+overflowed by 593 (K22); the round's whole route reroutes every net with
+every diode that the base put on for its own routes, each a pin that the
+new route must reach, and adds its own predicted diodes after the global
+route (1,164 in E22). The requirements let the ECO only add buffers or
+resize cells (item 7), so the round removes no diode. A round
+that reroutes only the nets that its repairs touch, with the other nets'
+wires kept and their usage given to the global router as the clock
+wires' is, would leave those diodes on their routes; that form has not
+been written.
+
+19. Not run or not checked
 ==========================
 
 - No ECO round reached a finished database (E10 to E12; E14 stopped in
   its first diode round, E16 in its second, E17 to E19 were trials on
-  a base without the closure stage, and E20 was stopped in its whole
-  route), so sign-off (timing,
+  a base without the closure stage, E20 and E22 were stopped in their
+  whole route, and E21 in its legalization), so sign-off (timing,
   electrical, frozen, equiv, antenna, routing, ir, drc, lvs), the finish
-  stage and the GDS were not run on an ECO result.
+  stage, the GDS, ``make eco-share``, ``make clock-wires`` and
+  ``make eco-clock-tree`` were not run on an ECO revision, and no clock
+  figure of one exists.
+- No round has run with the via pads of the kept wires left out of its
+  global routes (commit 0a74e3f); E25 shows its effect on a global
+  route alone.
 - In E17 to E19 the round's own timing could not find some instances that
   the parasitics name, gated-clock buffers such as
   ``clkbuf_0_u_check/datapath_clk`` (STA-1648, over 1,000 lines before
   the message limit), so those nets had no parasitics in the round's
-  repairs. Sign-off extracts and times on its own, so its figures are
-  not affected. How many nets this touches was not counted.
+  repairs. E21 and E22, on S08's parasitics, logged no STA-1648.
 - Shift mode is not repaired by the round and was timed only on the base.
   The script takes ``ECO_MODE=shift`` for a round of its own.
-- The antenna round after detailed routing (diodes only, every placed
-  cell locked) and the fill have not yet run on this base.
 - ``signoff/cdec_eco.toml`` was validated, and on the unchanged base only
   electrical and slack were run. Its frozen figures (``cells_moved``,
   ``cells_removed``) and equivalence have not been judged.

@@ -21,7 +21,7 @@ loaded together); S01's are sign-off's worst over both modes and three
 corners, its DRC the KLayout deck's markers, and for both the area is
 sign-off's cell area without taps or fill. The records are synthesis.rst (R
 runs), bench.rst (B runs), placement.rst (P runs), cts.rst (C and G runs),
-route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route, the overflow that of the stage's own global route; K07's and K08's figures at the stage's end are in route.rst, sections 25 and 26; K09 to K11 were lost with their work folders, section 27; K14's DRC is the count left by its second reroute at the 20-pass limit, G36 to K14 are in section 32, G38 to K15 in section 33, R14, G39 to G43, D13 and P13 to P16 in section 34, D13 stopped in its detailed route, and D14, K16 and P17 in section 35, K16's DRC the count of its second reroute at the 20-pass limit, the whole route after it stopped with its machine in its 12th pass, and P18 to P25, G44, D15 and K17 in section 36, and G45, K18, P26, G46 and G47 in section 37, G45's and K18's overflow that after their last mend round, G46's figures those where its hook was stopped, K18's DRC the count of its whole route after its first antenna round, and D17 and K19 in section 38, K19's overflow that after its last mend round and its DRC the count that its own router read when it was stopped, which its written database did not hold, and K20 and K21 in section 39, K20's overflow not known since its log was overwritten, K21's that of its whole route before the mend, and the DRC of both that of their last detailed route, and D18 and K22 in section 40, K22's figures as K21's), diagnosis.rst (G18), eco.rst (E runs of the ECO revision, whose figures are the round's own after its first repair, hold with the ECO's 60 ps; E14 stopped on an error in its first diode round and E15 when its machine was stopped, sections 9 and 10; E16 stopped on a placement check in its second diode round, section 11, and its overflow and DRC are those of its whole route; E17, section 12, is a trial on D12 with the closure stage's extraction, its DRC the count when it was stopped, E18, section 13, the same trial ended after 12 passes, and E19, section 14, ended after its whole route; E20, section 15, was stopped in its whole route, its overflow that after the mend and its DRC the count when it was stopped), floorplan.rst (P09 to
+route.rst (the routed runs and the closure stage's K runs, whose figures are the stage's own after its repair and before its detailed route, the overflow that of the stage's own global route; K07's and K08's figures at the stage's end are in route.rst, sections 25 and 26; K09 to K11 were lost with their work folders, section 27; K14's DRC is the count left by its second reroute at the 20-pass limit, G36 to K14 are in section 32, G38 to K15 in section 33, R14, G39 to G43, D13 and P13 to P16 in section 34, D13 stopped in its detailed route, and D14, K16 and P17 in section 35, K16's DRC the count of its second reroute at the 20-pass limit, the whole route after it stopped with its machine in its 12th pass, and P18 to P25, G44, D15 and K17 in section 36, and G45, K18, P26, G46 and G47 in section 37, G45's and K18's overflow that after their last mend round, G46's figures those where its hook was stopped, K18's DRC the count of its whole route after its first antenna round, and D17 and K19 in section 38, K19's overflow that after its last mend round and its DRC the count that its own router read when it was stopped, which its written database did not hold, and K20 and K21 in section 39, K20's overflow not known since its log was overwritten, K21's that of its whole route before the mend, and the DRC of both that of their last detailed route, and D18 and K22 in section 40, K22's figures as K21's), diagnosis.rst (G18), eco.rst (E runs of the ECO revision, whose figures are the round's own after its first repair, hold with the ECO's 60 ps; E14 stopped on an error in its first diode round and E15 when its machine was stopped, sections 9 and 10; E16 stopped on a placement check in its second diode round, section 11, and its overflow and DRC are those of its whole route; E17, section 12, is a trial on D12 with the closure stage's extraction, its DRC the count when it was stopped, E18, section 13, the same trial ended after 12 passes, and E19, section 14, ended after its whole route; E20, section 15, was stopped in its whole route, its overflow that after the mend and its DRC the count when it was stopped; E21, section 16, stopped in its legalization, and E22, section 17, was stopped in its whole route, its overflow that after the mend and its DRC the count after its last finished pass; E23 to E26, section 18, are global routes of K22's final database alone, with no repair and no mend, their overflow that of that global route), floorplan.rst (P09 to
 P12, C06 to C09, C11, G19 to G22, G25), cts.rst (C12, C13 and G32) and signoff.rst (S runs). Overflow of G19 to
 G22 is the count where the run was stopped, after the fifth congestion
 iteration for G19 and G20, after the tenth for G21 and G22, and after
@@ -185,4 +185,10 @@ E20    K20, S06's parasitics          whole route     +0.033   0.00      +0.050 
 D18    D17's inputs, 925894c          detailed route  --       --        --      --        0       --
 K22    closure on D18, 925894c        closed          +0.184   0.00      +0.062  593       0       --
 S08    sign-off of K22                sign-off        -0.188   -0.20     +0.051  --        0       0.485
+E21    K22, S08's parasitics          legalization    +0.160   0.00      +0.051  --        --      --
+E22    E21 after b574b18              whole route     +0.160   0.00      +0.051  1870      281     --
+E23    K22 alone, clock wires kept    global route    --       --        --      1970      --      --
+E24    K22 alone, none kept           global route    --       --        --      1481      --      --
+E25    E23 without via pads           global route    --       --        --      1720      --      --
+E26    E23 without diode pins         global route    --       --        --      772       --      --
 =====  =============================  ==============  =======  ========  ======  ========  ======  ==========
